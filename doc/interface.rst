@@ -523,13 +523,17 @@ and ``burst_tvalid`` are low.
        remaining beats are accepted and discarded up to its
        ``cfg_s_tlast``; the next packet is taken whole. If a response packet
        was open on ``cfg_m``, a beat already presented stays until it is
-       accepted, and the packet is then ended by an abort beat.
+       accepted. If that beat has no ``cfg_m_tlast``, or none was
+       presented, the packet is then ended by an abort beat.
    * - ``rst_sched_n`` alone
      - Both FIFOs are emptied, the packet parser and MAP loader are reset,
        and a MAP load in progress is discarded with its list left unloaded.
-       A response not yet sent is discarded. Bursts, slots, counters and the
-       loaded lists are kept, and ingress traffic goes on.
+       A response not yet sent is discarded, and ``cfg_m_tvalid`` falls at
+       once, so the scheduler's end of ``cfg_m`` must be reset with
+       ``rst_sched_n``. Bursts, slots, counters and the loaded lists are
+       kept, and ingress traffic goes on.
    * - both
      - The union of the two.
 
-The first request packet after a reset must start with its first beat.
+The first request packet after a scheduler reset must start with its first
+beat.

@@ -1,0 +1,198 @@
+Qeshm-UBD design review
+=======================
+
+Before design work, the architecture plan was read against the requirements
+alone and worked through concrete cases: ordinary traffic, limits, errors and
+mode changes, and the budgets of area, pins, timing, clocks and power. Each
+fault below was shown with a failing case, and the plan was corrected before
+the specification was written. Findings R1 to R13 come from that reading, and
+S1 to S5 from a second reading of the corrected plan.
+
+The same reading found these sound: the codeword tag fits ``cw_tuser`` with a
+bit to spare, the address maps cover 48 channels, 256 slots and 4,096 flows,
+the macro area and outline, the macro rows' share of the edges, the pins on
+each edge, the first-word latency, slot exhaustion without a stall, the IR
+estimate and the flop count. Qeshm-UBD specification gives the figures.
+
+The last column names the test or run that covers each case. Bench runs are
+runs of the top-level testbench, selected by ``+test=NAME``. The Murphi models
+are run by ``make model``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-beat burst takes slot 0 at G2, but the free map changes only at
+       X3. The next burst's codeword 0, two cycles later, reads a stale
+       search result and also gets slot 0, so two bursts share context,
+       leftover and ``burst_tid``.
+     - serious
+     - G2 reserves the slot when it hands it out, and X3 returns it on a
+       drop. The two lowest free slots are kept ready, so back-to-back
+       codeword 0s differ.
+     - bench ``review`` (back-to-back one- and two-beat bursts from reset),
+       model ``burst_protocol``
+   * - R2
+     - Two flows share one sequence word. The second burst reads the word
+       before the first one's update is written, then writes its own update
+       with the first flow's old lane, so the first flow's next good burst
+       is flagged as a sequence error.
+     - serious
+     - Updates merge per 16-bit lane into pending words matched on the word
+       address, and reads take every pending lane. ``SEQ`` writes use the
+       same merge.
+     - bench ``header`` (bursts of flows on one word and of one flow, with
+       ``SEQ`` writes between)
+   * - R3
+     - A MAP write replaces a grant entry between a codeword's grant read and
+       its slot write-back. The write-back then restores the old entry, and
+       the new grant is lost without notice.
+     - serious
+     - A MAP write waits while a codeword on that entry is between G1 and
+       X3. The loader reads each old entry first and closes a burst open on
+       it as truncated.
+     - bench ``mapload`` (a load aimed at a grant in flight, at every cycle
+       offset)
+   * - R4
+     - A one-beat codeword 0 is followed at once by codeword 1, which reads
+       its grant before the write-back lands and finds no slot. The plan's
+       stall for this narrowed the full-rate promise to codewords of two
+       beats or more.
+     - serious
+     - G2 takes the slot forwarded from X3 or the write queue, matched on
+       the grant. Full rate holds for codewords of any length.
+     - bench ``workload`` and ``review`` (one-beat codeword 0 at full rate,
+       ``excess_stall_cycles`` at 0)
+   * - R5
+     - With the cache full, a burst's leftover is evicted to the buffer,
+       its next first beat issues a fill read of the old macro word, and the
+       buffer is written to the macro before the beat reaches M4. M4 then
+       finds it nowhere but in the stale read data.
+     - serious
+     - An eviction written while a read of the same slot is in flight also
+       replaces that read's captured data.
+     - model ``cache_pipeline``, bench ``interleave`` (beyond the cache, with
+       cycle-exact eviction timing)
+   * - R6
+     - The pipeline stalls after a grant read, the write path uses the idle
+       macro, and the macro's output then shows another word. The codeword
+       is checked against the wrong grant.
+     - serious
+     - Read data counts only in the cycle after the access. Every read is
+       captured then and held through stalls.
+     - bench ``backpressure`` (``burst_tready`` low at every offset from a
+       first beat), with macro models that drive unknown data after an idle
+       cycle
+   * - R7
+     - A scheduler reset during a MAP load leaves the core's parser waiting
+       for the rest, so the next packet is written as grants. A core reset
+       withdraws a waiting ``cfg_m`` beat and drops the scheduler into a
+       fresh parser mid-packet.
+     - serious
+     - Either reset resets the parser and MAP loader, and a partial load
+       leaves its list unloaded. Packet framing across a core reset is
+       settled by S4.
+     - bench ``reset_sched`` and ``reset_core`` (every phase of a MAP load
+       and of a response, and an access in the first cycle after)
+   * - R8
+     - A core reset frees every slot, but a grant entry still names slot 0
+       and its context still expects codeword 5. That codeword is accepted
+       with a stale leftover, and the next new burst also takes slot 0.
+     - serious
+     - A core reset marks every list unloaded. X3 accepts a codeword only if
+       its slot is allocated and owned by its grant.
+     - bench ``reset_core`` (reset in mid-traffic with the decoder going on,
+       then a reload), model ``burst_protocol``
+   * - R9
+     - A repeated codeword 0 of an open burst's grant takes a second slot,
+       and its write-back hides the first, which is never freed. Slots leak
+       until every codeword 0 is a misfit.
+     - serious
+     - A used bit in each grant entry, set by the write-back and cleared by
+       a MAP load. Codeword 0 of a used grant is a misfit.
+     - bench ``misfit`` (duplicate codeword 0 during and after its burst,
+       ``FREE_SLOTS`` read back)
+   * - R10
+     - The plan's 100 ps clock slew at SS gives 62 to 68 ps at the typical
+       corner, over the 60 ps that sign-off holds register clock pins to.
+     - serious
+     - Register clock pins at most 60 ps at the typical corner, and every pin
+       of the tree at most 100 ps at every corner and mode.
+     - sign-off ``clocks`` check, clock-tree slew script at each corner and
+       mode
+   * - R11
+     - With ``scan_mode`` held at 1 on the clock gates, the timer passes no
+       edge through them, so the flow never times or repairs shift paths. A
+       link between two gate branches fails shift-mode hold at FF.
+     - serious
+     - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free. Only the
+       sign-off shift mode holds them.
+     - sign-off ``slack`` in shift mode (hold), scan shift simulation
+   * - R12
+     - A crossing bound of one ``clk_core`` period, with clock latency
+       ignored, lets two Gray bits launched a period apart arrive together.
+     - minor
+     - Crossings and reset inputs bounded at 0.8 ns.
+     - sign-off ``sdc`` and ``constrained`` checks
+   * - R13
+     - Fifty mutants that each rerun a 40 s bench overrun CI's 20-minute
+       aim before synthesis starts.
+     - minor
+     - The bench's runs take about 10 s together.
+     - CI run time with mutants on the first landing that includes them
+   * - S1
+     - A is repaired only to its own 5 ps hold and 150 ps slew. Endpoints
+       left with 0 to 5 ps of hold slack then fail in B, and at 12,500
+       candidates B can need more than its 2,400 changes before any slew
+       repair, with the tree already frozen.
+     - serious
+     - A's flow repairs hold to 10 ps plus a margin for routed parasitics,
+       and slew to 110 ps, at both corners. A is signed off at its own
+       limits.
+     - hold and slew margins in the flow's repair settings, B's change count
+       against its allowance
+   * - S2
+     - Six bursts on one grant macro start with one-beat codewords in
+       consecutive cycles. Reads win every cycle, so the one-entry write
+       buffer overflows and a slot is lost, or a stall breaks full rate
+       before any burst has ended. The sequence macros can do the same.
+     - serious
+     - A write queue of ``CACHE_ENTRIES`` entries for each grant and
+       sequence macro, searched by the bypasses and drained in free cycles
+       and in the burst-end bubble.
+     - bench ``review`` (six bursts on one grant macro, then on one sequence
+       macro) and ``workload`` (``excess_stall_cycles`` at 0)
+   * - S3
+     - The reserved M7 tracks are obstructed in the LEF abstract, so the
+       chip router cannot take the other instance's egress bus across the
+       block, although every block check passes.
+     - serious
+     - The obstruction is used only while the block is routed. The abstract
+       leaves the reserved tracks open and obstructs the M7 that the block
+       uses.
+     - the project's own LEF abstract check
+   * - S4
+     - A core reset while ``cfg_s`` is idle makes the block discard the next
+       whole MAP load. A response cut between beats is never ended, or is
+       ended by changing a waiting beat.
+     - serious
+     - The ``clk_sched`` half tracks open packets. It discards ``cfg_s``
+       beats only if a packet was open, and ends an open response with an
+       abort beat after any held beat.
+     - bench ``reset_core`` (reset with ``cfg_s`` idle then a MAP load, and
+       at every beat of a response)
+   * - S5
+     - A burst whose payload so far fills whole words is closed as
+       truncated. It has no leftover, so no last word is sent, and the MAC
+       joins the next burst on that ``burst_tid`` to it.
+     - serious
+     - Truncation always sends a last word. With no leftover it has
+       ``burst_tkeep`` at 0, ``burst_tlast`` and the truncated flag.
+     - bench ``misfit`` (a misfit after a 40-byte codeword 0) and
+       ``mapload`` (a load that closes such a burst)
