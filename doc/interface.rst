@@ -327,7 +327,9 @@ accepted by the core, the list becomes unloaded, so that codewords on it are
 misfits. Each entry is then read, and a burst open on it is closed as
 truncated, before the new entry is written with its used bit clear. Once all
 32 entries are written and the packet's last beat has arrived, the list is
-loaded. A MAP load whose length is wrong leaves the list unloaded.
+loaded. A MAP load whose length is wrong leaves the list unloaded, and the
+entries written before the fault showed stay written. A MAP load for a
+channel of 48 to 63 changes nothing and is not malformed.
 
 A codeword and a MAP load can meet on one grant entry. A codeword whose first
 beat is accepted before the MAP load's header beat reaches the core is
