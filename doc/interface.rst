@@ -211,7 +211,8 @@ codeword index and the bytes received so far.
 
 1. The channel is 0 to 47 and the byte count is 1 to 1800.
 2. The list is loaded (see MAP loads) and the grant entry is valid.
-3. The first minislot lies in [first, first + count) of the grant.
+3. The first minislot lies in [first, first + count) of the grant, taken
+   without wrapping at 4096.
 4. The bytes received so far plus the codeword's byte count are at most the
    grant's bytes. For codeword 0 the bytes so far are 0.
 5. Codeword 0: the grant is unused, the codeword has at least 8 bytes, and a
@@ -393,7 +394,7 @@ its opcode. Fields not named are ignored.
      - grant entry only: a codeword 0 of this grant was accepted
    * - 61:54
      - slot
-     - grant entry only: the slot of its burst
+     - grant entry only: the slot of its burst, 0 while used is clear
 
 A packet whose opcode is unknown, or whose ``cfg_s_tlast`` is not on its last
 beat by the table, is *malformed*: its beats are discarded up to its
@@ -416,7 +417,12 @@ beat for each address, the last with ``cfg_m_tlast``.
      - abort: 55:48 tag. Ends a response that a core reset cut short, with
        ``cfg_m_tlast`` high.
 
-Requests are carried out in the order they arrive. A register read that
+A grant entry read from a list that has not been loaded since the last core
+reset has an undefined value.
+
+Requests are carried out in the order they arrive. The design gives MAP
+writes to a grant macro the cycles that codewords leave free, so a MAP load
+has no upper bound on its duration while codewords keep the macro busy. A register read that
 follows a register write or a MAP load returns the values that they left.
 Responses leave in the order of their reads.
 
