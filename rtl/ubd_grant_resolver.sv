@@ -1,0 +1,754 @@
+// Grant resolver
+module ubd_grant_resolver
+  import ubd_pkg::*;
+#(
+  parameter int CACHE_ENTRIES = 6,
+  parameter int COUNT_BITS = $clog2(CACHE_ENTRIES + 4)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_mode,
+
+  // Ingress
+  input  logic                  in_valid,
+  input  logic [255:0]          in_data,
+  input  logic [47:0]           in_tag,
+  input  logic                  in_first,
+  input  logic                  in_last,
+  output logic                  in_pop,
+
+  // Configuration commands
+  input  logic                  cmd_valid,
+  output logic                  cmd_ready,
+  input  logic [2:0]            cmd_op,
+  input  logic [15:0]           cmd_index,
+  input  logic [63:0]           cmd_data,
+  input  logic                  init_busy,
+
+  // Pipeline
+  input  logic                  adv_x3,
+  input  logic [COUNT_BITS-1:0] sequence_pending,
+
+  // Slot allocator
+  input  logic                  candidate_valid,
+  input  logic [7:0]            candidate_slot,
+  output logic                  slot_take,
+
+  // Context engine
+  output logic                  ctx_read_valid,
+  output logic [7:0]            ctx_read_slot,
+  input  context_t              x3_context,
+  output logic                  ctx_write_valid,
+  output logic [7:0]            ctx_write_slot,
+  output context_t              ctx_write_data,
+
+  // Leftover cache
+  output logic                  g2_lookup,
+  output logic [7:0]            g2_slot,
+  output logic                  x3_may_want_way,
+  output logic                  x3_wants_way,
+  output logic [7:0]            x3_way_slot,
+
+  // Header checker
+  output logic [63:0]           g2_header,
+  input  logic                  g2_header_ok,
+  output logic                  x3_seq_request,
+  output logic [1:0]            x3_seq_kind,
+  output logic [11:0]           x3_seq_flow,
+  output logic [12:0]           x3_seq_number,
+  output logic                  x3_seq_header_ok,
+  output logic [13:0]           x3_seq_value,
+
+  // Concatenator
+  output logic                  x3_to_m4,
+  output logic [255:0]          x3_data,
+  output logic [4:0]            x3_offset,
+  output logic [5:0]            x3_beat_bytes,
+  output logic                  x3_header_strip,
+  output logic                  x3_end,
+  output logic                  x3_close,
+  output logic [7:0]            x3_slot,
+  output logic [11:0]           x3_flow,
+  output logic                  x3_decode,
+  output logic                  x3_header_error,
+
+  // Status
+  output logic                  misfit_valid,
+  output logic [5:0]            misfit_channel,
+  output logic                  rsp_valid,
+  output logic [63:0]           rsp_data,
+  output logic [95:0]           list_loaded
+);
+
+  localparam int N = CACHE_ENTRIES;
+  localparam int MACROS = 12;
+
+  // G1 stage
+
+  logic         command_held;
+  logic [2:0]   command_code;
+  logic [11:0]  command_index;
+  logic [63:0]  command_data;
+  logic         mid_codeword;
+  logic         take_command;
+  logic         hold_g1;
+  logic         adv_g1;
+  op_t          command_op;
+  op_t          beat_op;
+
+  logic         g1_valid;
+  op_t          g1_op;
+  logic [255:0] g1_data;
+  logic         g1_clk;
+  logic         g1_reads;
+  logic [5:0]   g1_channel;
+  logic [3:0]   g1_macro;
+  logic [7:0]   g1_address;
+  logic         read_now;
+
+  logic [95:0]  list_defined;
+
+  // Hold one command until a codeword boundary
+  assign cmd_ready = !command_held && !init_busy && rst_n;
+  assign take_command = command_held && !mid_codeword;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_held <= 1'b0;
+    end else if (cmd_valid && cmd_ready) begin
+      command_held <= 1'b1;
+    end else if (take_command && adv_g1) begin
+      command_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      command_code <= cmd_op;
+      command_index <= cmd_index[11:0];
+      command_data <= cmd_data;
+    end
+  end
+
+  // Put the command key where a codeword tag holds {grant, list, channel}
+  always_comb begin
+    command_op = '0;
+    command_op.command = 1'b1;
+    command_op.code = command_code;
+    case (command_code)
+      CMD_MAP_BEGIN, CMD_MAP_END: begin
+        command_op.tag.channel = command_index[6:1];
+        command_op.tag.list = command_index[0];
+      end
+      CMD_MAP_ENTRY, CMD_GRANT_READ: begin
+        command_op.tag.channel = command_index[11:6];
+        command_op.tag.list = command_index[5];
+        command_op.tag.grant = command_index[4:0];
+      end
+      default: begin
+        command_op.tag.grant = command_index[11:7];
+        command_op.tag.list = command_index[6];
+        command_op.tag.channel = command_index[5:0];
+      end
+    endcase
+  end
+
+  always_comb begin
+    beat_op = '0;
+    beat_op.first = in_first;
+    beat_op.last = in_last;
+    beat_op.tag = in_tag;
+  end
+
+  assign adv_g1 = adv_x3 && !hold_g1;
+  assign in_pop = adv_g1 && !take_command && in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g1_valid <= 1'b0;
+      mid_codeword <= 1'b0;
+    end else if (adv_g1) begin
+      g1_valid <= take_command || in_valid;
+      if (!take_command && in_valid) begin
+        mid_codeword <= !in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv_g1) begin
+      g1_op <= take_command ? command_op : beat_op;
+    end
+  end
+
+  ubd_clock_gate u_g1_gate (
+    .clk         (clk),
+    .enable      (adv_g1),
+    .test_enable (scan_mode),
+    .gated_clk   (g1_clk)
+  );
+
+  always_ff @(posedge g1_clk) begin
+    g1_data <= take_command ? {192'd0, command_data} : in_data;
+  end
+
+  // Grant read on a first beat, a MAP entry or a grant read-back
+  assign g1_reads = g1_valid && g1_op.tag.channel < CHANNELS &&
+                    ((!g1_op.command && g1_op.first) ||
+                     (g1_op.command && (g1_op.code == CMD_MAP_ENTRY || g1_op.code == CMD_GRANT_READ)));
+  assign g1_channel = g1_op.tag.channel;
+  assign g1_macro = g1_channel[5:2];
+  assign g1_address = {g1_channel[1:0], g1_op.tag.list, g1_op.tag.grant};
+  assign read_now = g1_reads && adv_g1;
+
+  // Grant write queue
+
+  logic [N-1:0]        queue_valid;
+  logic [N-1:0][11:0]  queue_key;
+  logic [N-1:0][3:0]   queue_macro;
+  logic [N-1:0][63:0]  queue_data;
+  logic [N-1:0]        drain_candidate;
+  logic [N-1:0]        drain;
+  logic                drain_any;
+  logic [11:0]         drain_key;
+  logic [63:0]         drain_data;
+  logic [3:0]          drain_macro;
+  logic [7:0]          drain_address;
+  logic [MACROS-1:0][63:0] read_data;
+  logic                writeback_valid;
+  logic [11:0]         writeback_key;
+  grant_t              writeback_data;
+  logic [N-1:0]        coalesce;
+  logic [N-1:0]        first_empty;
+  logic [COUNT_BITS-1:0] occupancy;
+
+  // Drain to a macro that G1 is not about to read
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      drain_candidate[e] = queue_valid[e] && !(g1_reads && !hold_g1 && queue_macro[e] == g1_macro);
+    end
+    drain = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (drain_candidate[e]) begin
+        drain = '0;
+        drain[e] = 1'b1;
+      end
+    end
+    drain_any = |drain_candidate;
+    drain_key = '0;
+    drain_data = '0;
+    for (int e = 0; e < N; e++) begin
+      drain_key = drain_key | (drain[e] ? queue_key[e] : 12'd0);
+      drain_data = drain_data | (drain[e] ? queue_data[e] : 64'd0);
+    end
+  end
+
+  assign drain_macro = drain_key[5:2];
+  assign drain_address = {drain_key[1:0], drain_key[6], drain_key[11:7]};
+
+  // Grant macros, channel / 4 picks the macro
+  for (genvar k = 0; k < MACROS; k++) begin : g_bank
+    logic bank_read;
+    logic bank_write;
+    assign bank_read = read_now && g1_macro == k[3:0];
+    assign bank_write = drain_any && drain_macro == k[3:0];
+    ubd_grant_ram u_ram (
+      .clk        (clk),
+      .enable     (bank_read || bank_write),
+      .write      (bank_write),
+      .address    (bank_read ? g1_address : drain_address),
+      .write_data (drain_data),
+      .read_data  (read_data[k])
+    );
+  end
+
+  // Queue a write-back, replacing a pending word of the same entry
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      coalesce[e] = queue_valid[e] && queue_key[e] == writeback_key && !drain[e];
+    end
+    first_empty = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (!queue_valid[e]) begin
+        first_empty = '0;
+        first_empty[e] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic entry_clk;
+    logic load;
+    assign load = writeback_valid && (coalesce[e] || (!(|coalesce) && first_empty[e]));
+    ubd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+    logic [11:0] key_q;
+    logic [63:0] data_q;
+    always_ff @(posedge entry_clk) begin
+      key_q <= writeback_key;
+      data_q <= writeback_data;
+    end
+    assign queue_key[e] = key_q;
+    assign queue_macro[e] = key_q[5:2];
+    assign queue_data[e] = data_q;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[e] <= 1'b0;
+      end else if (load) begin
+        queue_valid[e] <= 1'b1;
+      end else if (drain[e]) begin
+        queue_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    occupancy = '0;
+    for (int e = 0; e < N; e++) begin
+      occupancy = occupancy + COUNT_BITS'(queue_valid[e]);
+    end
+  end
+
+  // G2 stage
+
+  logic              g2_valid;
+  op_t               g2_op;
+  logic [255:0]      g2_data;
+  logic              g2_clk;
+  logic [MACROS-1:0] g2_bank;
+  logic              g2_first;
+  grant_t            g2_held;
+  grant_t            g2_live;
+  grant_t            g2_entry;
+  logic [63:0]       g2_read;
+  logic [N-1:0]      g2_queue_match;
+  logic [63:0]       g2_queue_data;
+  logic              g2_channel_ok;
+  logic [6:0]        g2_list;
+  logic              g2_loaded;
+  logic              g2_defined;
+  logic              g2_cw0;
+  logic              g2_forward;
+  logic [7:0]        g2_slot_pick;
+  logic              g2_used_pick;
+  logic [12:0]       g2_minislot_offset;
+  logic              g2_range_ok;
+  logic [11:0]       g2_key;
+
+  // X3 stage
+
+  logic         x3_valid;
+  op_t          x3_op;
+  logic         x3_clk;
+  grant_t       x3_entry;
+  logic [7:0]   x3_read_slot;
+  logic         x3_lookup;
+  logic [7:0]   x3_new_slot;
+  logic         x3_new_slot_valid;
+
+  // New slot for a codeword 0 in X3
+  assign x3_new_slot = candidate_slot;
+  assign x3_new_slot_valid = candidate_valid;
+  logic         x3_range_ok;
+  logic         x3_loaded;
+  logic         x3_defined;
+  logic         x3_header_ok;
+
+  logic         x3_first_beat;
+  logic         x3_map_entry;
+  logic         x3_cw0;
+  logic [7:0]   x3_forward_slot;
+  logic         x3_forward_used;
+  logic         x3_list_update;
+  logic [11:0]  x3_key;
+  logic [4:0]   x3_bytes_low;
+  logic         x3_uncorrectable;
+
+  // Grant key {grant, list, channel}, as in the codeword tag
+  assign g2_key = {g2_op.tag.grant, g2_op.tag.list, g2_op.tag.channel};
+
+  // Load G2, or a bubble while G1 holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g2_valid <= 1'b0;
+      g2_first <= 1'b0;
+      g2_bank <= '0;
+    end else begin
+      g2_first <= adv_g1;
+      if (adv_x3) begin
+        g2_valid <= adv_g1 && g1_valid;
+        for (int k = 0; k < MACROS; k++) begin
+          g2_bank[k] <= read_now && g1_macro == k[3:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv_g1) begin
+      g2_op <= g1_op;
+    end
+  end
+
+  ubd_clock_gate u_g2_gate (
+    .clk         (clk),
+    .enable      (adv_g1),
+    .test_enable (scan_mode),
+    .gated_clk   (g2_clk)
+  );
+
+  always_ff @(posedge g2_clk) begin
+    g2_data <= g1_data;
+  end
+
+  // Grant word: a pending write-back wins over the macro word
+  always_comb begin
+    g2_read = '0;
+    for (int k = 0; k < MACROS; k++) begin
+      g2_read = g2_read | (g2_bank[k] ? read_data[k] : 64'd0);
+    end
+    for (int e = 0; e < N; e++) begin
+      g2_queue_match[e] = queue_valid[e] && queue_key[e] == g2_key;
+    end
+    g2_queue_data = '0;
+    for (int e = 0; e < N; e++) begin
+      g2_queue_data = g2_queue_data | (g2_queue_match[e] ? queue_data[e] : 64'd0);
+    end
+    g2_live = (|g2_queue_match && |g2_bank) ? grant_t'(g2_queue_data) : grant_t'(g2_read);
+  end
+
+  always_ff @(posedge clk) begin
+    if (g2_first) begin
+      g2_held <= g2_live;
+    end
+  end
+
+  assign g2_entry = g2_first ? g2_live : g2_held;
+
+  assign g2_channel_ok = g2_op.tag.channel < CHANNELS;
+  assign g2_list = {g2_op.tag.channel, g2_op.tag.list};
+  assign g2_cw0 = g2_valid && !g2_op.command && g2_op.first && g2_op.tag.index == 10'd0;
+
+  // Fields of the X3 operation
+  assign x3_key = {x3_op.tag.grant, x3_op.tag.list, x3_op.tag.channel};
+  assign x3_bytes_low = x3_op.tag.bytes[4:0];
+  assign x3_uncorrectable = x3_op.tag.status[1];
+  assign x3_first_beat = x3_valid && !x3_op.command && x3_op.first;
+  assign x3_map_entry = x3_valid && x3_op.command && x3_op.code == CMD_MAP_ENTRY;
+  assign x3_cw0 = x3_op.tag.index == 10'd0;
+  assign x3_list_update = x3_valid && x3_op.command && (x3_op.code == CMD_MAP_BEGIN || x3_op.code == CMD_MAP_END) &&
+                          {x3_op.tag.channel, x3_op.tag.list} == g2_list;
+
+  // List flags, with the MAP command in X3 applied ahead of this operation
+  always_comb begin
+    g2_loaded = g2_channel_ok && list_loaded[g2_list];
+    g2_defined = g2_channel_ok && list_defined[g2_list];
+    if (x3_list_update) begin
+      g2_loaded = x3_op.code == CMD_MAP_END;
+      g2_defined = g2_defined || x3_op.code == CMD_MAP_END;
+    end
+  end
+
+  // Slot of the grant, forwarded from X3 when X3 holds the same grant
+  assign x3_forward_slot = (x3_first_beat && x3_cw0 && !x3_entry.used) ? x3_new_slot : x3_entry.slot;
+  assign x3_forward_used = x3_map_entry ? 1'b0 : ((x3_first_beat && x3_cw0) || x3_entry.used);
+  assign g2_forward = (x3_first_beat || x3_map_entry) && x3_key == g2_key;
+  assign g2_slot_pick = g2_forward ? x3_forward_slot : g2_entry.slot;
+  assign g2_used_pick = g2_forward ? x3_forward_used : g2_entry.used;
+
+  // Read context and leftover of the slot that this operation may continue or close
+  assign g2_lookup = g2_valid && g2_defined && g2_used_pick &&
+                     ((!g2_op.command && g2_op.first) || (g2_op.command && g2_op.code == CMD_MAP_ENTRY));
+  assign g2_slot = g2_slot_pick;
+  assign ctx_read_valid = g2_lookup;
+  assign ctx_read_slot = g2_slot_pick;
+
+  // Minislot range of the grant
+  assign g2_minislot_offset = {1'b0, g2_op.tag.minislot} - {1'b0, g2_entry.first};
+  assign g2_range_ok = !g2_minislot_offset[12] && g2_minislot_offset[11:0] < g2_entry.count;
+
+  assign g2_header = g2_data[63:0];
+
+  // Load X3, taking the write-back of the operation that leaves X3 at the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x3_valid <= 1'b0;
+      x3_lookup <= 1'b0;
+      x3_loaded <= 1'b0;
+      x3_defined <= 1'b0;
+    end else if (adv_x3) begin
+      x3_valid <= g2_valid;
+      x3_lookup <= g2_lookup;
+      x3_loaded <= g2_loaded;
+      x3_defined <= g2_defined;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_op <= g2_op;
+      x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
+      x3_read_slot <= g2_slot_pick;
+      x3_range_ok <= g2_range_ok;
+      x3_header_ok <= g2_header_ok;
+    end
+  end
+
+  ubd_clock_gate u_x3_gate (
+    .clk         (clk),
+    .enable      (adv_x3),
+    .test_enable (scan_mode),
+    .gated_clk   (x3_clk)
+  );
+
+  always_ff @(posedge x3_clk) begin
+    x3_data <= g2_data;
+  end
+
+  // X3 checks
+
+  logic         channel_ok;
+  logic         bytes_ok;
+  logic         base_ok;
+  logic         burst_open;
+  logic         accept0;
+  logic         accept_next;
+  logic         accept;
+  logic         misfit;
+  logic         close;
+  logic         new_burst_way;
+  logic [15:0]  remaining0;
+  logic [15:0]  remaining_next;
+  logic         ends_now;
+  logic [5:0]   last_beat_bytes;
+  context_t     context_new;
+  grant_t       map_entry;
+  logic         fire;
+
+  logic         current_pass;
+  logic [4:0]   current_offset;
+  logic         current_end;
+  logic [7:0]   current_slot;
+  logic [11:0]  current_flow;
+  logic         current_decode;
+  logic         current_header_error;
+
+  logic [4:0]   first_offset;
+  logic [7:0]   first_slot;
+  logic         first_decode;
+  logic         first_header_error;
+
+  assign fire = adv_x3 && x3_valid;
+  assign channel_ok = x3_op.tag.channel < CHANNELS;
+  assign bytes_ok = x3_op.tag.bytes != 11'd0 && x3_op.tag.bytes <= MAX_CODEWORD_BYTES;
+  assign base_ok = channel_ok && bytes_ok && x3_loaded && x3_entry.valid && x3_range_ok;
+
+  // Open burst: its context names this grant and the entry names its slot
+  assign burst_open = x3_lookup && x3_defined && x3_entry.used && x3_read_slot == x3_entry.slot &&
+                      x3_context.open && x3_context.owner == x3_key;
+
+  assign accept0 = x3_first_beat && x3_cw0 && base_ok && !x3_entry.used && x3_new_slot_valid &&
+                   x3_op.tag.bytes >= {6'd0, HEADER_BYTES} && {5'd0, x3_op.tag.bytes} <= x3_entry.bytes;
+  assign accept_next = x3_first_beat && !x3_cw0 && base_ok && burst_open &&
+                       x3_op.tag.index == x3_context.expected &&
+                       {5'd0, x3_op.tag.bytes} <= x3_context.remaining;
+  assign accept = accept0 || accept_next;
+  assign misfit = x3_first_beat && !accept;
+
+  // A misfit or a MAP entry on an open burst closes it as truncated
+  assign close = (misfit || x3_map_entry) && burst_open;
+
+  // Cache way for the slot this operation writes or closes
+  assign new_burst_way = x3_first_beat && x3_cw0 && x3_loaded && channel_ok && !x3_entry.used && x3_new_slot_valid;
+  assign x3_wants_way = new_burst_way || ((x3_first_beat || x3_map_entry) && burst_open);
+
+  // The same request without the context compare, early enough for the X3 hold
+  assign x3_may_want_way = new_burst_way ||
+                           ((x3_first_beat || x3_map_entry) && x3_lookup && x3_entry.used && x3_read_slot == x3_entry.slot);
+  assign x3_way_slot = new_burst_way ? x3_new_slot : x3_read_slot;
+
+  assign remaining0 = x3_entry.bytes - {5'd0, x3_op.tag.bytes};
+  assign remaining_next = x3_context.remaining - {5'd0, x3_op.tag.bytes};
+  assign ends_now = accept0 ? remaining0 == 16'd0 : remaining_next == 16'd0;
+  assign last_beat_bytes = (x3_bytes_low == 5'd0) ? 6'd32 : {1'b0, x3_bytes_low};
+
+  // Context update
+  always_comb begin
+    context_new = x3_context;
+    if (accept0) begin
+      context_new = '0;
+      context_new.owner = x3_key;
+      context_new.open = remaining0 != 16'd0;
+      context_new.expected = 10'd1;
+      context_new.remaining = remaining0;
+      context_new.leftover = x3_bytes_low - HEADER_BYTES;
+      context_new.decode = x3_uncorrectable;
+      context_new.header = !x3_header_ok;
+    end else if (accept_next) begin
+      context_new.open = remaining_next != 16'd0;
+      context_new.expected = x3_op.tag.index + 10'd1;
+      context_new.remaining = remaining_next;
+      context_new.leftover = x3_context.leftover + x3_bytes_low;
+      context_new.decode = x3_context.decode || x3_uncorrectable;
+    end else begin
+      context_new.open = 1'b0;
+    end
+  end
+
+  assign ctx_write_valid = fire && (accept || close);
+  assign ctx_write_slot = accept0 ? x3_new_slot : x3_read_slot;
+  assign ctx_write_data = context_new;
+
+  // Grant write-back: slot and used bit, or the new MAP entry
+  always_comb begin
+    map_entry = grant_t'(x3_data[63:0]);
+    map_entry.spare = 2'd0;
+    map_entry.slot = 8'd0;
+    map_entry.used = 1'b0;
+    map_entry.valid = map_entry.count != 12'd0 && map_entry.bytes >= 16'd9;
+  end
+
+  always_comb begin
+    writeback_key = x3_key;
+    writeback_data = map_entry;
+    if (x3_first_beat) begin
+      writeback_data = x3_entry;
+      writeback_data.used = 1'b1;
+      writeback_data.slot = x3_new_slot;
+    end
+  end
+
+  assign writeback_valid = fire && (accept0 || (x3_map_entry && channel_ok));
+
+  // Take the allocator's candidate when codeword 0 is accepted; the next candidate is already another slot
+  assign slot_take = fire && accept0;
+
+  // Remember the codeword for its later beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_pass <= 1'b0;
+    end else if (fire && x3_first_beat) begin
+      current_pass <= accept;
+    end
+  end
+
+  assign first_offset = (accept0 ? 5'd24 : x3_context.leftover);
+  assign first_slot = accept0 ? x3_new_slot : x3_read_slot;
+  assign first_decode = context_new.decode;
+  assign first_header_error = context_new.header;
+
+  always_ff @(posedge clk) begin
+    if (fire && x3_first_beat) begin
+      current_offset <= first_offset;
+      current_end <= ends_now;
+      current_slot <= first_slot;
+      current_flow <= x3_entry.flow;
+      current_decode <= first_decode;
+      current_header_error <= first_header_error;
+    end
+  end
+
+  // Operation for M4
+  always_comb begin
+    x3_to_m4 = accept || close || (x3_valid && !x3_op.command && !x3_op.first && current_pass);
+    x3_close = close;
+    x3_header_strip = accept0;
+    x3_beat_bytes = close ? 6'd0 : (x3_op.last ? last_beat_bytes : 6'd32);
+    if (x3_first_beat || x3_map_entry) begin
+      x3_offset = first_offset;
+      x3_end = x3_op.last && ends_now;
+      x3_slot = first_slot;
+      x3_flow = x3_entry.flow;
+      x3_decode = first_decode;
+      x3_header_error = first_header_error;
+    end else begin
+      x3_offset = current_offset;
+      x3_end = x3_op.last && current_end;
+      x3_slot = current_slot;
+      x3_flow = current_flow;
+      x3_decode = current_decode;
+      x3_header_error = current_header_error;
+    end
+  end
+
+  // Sequence table access
+  always_comb begin
+    x3_seq_request = accept0 || (x3_valid && x3_op.command && (x3_op.code == CMD_SEQ_WRITE || x3_op.code == CMD_SEQ_READ));
+    x3_seq_kind = SEQ_CHECK;
+    x3_seq_flow = x3_entry.flow;
+    if (x3_op.command) begin
+      x3_seq_kind = (x3_op.code == CMD_SEQ_WRITE) ? SEQ_WRITE : SEQ_READ;
+      x3_seq_flow = x3_key;
+    end
+  end
+
+  assign x3_seq_number = {x3_data[4:0], x3_data[15:8]};
+  assign x3_seq_header_ok = x3_header_ok;
+  assign x3_seq_value = {x3_data[15], x3_data[12:0]};
+
+  // List flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_loaded <= '0;
+      list_defined <= '0;
+    end else if (fire && x3_op.command && channel_ok) begin
+      if (x3_op.code == CMD_MAP_BEGIN) begin
+        list_loaded[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b0;
+      end
+      if (x3_op.code == CMD_MAP_END) begin
+        list_loaded[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b1;
+        list_defined[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b1;
+      end
+    end
+  end
+
+  // Misfit count and grant read-back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      misfit_valid <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      misfit_valid <= fire && misfit;
+      rsp_valid <= fire && x3_op.command && x3_op.code == CMD_GRANT_READ;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      misfit_channel <= x3_op.tag.channel;
+      rsp_data <= channel_ok ? x3_entry : 64'd0;
+    end
+  end
+
+  // Write queue admission
+
+  logic g1_grant_writer;
+  logic g1_seq_writer;
+  logic [COUNT_BITS-1:0] grant_inflight;
+  logic [COUNT_BITS-1:0] seq_inflight;
+
+  // Codeword 0 writes both tables, MAP entries the grant table, SEQ writes the sequence table
+  function automatic logic codeword0(input logic command, input logic first, input logic [9:0] index);
+    return !command && first && index == 10'd0;
+  endfunction
+
+  assign g1_grant_writer = g1_valid && (codeword0(g1_op.command, g1_op.first, g1_op.tag.index) ||
+                                        (g1_op.command && g1_op.code == CMD_MAP_ENTRY));
+  assign g1_seq_writer = g1_valid && (codeword0(g1_op.command, g1_op.first, g1_op.tag.index) ||
+                                      (g1_op.command && g1_op.code == CMD_SEQ_WRITE));
+  assign grant_inflight = occupancy +
+                          COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_MAP_ENTRY))) +
+                          COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || x3_map_entry));
+  assign seq_inflight = sequence_pending +
+                        COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_SEQ_WRITE))) +
+                        COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || (x3_op.command && x3_op.code == CMD_SEQ_WRITE)));
+
+  // Keep a writer in G1 until both write queues have room for it
+  assign hold_g1 = (g1_grant_writer && grant_inflight >= COUNT_BITS'(N)) ||
+                   (g1_seq_writer && seq_inflight >= COUNT_BITS'(N));
+
+endmodule

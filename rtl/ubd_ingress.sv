@@ -1,0 +1,95 @@
+// Codeword ingress buffer
+module ubd_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_mode,
+  input  logic [255:0] cw_tdata,
+  input  logic         cw_tlast,
+  input  logic [47:0]  cw_tuser,
+  input  logic         cw_tvalid,
+  output logic         cw_tready,
+  input  logic         init_busy,
+  input  logic         pop,
+  output logic         head_valid,
+  output logic [255:0] head_data,
+  output logic [47:0]  head_tag,
+  output logic         head_first,
+  output logic         head_last
+);
+
+  localparam int ENTRY_BITS = 256 + 48 + 2;
+
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  ready_q;
+  logic                  expect_first;
+  logic                  push;
+  logic                  load_head;
+  logic                  load_tail;
+  logic                  head_clk;
+  logic                  tail_clk;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] head_q;
+  logic [ENTRY_BITS-1:0] tail_q;
+
+  assign push = cw_tvalid & ready_q;
+  assign incoming = {expect_first, cw_tlast, cw_tuser, cw_tdata};
+
+  // Count entries
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      ready_q <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      count <= count_next;
+      ready_q <= !init_busy && count_next != 2'd2;
+      if (push) begin
+        expect_first <= cw_tlast;
+      end
+    end
+  end
+
+  // Fill the head first, the tail only behind a waiting head
+  assign load_head = (push && (count == 2'd0 || pop)) || (pop && count == 2'd2);
+  assign load_tail = push && count == 2'd1 && !pop;
+
+  ubd_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_mode),
+    .gated_clk   (head_clk)
+  );
+
+  ubd_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (load_tail),
+    .test_enable (scan_mode),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= (count == 2'd2) ? tail_q : incoming;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_q <= incoming;
+  end
+
+  assign cw_tready = ready_q & rst_n;
+  assign head_valid = count != 2'd0;
+  assign head_data = head_q[255:0];
+  assign head_tag = head_q[303:256];
+  assign head_last = head_q[304];
+  assign head_first = head_q[305];
+
+endmodule

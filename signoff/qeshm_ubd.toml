@@ -1,0 +1,40 @@
+# Qeshm-UBD revision A sign-off configuration
+
+include = "signoff/qeshm_ubd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/qeshm_ubd/1_synth.v"
+odb = "build/qeshm_ubd/6_final.odb"
+gds = "build/qeshm_ubd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qeshm_ubd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qeshm_ubd_shift.sdc"]
+
+# Own models, since the kit's are missing or OR their writes
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
