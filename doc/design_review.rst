@@ -8,6 +8,12 @@ fault below was shown with a failing case, and the plan was corrected before
 the specification was written. Findings R1 to R13 come from that reading, and
 S1 to S5 from a second reading of the corrected plan.
 
+The design as built departs from the corrected plan in four ways that change
+the architecture. Rows D1 to D4 give each departure with the case that it
+must still meet. Rows M1 to M4 are faults that the protocol models found in
+the plan, with what the design does about each. Qeshm-UBD specification,
+sections Pipeline, Burst rules and Protocol models, gives the detail.
+
 The same reading found these sound: the codeword tag fits ``cw_tuser`` with a
 bit to spare, the address maps cover 48 channels, 256 slots and 4,096 flows,
 the macro area and outline, the macro rows' share of the edges, the pins on
@@ -15,8 +21,8 @@ each edge, the first-word latency, slot exhaustion without a stall, the IR
 estimate and the flop count. Qeshm-UBD specification gives the figures.
 
 The last column names the test or run that covers each case. Bench runs are
-runs of the top-level testbench, selected by ``+test=NAME``. The Murphi models
-are run by ``make model``.
+runs of the top-level testbench, selected by ``+test=NAME``. Model runs are
+the Murphi runs of ``make model``, named as in its log.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -196,3 +202,107 @@ are run by ``make model``.
        ``burst_tkeep`` at 0, ``burst_tlast`` and the truncated flag.
      - bench ``misfit`` (a misfit after a 40-byte codeword 0) and
        ``mapload`` (a load that closes such a burst)
+   * - D1
+     - The slot is taken when X3 accepts codeword 0, instead of being
+       reserved at G2. Burst P's codeword 0 is in X3 while burst Q's is in
+       G2. If Q were given the slot that P takes, the two bursts would share
+       it, as in R1.
+     - serious
+     - The allocator keeps one candidate in a register and searches for the
+       lowest free slot other than it. When X3 takes the candidate, the
+       successor loads at the same edge, so Q takes a different slot one
+       cycle later. A dropped codeword 0 takes nothing and returns nothing.
+       A later codeword of P in G2 gets the candidate by the forward from
+       X3. R1 still holds.
+     - bench ``review`` (R1 case, ``FREE_SLOTS`` at 254) and ``misfit`` (a
+       dropped codeword 0 just before a good one with one slot free). The
+       model ``burst_protocol`` checks the reservation at G2, not this take.
+   * - D2
+     - S2's fix gives each of the 12 grant and 2 sequence macros a queue of
+       ``CACHE_ENTRIES`` entries, about 7,000 flops, well above the cell
+       estimate. A shared queue must still never overflow, and must not
+       stall S2's six bursts on one macro.
+     - serious
+     - One grant queue and one sequence queue of ``CACHE_ENTRIES`` entries,
+       about 1,300 flops together. A write to a queued word replaces it.
+       Each cycle drains the lowest entry whose macro is not about to be
+       read. A writer leaves G1 only while the queued entries and the
+       writers ahead of it in the pipeline are fewer than ``CACHE_ENTRIES``.
+       A held G1 reads nothing, so an entry drains in that cycle.
+     - bench ``review`` (S2, ``excess_stall_cycles`` at 0) and
+       ``workload``; model ``burst_queue_stall``, ``one_entry_buffer`` and
+       ``without_end_bubble``
+   * - D3
+     - In the plan the sequence word is read at G2 and written after H5, so
+       up to four updates of one word can lie between a read and its write,
+       and each must be merged per lane (R2). X3 also needs the HCS result
+       to set the context's header flag.
+     - serious
+     - The HCS is checked at G2 and carried to X3. The sequence word is read
+       as X3 advances and checked and updated in M4, the table's only
+       writer. The operation directly behind finds that update in the
+       sequence queue when it captures its word. ``SEQ`` writes and reads
+       take the same path in order. H5 becomes the egress output register.
+     - bench ``header`` (flows sharing one word, one flow back to back,
+       ``SEQ`` writes between) and ``review`` (R2 case)
+   * - D4
+     - A MAP write, or the MAP's read of the old entry, meets a codeword on
+       the same entry between G1 and X3 (R3, M2). The plan's fix is a set
+       of waits at each grant macro, and at the lowest priority a MAP write
+       can wait without bound under full ingress.
+     - serious
+     - MAP, ``SEQ`` and ``GRANT`` commands enter G1 between codewords and
+       pass every stage in order. ``MAP_ENTRY`` reads at G1 and decides at
+       X3 with the same merge and forward as a codeword, which closes R3's
+       window. Each command costs one ingress cycle and waits at most for
+       the codeword in G1.
+     - bench ``mapload`` (a load aimed at a grant in flight at every
+       offset) and ``mixed``; model ``without_map_wait``,
+       ``without_map_close`` and ``without_map_read_wait``, which check the
+       plan's rules
+   * - M1
+     - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
+       with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with
+       read data from before codeword 0's write-back drained, and the
+       drained entry has left the queue. Codeword 1 is checked against an
+       entry without its slot and is dropped.
+     - serious
+     - G2 merges the queue into the grant word in its capture cycle and
+       holds the merged word, so a later drain changes nothing. No
+       write-back enters the queue while G2 is held, since X3 writes back
+       only as it advances. The sequence word and the leftover fill are
+       captured the same way.
+     - model ``without_drain_update``; bench ``backpressure``
+       (``burst_tready`` low for one cycle at each offset 0 to 10 from
+       codeword 0, full 88-byte burst expected)
+   * - M2
+     - The MAP's read of the old entry is made before a codeword 0 on that
+       entry is accepted. The codeword's write-back then sets the slot, the
+       MAP write replaces the entry without closing the burst, and the slot
+       is lost for good.
+     - serious
+     - The read, close and write of an entry are one ``MAP_ENTRY``
+       operation in the pipeline (D4).
+     - model ``without_map_read_wait``; bench ``mapload`` (the header beat
+       at every ``clk_sched`` offset from 40 cycles before a one-beat
+       codeword 0 to 40 after, ending with the new entry unused and
+       ``FREE_SLOTS`` at 256)
+   * - M3
+     - A codeword one stage behind its burst's previous codeword reads the
+       context before that update is written, and one two stages behind
+       reads in the cycle of the write, where the macro returns an unknown
+       value.
+     - serious
+     - The word used at X3 is the newest of the update being written, the
+       update that was being written in the read cycle, and the macro word.
+     - model ``without_context_bypass_m4`` and
+       ``without_context_bypass_write``; bench ``review`` (one-beat
+       codewords A0 A1 A2 A3, and A0 B0 A1 A2 A3, back to back)
+   * - M4
+     - Two ways hold the slots of the operations in G2 and M4, and the
+       operation in X3 misses and needs a way. Both ways are protected from
+       eviction, so none can be chosen and the pipeline stops.
+     - minor
+     - ``CACHE_ENTRIES`` must be at least 3, which the specification states.
+       The range 4 to 7 meets it. No elaboration check enforces it.
+     - model ``two_entries``

@@ -364,7 +364,7 @@ its opcode. Fields not named are ignored.
    * - 0x03 register read
      - 1
      - 55:48 tag, 47:32 first address, 4:0 count less 1. Reads 1 to 32
-       consecutive addresses.
+       consecutive addresses, wrapping from 0xFFFF to 0x0000.
 
 .. list-table:: MAP entry format (bits of a MAP load beat and of a grant entry)
    :header-rows: 1
@@ -420,9 +420,10 @@ beat for each address, the last with ``cfg_m_tlast``.
 A grant entry read from a list that has not been loaded since the last core
 reset has an undefined value.
 
-Requests are carried out in the order they arrive. The design gives MAP
-writes to a grant macro the cycles that codewords leave free, so a MAP load
-has no upper bound on its duration while codewords keep the macro busy. A register read that
+Requests are carried out in the order they arrive. A MAP load and every
+read of ``SEQ`` or ``GRANT`` and write of ``SEQ`` are carried out in the core
+pipeline between codewords, one cycle for each entry or address, so each
+waits at most for the codeword that is entering the pipeline. A register read that
 follows a register write or a MAP load returns the values that they left.
 Responses leave in the order of their reads.
 
@@ -447,7 +448,8 @@ it or to a read-only register are ignored.
    * - 0x0001
      - ``STATUS``
      - RW1C
-     - bit 0: a malformed packet was seen; bit 1 (RO): the sequence table is
+     - bit 0: a malformed packet was seen (a clear in the same cycle as a new
+       malformed packet leaves it set); bit 1 (RO): the sequence table is
        being cleared after a core reset
    * - 0x0002
      - ``FREE_SLOTS``
@@ -493,7 +495,9 @@ Throughput and latency
 The design accepts one ingress beat and sends one egress word per cycle while
 ``burst_tready`` is high and no more than ``CACHE_ENTRIES`` (6) bursts are
 open at once. Codewords may be back to back and of any length. Each burst end
-may cost one cycle of ``cw_tready`` low. With more bursts open, the design
+may cost one cycle of ``cw_tready`` low, and so may each cycle that a
+configuration request spends in the core pipeline (see Configuration
+packets). With more bursts open, the design
 stays correct and may hold ``cw_tready`` low.
 
 The first word of a burst leaves at most 10 cycles after codeword 0's first
@@ -521,7 +525,8 @@ and ``burst_tvalid`` are low.
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - Every open burst is dropped without a last word, all slots are free,
+     - Every open burst is dropped without a last word, words not yet
+       sent on ``burst_tdata`` are lost, all slots are free,
        and every list is unloaded. Misfit counters and ``STATUS`` are
        cleared. The sequence table is cleared to unset entries, which takes
        up to 300 ``clk_core`` cycles after the reset ends; ``cw_tready``

@@ -21,191 +21,463 @@ sizes follow.
 Pipeline
 --------
 
-A codeword moves through seven stages on ``clk_core``. Every stage holds one
-256-bit beat with its tag. Egress backpressure stalls every stage, while a
-write-back or an eviction that must wait holds only the stages up to its
-own.
+The core (``ubd_core``) is one in-order pipeline of seven stages on
+``clk_core``. Every operation passes every stage in order. An operation is
+either one beat of a codeword or one configuration command. The stages move
+in lock step. A stage that must wait holds itself and every stage behind it,
+and the stage ahead of it receives a bubble. No operation ever overtakes
+another, so a bypass only has to look at the operation directly ahead of it
+and at the write queues.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
-   :widths: 8 20 72
+   :widths: 8 24 68
 
    * - stage
      - unit
      - work
    * - I0
      - ingress
-     - Two-entry skid buffer, so that ``cw_tready`` comes from a flop. Marks
-       the first and last beat of each codeword.
+     - Two-entry buffer behind ``cw_tready``. Marks the first beat of each
+       codeword.
    * - G1
      - grant resolver
-     - On a codeword's first beat, reads grant entry {channel[1:0], list,
-       grant} in grant macro channel / 4.
+     - Inserts a waiting command between codewords. Issues the grant macro
+       read for a first beat, a ``MAP_ENTRY`` or a ``GRANT_READ``.
    * - G2
-     - grant resolver, slot allocator
-     - Captures the read through a 12:1 multiplexer on a registered one-hot
-       select, merges pending write-backs, and checks the entry's valid bit
-       and minislot range. Codeword 0 takes and reserves a free slot. A later
-       codeword takes the slot from the entry, or from X3 or the write queue
-       when the write-back has not landed. Issues the context read, the
-       leftover read when the slot misses the cache tags, and for codeword 0
-       the sequence read.
+     - grant resolver, header checker
+     - Merges the grant word with the write queue and takes the slot,
+       forwarded from X3 where needed. Checks the minislot range and the HCS.
+       Issues the context read, looks up the cache tags and issues the
+       leftover read on a miss.
    * - X3
-     - context engine
-     - Decides the fit of Qeshm-UBD interface, section Grants and fit, and
-       the owner check below. Accepts or drops the codeword. A dropped
-       codeword 0 returns its slot. An accepted codeword 0 sends the slot and
-       the used bit to the grant macro's write queue.
+     - grant resolver, slot allocator, context engine, leftover cache
+     - Decides accept, misfit or close. Takes a slot for an accepted
+       codeword 0, updates the context, queues the grant write-back, picks
+       and fills the cache way, and issues the sequence read.
    * - M4
-     - concatenator, leftover cache
-     - Finds the burst's leftover bytes, rotates the beat by the leftover
-       count and merges the two. Emits a word when 32 bytes are ready. At the
-       codeword's last beat it stores the new leftover and writes the context.
+     - concatenator, leftover cache, header checker
+     - Rotates the beat and merges it with the burst's leftover bytes,
+       writes the new leftover back into the way, checks and updates the
+       sequence number, ends the burst and releases its slot.
    * - H5
-     - header checker
-     - Checks the HCS of codeword 0 and its sequence number, keeps the
-       result of each open burst, and sets the flags on its last word.
+     - egress
+     - Output register of the word with its byte enables, slot and flags.
    * - E6
      - egress
-     - Two-entry skid buffer. Drives ``burst_tid``, ``burst_tuser``,
-       ``burst_tkeep`` and ``burst_tlast``, and the flush word at a burst's
-       end.
+     - Two-entry buffer that drives the ``burst_*`` ports.
 
-The first egress word of a burst needs the 24 payload bytes of beat 0 and 8
-bytes of beat 1, so it reaches ``burst_tdata`` seven or eight cycles after
-codeword 0's first beat is accepted. The interface allows 10, which leaves
-room for one more register after a macro read if placed timing asks for it.
+A burst's first word needs the 24 payload bytes of beat 0 and 8 bytes of
+beat 1. It leaves on ``burst_tdata`` seven cycles after codeword 0's first
+beat is accepted, against the limit of 10 in Qeshm-UBD interface, section
+Throughput and latency. The three spare cycles leave room for one more
+register after a macro read if placed timing asks for it.
+
+Pipeline control
+~~~~~~~~~~~~~~~~
+
+Four signals control the pipeline. Each is built from registers through a
+few gates, so that the large enable fan-out starts early in the cycle.
+
+.. list-table:: Pipeline control
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - signal
+     - asserted when
+     - effect
+   * - ``stall_all``
+     - H5 holds a word and E6 is full
+     - every stage holds
+   * - ``hold_m4``
+     - M4 holds a burst end that needs a second word
+     - G1 to M4 hold, H5 takes the second word
+   * - ``hold_x3``
+     - X3 needs a victim way while the eviction buffer is full
+     - G1 to X3 hold, M4 takes a bubble
+   * - ``hold_g1``
+     - G1 holds a table writer and a write queue could overflow
+     - G1 holds, G2 takes a bubble
+
+``adv_m4`` is ``!stall_all && !hold_m4``, and ``adv_x3`` is
+``adv_m4 && !hold_x3``. The G2 and X3 registers both load on ``adv_x3``, so
+the operation in X3 always leaves in the cycle in which the operation in G2
+arrives. This keeps every forwarding path to one step.
+
+The ingress buffer absorbs a hold of one cycle without lowering
+``cw_tready``, because its ready flop looks at the count after the current
+cycle. Egress backpressure fills E6 first, then ``stall_all`` stops the
+pipeline, and then I0 fills and ``cw_tready`` falls.
+
+Macro read data
+~~~~~~~~~~~~~~~
+
+Read data of a macro counts as valid only in the cycle after the access, as
+in the kit's models. A stage issues a grant, leftover or sequence read only
+in the cycle in which it advances, so a held stage never keeps a single-port
+macro busy and never blocks a write queue from draining. The context macros
+have a read port of their own, which G2 uses in every cycle in which it holds
+a lookup.
+
+Every read is captured in the first cycle after the access, merged there with
+whatever pending write covers the same word, and the merged word is held
+while the stage waits:
+
+- G2 keeps the grant word, merged with the grant write queue,
+- X3 keeps the context word, merged with the context updates in flight, and
+  the leftover fill, taken from the eviction buffer when it holds the slot,
+- M4 keeps the sequence word, merged with the sequence write queue.
+
+The merge happens once, in the capture cycle. A queue entry that drains into
+its macro while the stage is held therefore changes nothing, as the held word
+already contains it. No new write to the same word can arrive while the stage
+is held, since every writer sits at or ahead of the reader in the pipeline and
+stands still with it.
 
 Same-cycle merge
 ~~~~~~~~~~~~~~~~
 
 When a codeword's first beat reaches M4 in the cycle after its burst's
 previous codeword's last beat, it merges with that codeword's leftover in the
-same cycle. The new offset is the previous offset plus the last beat's byte
-count, modulo 32. The slot is compared with the M4 register and with the
-cache tags, and a bypass selects the carry ahead of the rotator. Because the
-next codeword's offset can be computed from the tag's byte count when a
-codeword starts, the add is on the path only after a one-beat codeword. This
-path and the rotator's five multiplexer levels are the critical path of the
-design.
+same cycle. The design meets this without an add in M4. X3 computes the new
+offset from the context word, which is forwarded from the update of the
+codeword ahead, so M4 receives the rotate amount and byte masks in registers.
+There is no separate carry register. The burst's cache way is the carry. The
+previous codeword's last beat writes its leftover into the way at the end of
+its M4 cycle, and the next codeword's first beat reads the same way in the
+following cycle. The critical path in M4 is the way multiplexer, the merge
+multiplexer and the way register, beside the rotator's five multiplexer
+levels.
 
-Codeword 0 enters the rotator at offset -8, which strips the 8-byte segment
-header. H5 takes the header bytes from the same beat before the strip.
+Operations and commands
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Macro read data
-~~~~~~~~~~~~~~~
+The configuration engine hands the core one command at a time. A command
+waits in a one-entry buffer (``cmd_ready`` is the buffer's empty flag, and is
+low during the sequence table clear). It enters G1 only between codewords,
+ahead of a first beat that may be waiting, so the beats of one codeword are
+never separated. A command carries its grant key in the tag's channel, list
+and grant fields and its data in the low 64 bits of the beat. The core acts
+only on the ``cmd_valid`` and ``cmd_ready`` handshake, because ``cmd_valid``
+can fall without one when a scheduler reset hits a pending command.
 
-Read data of a macro counts as valid only in the cycle after the access, as
-in the kit's models. Every read (grant, context, leftover and sequence) is
-captured in a register in that cycle and held there while the pipeline
-stalls. A macro is free for other requesters from the cycle after its read,
-even when the pipeline stands still.
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 18 22 36 24
+
+   * - command
+     - G1
+     - X3
+     - M4
+   * - ``MAP_BEGIN``
+     -
+     - clears the list's loaded flag
+     -
+   * - ``MAP_ENTRY``
+     - reads the old entry
+     - closes a burst open on it, queues the new entry
+     - sends the truncated last word if it closed a burst
+   * - ``MAP_END``
+     -
+     - sets the list's loaded and defined flags, answers on ``rsp_valid``
+     -
+   * - ``SEQ_WRITE``
+     -
+     - issues the sequence read
+     - writes the lane through the sequence queue
+   * - ``SEQ_READ``
+     -
+     - issues the sequence read
+     - returns the lane on ``rsp_data[15:0]``
+   * - ``GRANT_READ``
+     - reads the entry
+     - returns the entry, with any pending write-back, on ``rsp_data``
+     -
+
+Because MAP writes travel through X3 in order with the codewords, the window
+in which a MAP write could meet a codeword's grant read and write-back does
+not exist. A codeword ahead of a ``MAP_ENTRY`` has written back before the
+entry's decision, and that decision sees the write-back through the
+forwarding path. A codeword behind it reads the new entry from the write
+queue. Codewords behind ``MAP_BEGIN`` see the list unloaded, so they are
+misfits until ``MAP_END`` has passed X3.
+
+A ``MAP_ENTRY`` takes part in the close check only if its list has been
+loaded completely since the last core reset (the list's defined flag).
+Entries written before a core reset can name slots of bursts that the reset
+dropped, and those must not be closed again.
 
 Units
 -----
 
 .. list-table:: Units
    :header-rows: 1
+   :widths: 26 74
+
+   * - unit (module)
+     - contents
+   * - ingress (``ubd_ingress``)
+     - two-entry buffer, first-beat flag
+   * - grant resolver (``ubd_grant_resolver``)
+     - command buffer and insertion, 12 grant macros behind
+       ``ubd_grant_ram``, one grant write queue, slot forwarding, 96
+       list-loaded and 96 list-defined flags, the fit checks and the
+       decision at X3, the misfit pulse
+   * - slot allocator (``ubd_slot_allocator``)
+     - 256-bit free map, candidate register, free-slot count
+   * - context engine (``ubd_context_engine``)
+     - 2 two-port context macros behind ``ubd_context_ram``, the bypass of
+       updates between read and write
+   * - leftover cache (``ubd_leftover_cache``)
+     - ``CACHE_ENTRIES`` ways, age matrix for the least recently used way,
+       eviction buffer, 4 leftover macros behind ``ubd_leftover_ram``
+   * - concatenator (``ubd_concatenator``)
+     - 32-position byte rotator, merge with the way, header strip, word and
+       last-word generation
+   * - header checker (``ubd_header_checker``)
+     - HCS check, 2 sequence macros behind ``ubd_sequence_ram``, one
+       sequence write queue, the table clear after a core reset
+   * - egress (``ubd_egress``)
+     - H5 output register, E6 two-entry buffer
+   * - configuration (``ubd_config_port``, ``ubd_config_engine``,
+       ``ubd_config_registers``, ``ubd_misfit_counter``)
+     - packet trackers and abort beat, packet parser, MAP loader, read
+       sequencer, register file with 48 misfit counters
+   * - crossing (``ubd_async_fifo``, ``ubd_sync``, ``ubd_reset_sync``)
+     - two asynchronous FIFOs, pointer synchronizers, four reset
+       synchronizers
+
+The ``clk_sched`` domain holds only the configuration ports, the open-packet
+trackers and the scheduler halves of the two FIFOs. Everything else is on
+``clk_core``. Every clock gate is an ``ubd_clock_gate`` with ``scan_mode`` on
+its test enable.
+
+Word formats
+------------
+
+The grant entry has the MAP entry format of Qeshm-UBD interface, section
+Configuration packets. Bits 63:62 are 0. A MAP write stores the entry with
+the used bit and the slot at 0 and the valid bit computed (count not 0 and
+bytes at least 9). The slot write-back of an accepted codeword 0 sets the
+used bit and the slot.
+
+.. list-table:: Context word (one per slot)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 11:0
+     - owner, the grant key {grant, list, channel} in the layout of
+       ``cw_tuser[11:0]``
+   * - 12
+     - open, set while the burst has bytes to come, cleared when it ends or
+       is closed
+   * - 22:13
+     - expected codeword index
+   * - 38:23
+     - bytes of the grant still to come
+   * - 43:39
+     - leftover count, the payload bytes received so far modulo 32
+   * - 44
+     - decode flag so far
+   * - 45
+     - header flag
+   * - 63:46
+     - 0
+
+.. list-table:: Leftover word (cache way and leftover macro word)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 247:0
+     - leftover bytes 0 to 30
+   * - 248
+     - sequence flag of the burst
+   * - 255:249
+     - 0 in the macro, not kept in a way
+
+A cache way holds a valid bit, an 8-bit slot tag and bits 248:0 of the
+leftover word. The eviction buffer holds the same three fields.
+
+A sequence word of 128 bits holds eight lanes of 16 bits. Lane
+``flow[2:0]`` of word ``flow[10:3]`` in macro ``flow[11]`` belongs to the
+flow. In a lane, bit 15 is the set flag and bits 12:0 the expected number.
+Bits 14:13 are 0.
+
+.. list-table:: Write queue entries
+   :header-rows: 1
    :widths: 22 78
 
-   * - unit
-     - contents
-   * - ingress
-     - skid buffer, beat and codeword framing
-   * - grant resolver
-     - 12 grant macros behind wrappers, the access arbiter and write queue of
-       each macro, 96 list-loaded flags in flops, the fit checks
-   * - slot allocator
-     - 256-bit free map. The two lowest free slots are found a cycle ahead,
-       and a slot is reserved when G2 hands it out.
-   * - context engine
-     - 2 two-port context macros, bypass of updates between read and write,
-       owner check
-   * - concatenator
-     - 32-position byte rotator, merge, carry register, header strip
-   * - leftover cache
-     - ``CACHE_ENTRIES`` entries in flops (slot tag, byte count, 31 bytes),
-       least-recently-used victim, one eviction buffer, 4 leftover macros
-   * - header checker
-     - CRC-16, 2 sequence macros with their write queues, a bypass on the
-       word address with a merge per 16-bit lane, the sequence table clear
-       after a core reset
-   * - egress
-     - skid buffer, tags, flush word
-   * - configuration engine
-     - packet parser, register file, 48 misfit counters, MAP loader,
-       read-back, response builder
-   * - clock-domain crossing
-     - two asynchronous FIFOs (65 bits, 16 deep, Gray pointers), the
-       ``clk_sched`` half of the configuration path with its open-packet
-       tracking, reset synchronizers
+   * - queue
+     - entry
+   * - grant write queue
+     - valid bit, grant key (12 bits, which give the macro
+       ``channel[5:2]`` and the address {channel[1:0], list, grant}), the
+       whole 64-bit grant word
+   * - sequence write queue
+     - valid bit, word address ``flow[11:3]`` (9 bits, bit 8 picks the
+       macro), the whole 128-bit word
 
-The ``clk_sched`` domain holds only the configuration ports, the FIFO halves
-on that side and the open-packet tracking. Everything else is on
-``clk_core``.
+A FIFO word of the configuration path is 65 bits, the 64 data bits of the
+beat and its ``tlast``.
 
 Burst rules
 -----------
 
-The rules below are the design's view of Qeshm-UBD interface, sections
-Grants and fit and Bursts. Where the two seem to differ, the interface
-governs.
+The rules below are the design's view of Qeshm-UBD interface, sections Grants
+and fit and Bursts. Where the two seem to differ, the interface governs.
 
-Opening a burst. A burst opens when its codeword 0 is accepted at X3. G2
-hands out the lowest free slot and reserves it at once, so that back-to-back
-codeword 0s get different slots. The search keeps the two lowest free slots
-ready a cycle ahead for that reason. If X3 drops the codeword, the slot
-returns to the free map. An accepted codeword 0 writes the slot and a used
-bit into its grant entry. The context word of the slot records the owner
-grant {channel, list, grant}, the next codeword index, the bytes so far, the
-leftover count and the decode flag.
+Opening a burst. The slot allocator keeps one candidate slot in a register.
+When X3 accepts a codeword 0, it takes the candidate at the X3 edge. A
+balanced tree finds the lowest free slot other than the candidate, so a
+candidate taken in one cycle has a different successor in the next, and
+back-to-back codeword 0s get different slots. No slot is held for a codeword
+that is then dropped, so nothing has to be returned. The new context records
+the owner grant, expected index 1, the bytes still to come, the leftover
+count and the decode and header flags. The grant write-back sets the used bit
+and the slot.
 
-Later codewords. A later codeword finds its slot in the grant entry. When it
-follows its codeword 0 closely, the write-back may not have reached the
-macro, so G2 takes the slot forwarded from X3 or from the write queue,
-matched on {channel, list, grant}. X3 accepts the codeword only if its slot
-is allocated and the context's owner is its grant. This holds even where a
-stale grant entry names a slot that a core reset has freed.
+Later codewords. G2 needs the slot of the burst that the operation may
+continue or close. When X3 holds an operation of the same grant, the slot
+comes from X3: the candidate that X3's codeword 0 takes if it is accepted, or
+X3's entry slot. Otherwise it is the slot of the merged grant word. At X3 the
+entry is patched with the write-back of the operation that leaves X3 at the
+same edge.
 
-One grant, one burst. Codeword 0 of a used grant is a misfit, so a duplicate
-codeword 0 never opens a second burst or loses a slot. The used bit is
-cleared only when a MAP load writes the entry again.
+Open burst. A burst is open on a grant when its entry is used, the slot read
+at G2 is the entry's slot, and the context of that slot is open and owned by
+the grant. The owner check matters without any reset too. A burst ends, its
+slot goes to a burst of another grant, and a late codeword of the first
+grant then finds its entry used with that slot and an open context.
 
-Ending a burst. A burst ends when its bytes so far reach the grant's bytes.
-Its slot is freed in the cycle after its last word leaves M4. The burst's
-header and sequence results, kept at H5, go out on that word.
+Accepting. A codeword is accepted by the fit rules of the interface.
+Codeword 0 needs an unused entry and a valid candidate. Codeword *k* needs an
+open burst that expects *k*. A duplicate codeword 0 is a misfit because its
+entry is used, so it closes the burst if that is still open. Later beats of a
+codeword follow the decision of its first beat, which X3 keeps in registers.
 
-Closing a burst as truncated. A misfit codeword on the grant of an open burst,
-or a MAP load that writes that grant entry, closes the burst. The close
-travels down the pipeline like a last beat with no bytes, carried by the
-misfit codeword or, for a MAP load, in an ingress cycle that the loader takes.
-The burst's leftover leaves as its last word with ``burst_tlast`` and the
-truncated flag high. A final word is always sent. With no leftover bytes it
-has ``burst_tkeep`` equal to 0, so that the MAC always sees the end of the
-burst before its ``burst_tid`` is used again. The slot is then freed, and
-later codewords of the grant are misfits because the grant is used and the
-slot is no longer theirs.
+.. list-table:: X3 results
+   :header-rows: 1
+   :widths: 22 30 22 26
 
-Slot exhaustion. With all 256 slots in use, codeword 0 is a misfit. It never
-waits, because only later codewords free slots and a wait could deadlock.
+   * - result
+     - context write
+     - grant write-back
+     - M4 operation
+   * - codeword 0 accepted
+     - new context for the new slot
+     - entry with used bit and slot
+     - beat with header strip
+   * - codeword *k* accepted
+     - index, bytes to come, leftover count and decode flag advanced
+     - none
+     - beat
+   * - close
+     - open bit cleared
+     - none (``MAP_ENTRY``: the new entry)
+     - close
+   * - misfit, no burst open
+     - none
+     - none
+     - none
 
-Leftover bytes. A burst's leftover is in exactly one place: the M4 carry, a
-cache entry, the eviction buffer or its word in a leftover macro. At a first
-beat M4 takes it from the first of these that holds it, in this order: the
-bypass, the cache, the eviction buffer, the captured read data. A cache
-entry whose slot has a codeword between G2 and M4 is never chosen as the
-victim.
+Closing a burst. A misfit or a ``MAP_ENTRY`` on an open burst becomes a close
+operation for that slot. The close passes M4 like a beat of zero bytes with
+the truncated flag, and its last word carries the flags of the whole burst:
+decode and header from the context, sequence from the leftover word, and
+truncated. X3 clears the open bit at once, and the slot is released at M4 one
+cycle later, so a second misfit in the next cycle finds the burst already
+closed. A misfit of a burst that has already ended closes nothing. A
+codeword on an unloaded list that names a grant with an open burst is a
+misfit and closes the burst.
 
-MAP loads. The loader marks the list unloaded when the header beat reaches
-the core. For each entry it reads the old word, closes a burst open on it as
-truncated, and writes the new entry with the used bit clear and the valid
-bit computed. The list is marked loaded only after all 32 entries are
-written and the packet's last beat has arrived. A partial load leaves the
-list unloaded.
+Ending a burst. M4 sends the last word when the bytes to come reach 0,
+releases the slot and invalidates the way. ``FREE_SLOTS`` follows the
+registered take and release events one cycle after them.
 
-Backpressure. When ``burst_tready`` is low, E6 fills its skid buffer, the
-pipeline stalls, and ``cw_tready`` falls after it. Captured read data is held
-through the stall.
+Slot exhaustion. With no candidate, codeword 0 is a misfit at once. It never
+waits, because only later codewords free slots. With 255 bursts open, a
+dropped codeword 0 directly followed by a good one leaves the last slot to
+the good one.
+
+Leftover bytes. A burst's leftover bytes are in exactly one place: a cache
+way, the eviction buffer, or its leftover macro word. X3 decides the way for
+a first beat or a close: the way whose tag matches, else a free way (one that
+M4 frees in this cycle counts), else the least recently used way that the M4
+operation does not hold. On a miss the way is filled at the X3 edge with the
+eviction buffer's word if the buffer holds the slot, else with the leftover
+macro word that G2 read. A victim's word enters the eviction buffer at the
+same edge. A first beat that takes its leftover from the eviction buffer
+empties the buffer, so the slot never sits in two places. A speculative way
+can be filled for a codeword 0 that X3 then drops. Its tag names a free
+slot and is harmless.
+
+A slot is never evicted while an operation of it is in X3 or M4. An operation
+of it in G2 is not protected. If X3 evicts that slot in the cycle in which
+the operation is in G2, the operation finds the slot in the eviction buffer
+when it reaches X3. ``CACHE_ENTRIES`` must be at least 3 (see Protocol
+models), and the range 4 to 7 meets this.
+
+Concatenation
+~~~~~~~~~~~~~
+
+M4 rotates the beat up by the offset (byte *i* goes to position offset + *i*
+modulo 32) and takes the bytes below the offset from the way. Codeword 0
+starts at offset 24, which is -8 modulo 32. Its header bytes land in
+positions 24 to 31 and are dropped, and the word that its first beat would
+complete holds only the header, so it is not sent.
+
+With *L* the offset and *m* the bytes of the beat (32, the last beat's bytes,
+or 0 for a close), a beat completes a word when *L* + *m* is at least 32, and
+the rotated beat becomes the new leftover.
+
+.. list-table:: Words sent by M4
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - words
+   * - beat that completes a word
+     - one full word
+   * - burst end, *L* + *m* < 32
+     - one last word of *L* + *m* bytes
+   * - burst end, *L* + *m* = 32
+     - one full last word
+   * - burst end, *L* + *m* > 32
+     - a full word, then in a second cycle a last word of *L* + *m* - 32
+       bytes
+   * - one-beat codeword 0 that ends the burst
+     - one last word of *m* - 8 bytes
+   * - close
+     - one last word of *L* bytes with the truncated flag.
+       ``burst_tkeep`` is 0 when *L* is 0.
+
+The second cycle of a burst end is the one bubble that a burst end may cost.
+It is the only case in which M4 holds (``hold_m4``).
+
+Header and sequence check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G2 computes the HCS over the header bytes of the beat and registers the
+result for X3, where it becomes the context's header flag when codeword 0 is
+accepted. X3 issues the sequence read for an accepted codeword 0 and for the
+two sequence commands, in the cycle in which it advances. M4 captures the
+word and merges it with the sequence queue. For codeword 0 with a right HCS,
+M4 sets the sequence flag if the lane is set and differs from the header's
+number, and writes the lane with the number plus 1 (modulo 8192). The flag is
+stored in bit 248 of the burst's leftover word. It travels with the burst
+through the way, the eviction buffer and the macro and reaches the burst's
+last word.
+
+Only M4 updates the sequence table, and M4 holds one operation at a time.
+An update is built from the merged word in M4 with only its own lane changed.
+The operation directly behind captures its word one cycle after that update
+has entered the queue, so its merge finds the update. Two flows of one word
+can therefore never write back each other's old lane. ``SEQ_WRITE`` and
+codeword 0 of the same flow are applied in the order in which they reach G1.
 
 Memories
 --------
@@ -224,117 +496,133 @@ Memories
      - 12
      - macro channel[5:2], address {channel[1:0], list, grant}, one grant
        entry of 64 bits a word
-     - ingress read at G1, slot write-back, MAP loader read and write,
-       ``GRANT`` register read
+     - read issued by G1, drain of the grant write queue
    * - leftover payload
      - fakeram7_64x256
      - 4
      - macro slot[7:6], address slot[5:0], 32 bytes a word
-     - fill read at G2 on a cache miss, eviction write
+     - fill read issued by G2 on a cache miss, eviction buffer write
    * - burst context
      - fakeregfile_128x64
      - 2
      - macro slot[7], address slot[6:0]
-     - read at G2, write at M4, on separate ports
+     - read issued by G2, write of X3's registered update, on separate ports
    * - expected sequence numbers
      - fakeram_256x128
      - 2
      - macro flow[11], address flow[10:3], lane flow[2:0] of 16 bits
-     - read at codeword 0, write after H5, ``SEQ`` register access, clear
-       after a core reset
+     - read issued by X3, drain of the sequence write queue, clear after a
+       core reset
 
 Neither the grant macros nor the sequence macros have a write mask, so every
-update rewrites the whole word from an earlier read. This is the source of
-most of the hazards below.
+update rewrites the whole word from an earlier read. The write queues and
+their bypasses exist for this reason.
 
-Grant macros
-~~~~~~~~~~~~
+Grant write queue
+~~~~~~~~~~~~~~~~~
 
-Each grant macro takes one access a cycle. The requesters are served in this
-order:
+One queue of ``CACHE_ENTRIES`` entries serves all 12 grant macros. An entry
+holds a grant key and the whole word. A write-back to a key that is already
+queued replaces that entry's word, so the queue holds at most one word for
+each grant and its search needs no age order. If the matching entry drains
+in the same cycle, a new entry is taken instead.
 
-1. the ingress read of G1,
-2. the oldest entry of the macro's write queue (slot write-backs),
-3. the MAP loader's read of an old entry, its write of the new one, and a
-   ``GRANT`` register read.
+One entry drains in each cycle, the lowest entry whose macro G1 is not about
+to read. A G1 read has priority. The drain does not depend on whether G1
+actually advances, which keeps it off the enable path.
 
-The write queue of each macro holds ``CACHE_ENTRIES`` entries of a full 64-bit
-word with its address. It drains into the macro in every cycle in which G1
-does not read that macro, which includes the cycle of the bubble allowed at a
-burst's end. A write-back that finds the queue full holds I0 to X3 for the
-cycle in which the oldest entry drains. Within the promised traffic such a
-stall must fall into the bubble that a burst end allows, and never cost a
-second cycle for the same end. A full queue can meet a further write-back only
-after a burst has ended, because every queued entry belongs to a burst that
-has opened, at most ``CACHE_ENTRIES`` bursts are open, and a further write-
-back needs a new burst. Each end allows at most one such stall, since each
-stall either drains an ended burst's entry or uses up the room that an end
-left for a new burst. The queue is searched in full by the G2 slot forward and
-by the MAP loader's and register reads, which therefore see every pending
-write-back. A grant has only one write-back between MAP loads, so two entries
-never hold the same address.
-
-A MAP write to an entry that has a codeword between G1 and X3 waits until that
-codeword has left X3. Otherwise the codeword's write-back would restore the
-old grant over the new one. The loader's read of the old entry waits in the
-same way, so that it sees a burst that such a codeword opens and closes it.
-When a queue entry drains into the macro while G2 holds a captured read of the
-same address through a stall, the captured data is replaced as well, because
-the queue search would no longer find the entry. The MAP loader has the lowest
-priority, so it can wait while one-beat codewords on the macro's four channels
-read it in every cycle. Configuration has no latency promise, and the wait
-ends at the first free cycle.
+A table writer (codeword 0 or ``MAP_ENTRY``) leaves G1 only while the queued
+entries plus the writers in G2 and X3 are fewer than ``CACHE_ENTRIES``, so
+the queue never overflows. A held G1 issues no read, so the oldest eligible
+entry drains in the held cycle. Within the promised traffic a writer finds
+the count at ``CACHE_ENTRIES`` only after a burst has ended, because every
+queued entry belongs to a different grant whose codeword 0 was accepted
+recently and at most ``CACHE_ENTRIES`` bursts are open. The ingress buffer
+absorbs the held cycle without lowering ``cw_tready``. Six one-beat codeword
+0s on one grant macro followed by their codeword 1s run without a stall. The
+six words wait in the queue while the macro is read in every cycle.
 
 Context macros
 ~~~~~~~~~~~~~~
 
 Each context macro has one read and one write port. G2 reads the context of
-the codeword's slot, and M4 writes it at the codeword's last beat. Codeword 0
-writes a fresh context and needs no read. An update between the read and the
-write (in X3, M4, or being written in the read's cycle) replaces the read
-data through a bypass, newest first. The bypass also covers a read and a
-write of one address in one cycle, for which the macro model returns an
-unknown value.
+the slot in every cycle in which it holds a lookup, and X3 uses the word of
+the last G2 cycle. X3's update is registered and written in the next cycle,
+while the operation is in M4. The word that X3 uses is the newest of:
+
+1. the update being written in this cycle (the operation directly ahead),
+2. the update that was being written in the cycle of the read (two ahead),
+   for which the macro returns an unknown value,
+3. the macro word.
+
+The engine holds the result if X3 waits. Codeword 0 writes a fresh context
+and needs no read.
 
 Leftover macros
 ~~~~~~~~~~~~~~~
 
-Each leftover macro takes one access a cycle. A fill read at G2, issued when
-the slot misses the cache tags, wins. The eviction buffer writes its entry in
-a cycle in which its macro has no read. When an eviction finds the buffer
-still full, the pipeline stalls until the buffer drains.
+G2 issues the fill read of a slot that misses the cache tags. The eviction
+buffer drains into its macro in any cycle in which G2 does not read that
+macro. X3 holds when it needs a victim while the buffer is still full, and
+the buffer drains in the next cycle because G2 reads nothing while X3 holds.
+A victim entering the buffer is written to the macro in a later cycle, never
+in its own.
 
-An eviction written to the macro while a read of the same slot is in flight
-also replaces that read's captured data. Without this, a burst whose leftover
-moved from the eviction buffer to the macro between its fill read and its
-first beat at M4 would take the stale word, since it would then miss the
-buffer as well.
+A stale macro word is never used. The fill is chosen in X3's capture cycle,
+from the buffer if it holds the slot, and then held. An eviction that drains
+while X3 is held therefore leaves the held fill correct.
 
 While no more than ``CACHE_ENTRIES`` bursts are open, every open burst keeps
-its leftover in a cache entry, and the leftover macros are not accessed.
+its leftover in a way, and the leftover macros and the eviction buffer are
+idle.
 
 Sequence macros
 ~~~~~~~~~~~~~~~
 
-Each sequence macro takes one access a cycle. The read for codeword 0 at G2
-wins, then the oldest entry of the macro's write queue, then a configuration
-access. The write queue holds ``CACHE_ENTRIES`` words, as for the grant
-macros, and drains the same way. Its entries are updates from H5 (the
-expected value of a flow whose HCS was right) and ``SEQ`` register writes.
+The sequence write queue has ``CACHE_ENTRIES`` entries for both macros. A new
+word replaces a queued word of the same address or takes a free entry. One
+entry drains in each cycle, never to the macro that X3 is about to read.
+Sequence writers (codeword 0 and ``SEQ_WRITE``) are admitted at G1 by the
+same count as grant writers, against the queued words plus the writers in
+G2, X3 and M4.
 
-A word holds eight flows. An update merges into the queue entry of its word
-address (flow[11:3]) per 16-bit lane, or takes a new entry. A read at G2
-searches the queue and the H5 result on the word address and takes every
-pending lane, so that a burst sees the update of an earlier burst of the same
-flow and never writes back another flow's stale lane. H5 also forwards its
-own result to the next codeword 0 of the same word in the following cycle. A
-``SEQ`` write that finds the queue full waits. It never stalls ingress.
+After a core reset the header checker writes 0 to all 256 words of both
+macros at once, one address a cycle, with ``init_busy`` high for 256 cycles.
+``init_busy`` is ``STATUS[1]``. ``cw_tready`` and ``cmd_ready`` stay low
+until the clear ends, about 260 cycles after the reset is released, within the
+300 cycles that Qeshm-UBD interface, section Resets, allows.
 
-After a core reset the header checker writes every word of both macros to
-unset entries, one word per macro and cycle. The 256 words of each macro
-take 256 cycles, and with the synchronizer release and the pipeline the
-clear ends within the 300 cycles that Qeshm-UBD interface, section Resets,
-allows. ``cw_tready`` stays low and ``STATUS[1]`` high until it ends.
+Stalls
+------
+
+.. list-table:: What stalls the pipeline
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - cause
+     - stages held
+     - cost
+   * - burst end with more than 32 bytes to send
+     - G1 to M4
+     - one cycle
+   * - egress backpressure
+     - all
+     - as long as ``burst_tready`` is low
+   * - victim needed while the eviction buffer is full
+     - G1 to X3
+     - one cycle per eviction, only with more than ``CACHE_ENTRIES`` bursts
+       open
+   * - grant or sequence write queue full
+     - G1
+     - until an entry drains
+   * - command insertion
+     - I0
+     - one ingress cycle per command
+   * - sequence table clear after a core reset
+     - I0 and the command buffer
+     - 256 cycles
+
+Slot exhaustion never stalls.
 
 Full rate
 ---------
@@ -342,82 +630,481 @@ Full rate
 One beat a cycle at 1.0 GHz is 256 Gb/s. The 48 channels of an instance
 bring about 82 Gb/s on average, so the design has about three times the
 average load in hand. That margin absorbs bursts from many channels arriving
-together, and it lets the design spend a cycle at each burst end.
+together, and it pays for a cycle at each burst end and for the configuration
+commands.
 
-The design promises one ingress beat and one egress word a cycle for
+The design sends one ingress beat and one egress word a cycle for
 back-to-back codewords of any length, with one bubble allowed at each burst
 end, while ``burst_tready`` is high and no more than ``CACHE_ENTRIES`` bursts
 are open. Within that traffic:
 
-- every open burst's leftover stays in the cache, so the leftover macros and
+- every open burst's leftover stays in its way, so the leftover macros and
   the eviction buffer are idle,
 - the context macros take one read and one write a cycle on separate ports,
-- a grant or sequence write queue fills only after a burst has ended, as
-  derived in Memories,
+- a write queue holds a writer at G1 only after a burst has ended, and the
+  ingress buffer absorbs that cycle,
 - a slot needed by a later codeword is forwarded to G2, so no codeword waits
   for a write-back.
 
-A burst end costs a cycle when its flush word and a word of the next beat
-must both leave, and the write queues drain in that cycle too. With more
-bursts open the design stays correct. Evictions and fills then compete for
-the leftover macros, and ingress may stall.
+Each configuration command takes one ingress cycle. A MAP load is 34
+commands, so it costs 34 cycles of ingress. A command waits at most for the
+end of the codeword in G1, up to 57 beats, plus any hold of its write queue,
+so a MAP load never waits for free cycles of a grant macro. With more
+bursts open than ``CACHE_ENTRIES`` the design stays correct. Evictions and
+fills then compete for the leftover macros, and ingress may stall.
+
+Configuration path
+------------------
+
+The configuration path carries request packets from ``cfg_s`` into the core
+clock domain and read responses back to ``cfg_m``.
+
+.. list-table:: Configuration modules
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - module
+     - clock
+     - contents
+   * - ``ubd_config_port``
+     - ``clk_sched``
+     - ``cfg_s_tready``, the ``cfg_m`` output register, the request and
+       response packet trackers, the abort beat
+   * - ``ubd_async_fifo`` (two)
+     - both
+     - 65-bit words, 16 deep, Gray pointers through ``ubd_sync``, one clock
+       gate per word
+   * - ``ubd_config_engine``
+     - ``clk_core``
+     - request beat register, parser, MAP loader, read sequencer, command
+       issue to ``ubd_core``, response beats
+   * - ``ubd_config_registers``
+     - ``clk_core``
+     - ``ID``, ``STATUS``, ``FREE_SLOTS``, ``LOADED``, ``MISFIT_OTHER`` and
+       48 ``MISFIT`` counters
+
+Parser
+~~~~~~
+
+The parser takes one request beat at a time from its beat register. It
+processes a beat only when no command to the core is pending, so requests are
+carried out in arrival order.
+
+.. list-table:: Parser states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - state
+     - work
+   * - ``IDLE``
+     - decode the first beat of a packet by bits 63:56
+   * - ``DISCARD``
+     - drop beats up to ``tlast`` after a malformed beat
+   * - ``MAP_LOAD``
+     - one ``MAP_ENTRY`` per beat, grants 0 to 31
+   * - ``MAP_FINISH``
+     - ``MAP_END`` after the 32nd entry
+   * - ``READ_HEADER``
+     - push the 0x83 header beat
+   * - ``READ_ITEM``
+     - issue ``SEQ_READ`` or ``GRANT_READ``, or select a local register
+   * - ``READ_WAIT``
+     - wait for ``rsp_valid`` of the core read
+   * - ``READ_PUSH``
+     - push the 0x84 data beat, with ``tlast`` on the last address
+
+A MAP load header issues ``MAP_BEGIN`` at once, even when the header carries
+``tlast``, so that a load of the wrong length always leaves its list
+unloaded. The beat that shows a length fault (an early ``tlast``, or none on
+beat 32) is not written, and the rest of its packet is discarded. Entries of
+the beats before it stay written. ``MAP_END`` is issued only after all 32
+entries of a well-formed load. The core answers it on ``rsp_valid`` once the
+list is loaded, and the parser takes the next packet only after that answer,
+so a read that follows a MAP load sees ``LOADED`` set. A MAP load for
+channels 48 to 63 is checked for its length but issues no commands.
+
+Writes to 0x1000 to 0x1FFF become ``SEQ_WRITE`` with bits 15 and 12:0.
+Writes to ``STATUS`` and the counters are handled in the register file, and
+all other writes are ignored. A read of 1 to 32 addresses produces one header
+beat and one data beat per address, and the address wraps at 16 bits. A
+``SEQ`` read returns bits 15 and 12:0 of the core's lane. A ``GRANT`` read
+issues ``GRANT_READ`` with index ``address[12:1]`` and returns half 0 or 1 of
+the entry. ``GRANT_READ`` of a channel from 48 up returns 0. Any other
+address is read from the register file in the cycle after it is selected.
+
+Counters and STATUS
+~~~~~~~~~~~~~~~~~~~
+
+A misfit pulse from the core is registered once, with channels 48 to 63
+folded onto ``MISFIT_OTHER``, and increments its counter in the next cycle.
+A counter saturates at 0xFFFF. A write to a counter's address clears it, and
+a clear in the same cycle as an increment leaves 1. The register file
+registers its read value, so a read in the cycle of an increment returns the
+count before it, and the increment is kept. ``STATUS[0]`` is set by a
+malformed packet and cleared by a write with bit 0 set. If both meet in one
+cycle, the set wins. The register file takes the core reset only, so the
+counters and ``STATUS`` survive a scheduler reset.
+
+Outstanding core reads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The parser is reset by either reset, but the core only by the core reset. A
+flag that only the core reset clears is set when the core accepts a command
+that answers (``SEQ_READ``, ``GRANT_READ``, ``MAP_END``) and cleared by its
+``rsp_valid``. While it is set, ``cmd_valid`` is held low and the parser
+takes no new packet. A response that was outstanding at a scheduler reset
+therefore arrives before the next command is accepted, and is never taken for
+a later read. The parser takes ``rsp_valid`` in ``READ_WAIT`` only after its
+own command has been accepted.
+
+Crossings and packet tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FIFO word is written by its source clock through its own clock gate and
+read through a 16:1 multiplexer selected by the read pointer. The read side
+registers its empty flag from the synchronized write pointer, so a word is
+read only after its pointer has crossed. The write side registers its full
+flag from the synchronized read pointer. Both flags are conservative by one
+cycle. The consumer captures the selected word in a register of its own
+domain (the parser's beat register, or the ``cfg_m`` output register).
+Nothing else crosses between the domains apart from the resets.
+
+The request tracker keeps one bit, set by a beat accepted without
+``cfg_s_tlast`` and cleared by a beat accepted with it. If a core reset is
+seen (the combined reset low while ``rst_sched_n`` is high) while the bit is
+set, a drop flag is set. While the drop flag is set, ``cfg_s_tready`` does
+not depend on the FIFO and accepted beats are not written. The beat with
+``cfg_s_tlast`` clears the flag. A packet that had not started at the reset
+is taken whole. A scheduler reset clears both bits, because the scheduler
+then restarts with a fresh packet.
+
+The ``cfg_m`` output register loads a word from the response FIFO when it is
+empty or its beat is accepted. The response tracker records whether a packet
+is open (a beat accepted without ``cfg_m_tlast``) and the tag of its header
+beat. Any reset sets a cut flag, and a scheduler reset clears it again. While
+the cut flag is set, no word is taken from the FIFO, and a held beat stays
+unchanged until it is accepted. Once the reset has ended and the output
+register is empty, the cut flag is cleared. If a packet is still open, an
+abort beat (0x8F, the tag in bits 55:48, other bits 0, ``cfg_m_tlast`` high)
+is presented first. A packet whose held beat had ``cfg_m_tlast`` needs no
+abort beat.
+
+Macro models
+------------
+
+The models in ``models/`` have exactly the pins of the kit's LEF and Liberty,
+because the kit ships no usable model for fakeram7_64x256 or
+fakeregfile_128x64. They are pessimistic on purpose, so that the testbench
+sees every use of data that the real macro would not guarantee.
+
+.. list-table:: Macro model behaviour
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - result
+   * - read access
+     - data registered, valid only in the cycle after the access
+   * - cycle without a read access, or a write cycle
+     - read data unknown
+   * - write on a single-port macro
+     - the whole word is replaced
+   * - unknown ``ce_in``, or unknown ``we_in`` or ``addr_in`` with ``ce_in``
+       high (single-port)
+     - every word unknown
+   * - fakeregfile_128x64 write port
+     - ``wmask_in`` applied bit by bit. An unknown ``wen_in`` or
+       ``waddr_in`` makes every word unknown.
+   * - fakeregfile_128x64 read port
+     - unknown data on an unknown ``ren_in`` or ``raddr_in``, and when it
+       reads the address written at the same edge
 
 Protocol models
 ---------------
 
-The slot and burst protocol and the leftover cache pipeline are checked by
-two Murphi models before their RTL is written, at the smallest size at which
-requests collide. ``burst_protocol`` models the messages between the slot
-allocator, the context engine, the grant write-back, the MAP loader, misfit
-closure and core reset, and treats a message that a state does not expect
-as an error. ``cache_pipeline`` follows the leftover cache, eviction buffer,
-leftover macro, bypass and context write-back cycle by cycle, with only the
-stalls and bypasses that this document states. Both check ownership (one
-burst to a slot, a leftover in exactly one place), data, order and deadlock.
-``make model`` runs them outside CI. Each counterexample becomes a bench
-test, and a model cut down to finish within five minutes is listed here with
-what it leaves out.
+Two Murphi models check the protocols that the design keeps in SRAM, and a
+Python reference model (``model/ubd_model.py``) gives the expected port and
+register behaviour at transaction level. ``make model`` runs them all
+outside CI: rumur, C compiled with ``-O2 -mcx16``, one thread, and a limit of
+300 s per run. Logs and traces go to ``build/model/``. The target also runs
+the models with each rule switched off, and each such run must end in its
+counterexample, so every property is seen to fail once. The whole target
+takes about 3 minutes on one core, compilation included.
+
+Both models were written from the plan before the RTL, and they check the
+plan's rules. Each checks its invariants in every state, its assertions at
+every step, and a liveness property: from every state an idle, empty state
+can be reached.
+
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - model
+     - covers
+     - checks
+   * - ``burst_protocol``
+     - codeword 0 reserving a slot at G2, accept or drop at X3, the slot
+       write-back through the grant write queue, the forward to G2, the used
+       bit, MAP loads (header, entry read, entry write, last beat), misfit
+       closes, slot release at M4, core reset, egress stalls. A message that
+       a state does not expect is an error.
+     - one burst to a slot, every codeword accepted or dropped as the
+       interface says, codeword order, no queue overflow, liveness
+   * - ``cache_pipeline``
+     - cycle by cycle: the ways in LRU order, the rule that an entry in
+       flight is never the victim, the eviction buffer, a leftover macro with
+       one cycle of read latency, the fill read at G2, captured read data,
+       the merge at M4, the context read at G2 and its write at M4
+     - every leftover in exactly one place, no stale read data used, no
+       unknown context used, liveness
+
+.. list-table:: Runs that must find no error
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - run
+     - size
+     - states
+     - time
+   * - ``burst_two_slots``
+     - 2 slots, 2 grants in one macro, queue of 2, bursts of 1 or 2
+       codewords
+     - 296,892
+     - 28 s
+   * - ``burst_one_slot``
+     - 1 slot, 2 grants, queue of 1 (slot exhaustion)
+     - 95,240
+     - 6 s
+   * - ``burst_queue_stall``
+     - 2 slots, queue of 1, X3 held while the queue is full
+     - 285,284
+     - 24 s
+   * - ``cache_three_entries``
+     - 3 ways, 5 slots, codewords of 1 or 2 beats
+     - 72,000
+     - 16 s
+
+The sizes are cut down to stay within the 300 s limit, and the models leave
+out the following:
+
+- The burst model has 2 grants, so slot exhaustion is checked at 1 slot and
+  slot contention at 2 slots, in separate runs. At 3 grants and 2 slots the
+  model took 3,668,188 states and 560 s.
+- Bursts have at most 2 codewords, so the order check covers codeword 1
+  following codeword 0 only. Three codewords took over 3.7 million states
+  and passed the limit. The reference model and the testbench cover longer
+  bursts.
+- Bytes are counted in codewords, so the byte fit is modelled as an index
+  below the grant's length.
+- The sequence macros and their write queue, the configuration FIFOs,
+  ``rst_sched_n``, and the grant macro wrapper's timing beyond one read per
+  cycle are not modelled.
+- The cache model keeps no grant or slot allocation. It takes the slot at G2
+  as given, and it models one leftover macro for all slots, the worst case
+  for port conflicts.
+
+The design as built departs from three of the modelled rules, and the models
+were not rewritten for it. The slot is taken at X3 from a registered
+candidate instead of being reserved at G2. ``MAP_ENTRY`` is an operation in
+the pipeline instead of a requester that waits at the grant macro. An
+operation in G2 is no longer protected from eviction, and finds its slot in
+the eviction buffer instead. Each change removes a window that the models
+check rather than adding one, and the testbench carries the cases (see
+Qeshm-UBD design review).
+
+.. list-table:: Runs without a rule, which must end in the counterexample
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - run
+     - rule switched off
+     - expected message
+   * - ``without_reserve``
+     - slot reserved at G2
+     - commit of a slot that is not free
+   * - ``without_map_wait``
+     - MAP write waits for codewords in flight
+     - codeword checked against a stale grant entry
+   * - ``without_map_close``
+     - MAP load closes an open burst
+     - MAP write and the open burst of its entry disagree
+   * - ``without_forward``
+     - slot forwarded from X3
+     - codeword checked against a stale grant entry
+   * - ``without_reset_unload``
+     - core reset unloads every list
+     - codeword accepted or dropped against the interface
+   * - ``without_owner_check``
+     - owner check at X3
+     - misfit closed a burst that is not its own
+   * - ``without_used_bit``
+     - used bit
+     - codeword accepted or dropped against the interface
+   * - ``one_entry_buffer``
+     - queue deeper than 1
+     - grant write queue overflow
+   * - ``without_end_bubble``
+     - bubble at a burst end (1 slot, queue of 1)
+     - grant write queue overflow
+   * - ``without_drain_update``
+     - drain updates the captured grant word (M1)
+     - codeword checked against a stale grant entry
+   * - ``without_map_read_wait``
+     - MAP read of the old entry waits (M2)
+     - MAP write and the open burst of its entry disagree
+   * - ``stall_without_slot``
+     - codeword 0 without a slot is a misfit (MAP loads off)
+     - liveness property violated
+   * - ``without_capture_update``
+     - eviction updates captured fill data
+     - first beat took stale read data
+   * - ``without_protection``
+     - entry in flight never the victim
+     - first beat found no leftover
+   * - ``without_buffer_lookup``
+     - fill looks in the eviction buffer
+     - first beat took stale read data
+   * - ``without_context_bypass_m4``
+     - context bypass from M4 (M3)
+     - context read before the update of the codeword ahead was used
+   * - ``without_context_bypass_write``
+     - context bypass of the write in the read cycle (M3)
+     - context read in the cycle of its write was used
+   * - ``two_entries``
+     - at least 3 ways (M4), with 4 slots
+     - no entry can be evicted
+
+Findings
+~~~~~~~~
+
+The models found four faults in the plan beyond its review.
+
+M1. The grant write queue drains whenever the macro is idle, which includes
+every cycle of an egress stall. A codeword held at G2 through the stall keeps
+read data from before the drain, and the drained entry has left the queue, so
+the queue search finds nothing. The codeword is then checked against an entry
+without its slot. Example: one-beat codewords 0, 1 and 2 of one grant in
+three cycles, with ``burst_tready`` low for one cycle. The design merges the
+queue into the grant word in G2's capture cycle and holds the merged word
+(see Macro read data). A later drain writes a word that the held copy already
+contains, and no write-back can enter the queue while G2 is held, since X3
+writes back only as it advances. The sequence word in M4 and the leftover
+fill in X3 are captured the same way.
+
+M2. The plan made a MAP write wait for codewords between G1 and X3, but not
+the MAP's read of the old entry. A codeword 0 accepted after that read writes
+its slot back, the MAP write then replaces the entry without closing the
+burst, and the slot is lost for good. The design makes the whole entry update
+(read, close, write) one ``MAP_ENTRY`` operation in the pipeline, in order
+with the codewords.
+
+M3. The context macro is written at M4 and read at G2. A codeword one stage
+behind needs the update in M4, and a codeword two stages behind reads in the
+cycle of the write, where the macro returns an unknown value. The context
+bypass takes both sources (see Context macros).
+
+M4. An entry with a codeword between G2 and M4 is never the victim, and G2
+and X3 can hold two other slots, so ``CACHE_ENTRIES`` must be at least 3.
+The range 4 to 7 meets the bound. The design protects only the ways of X3
+and M4, which needs 2, and no elaboration check enforces the bound.
+
+The models also showed that the owner check at X3 is needed without any
+reset (see Burst rules), and that under the plan's macro priority a MAP write
+could wait without bound while one-beat codewords read its macro in every
+cycle. Commands in the pipeline remove that wait (see Full rate).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model follows the interface and settles these points that it
+leaves to the design:
+
+- A word leaves as soon as 32 bytes are ready, so a full word in mid-burst
+  has ``burst_tlast`` low. A burst whose payload is a multiple of 32 ends
+  with a full word.
+- MAP entries are written as their beats arrive. A short load keeps the
+  entries already written.
+- A one-beat request without ``cfg_s_tlast`` is malformed and not carried out.
+- A grant entry keeps its used bit and slot across a core reset, and
+  ``GRANT`` reads show them.
+- Minislot ranges do not wrap. A first minislot plus count above 4095 is
+  taken as is.
+
+``model/test_ubd_model.py`` holds 14 hand-worked tests and replays the
+stored cases in ``tests/cases``.
 
 Size
 ----
 
-The figures in this section are the plan's estimates. The first synthesis
-gives the real counts, which then replace them here, with the count of each
-unit.
+A trial synthesis with Yosys and ABC against the ASAP7 RVT SS libraries,
+with ``CACHE_ENTRIES`` at 6, gives the counts below. They are estimated from
+a trial synthesis before scan, buffering and placement.
 
-.. list-table:: Flop estimate (CACHE_ENTRIES = 6)
+.. list-table:: Core units, trial synthesis before scan
    :header-rows: 1
-   :widths: 50 20
+   :widths: 40 20 20 20
 
-   * - group
+   * - unit
+     - cells
      - flops
-   * - beat and tag through I0 to H5, carry, E6 skid buffer
-     - 3,000
-   * - leftover cache, eviction buffer, leftover read capture
-     - 2,100
-   * - two FIFOs (2 x 16 x 65 bits, pointers)
-     - 2,100
-   * - configuration engine with 48 counters of 16 bits
-     - 950
-   * - free map, list flags, other read captures, control
-     - 1,200
-   * - total, about
-     - 9,400
+     - clock gates
+   * - ingress
+     - 1,559
+     - 616
+     - 2
+   * - grant resolver
+     - 7,196
+     - 1,905
+     - 9
+   * - slot allocator
+     - 1,883
+     - 276
+     - 0
+   * - context engine
+     - 1,191
+     - 212
+     - 0
+   * - leftover cache
+     - 10,397
+     - 2,102
+     - 8
+   * - concatenator
+     - 4,303
+     - 364
+     - 1
+   * - header checker
+     - 3,605
+     - 1,026
+     - 7
+   * - egress
+     - 1,963
+     - 943
+     - 3
+   * - ``ubd_core``, flattened
+     - 30,732
+     - 7,417
+     - 30
 
-The plan rounds this to 10,000 flops and 38,000 other cells. A cache entry
-costs about 1,200 cells, so when you change ``CACHE_ENTRIES`` you move the
-count more than with any other setting. It stays
-at 6 until the first synthesis, and is then set within 4 to 7 to come nearest
-48,000 cells.
+The units synthesized alone add up to about 32,100 cells, and flattening
+removes the rest across their boundaries. The configuration path, the
+crossings and the top, synthesized with the core left out, come to about
+10,700 cells, about 3,200 of them flops, and 32 clock gates. The design is
+then about 41,400 cells and 10,600 flops before scan, buffering and hold
+cells, which the flow adds on the way to the placed count.
 
-The write queues of the grant and sequence macros are not in that estimate.
-With one queue per macro they add 12 x 6 x 73 + 2 x 6 x 145, about 7,000
-flops, which would take the design well above 48,000 cells. The bound on the
-queues' occupancy holds for the twelve grant macros together, and likewise
-for the two sequence macros, so one shared queue for each group, draining
-each entry when its own macro is free, meets the same bound at about 1,300
-flops. The first synthesis shows which form keeps the design near its
-estimate.
+A way costs about 1,400 cells (249 data flops, their load multiplexer and the
+read multiplexer), so each step of ``CACHE_ENTRIES`` moves the core by about
+that much. ``CACHE_ENTRIES`` stays at 6. The two shared write queues take
+6 x 77 + 6 x 138, about 1,300 flops. One queue for each macro would have
+taken about 7,000.
+
+The longest register-to-register chain before buffering is 20 cells. It runs
+from the X3 operation through the way-slot selection, the tag match and
+``hold_x3`` to ``adv_x3``, and on to the ingress ready flop. Paths from
+macro outputs are shorter. The longest, from grant read data through the
+12:1 multiplexer, the queue merge, the slot forward and the tag match to the
+leftover macro's address and enable, is about 14 cells.
 
 Floorplan
 ---------
@@ -464,7 +1151,10 @@ um2 on average give 5,300 um2. The core is then (18,022 + 9,000) / 0.48, about
 56,300 um2, or 237 um on a side. Macros fill 32% of it. The standard cells
 take about a quarter of the area that the macros leave, which is the room that
 the rotator's wiring needs. When the first synthesis gives the cell area, you
-derive the side again by the same formula.
+derive the side again by the same formula. The trial synthesis of section
+Size gives about 10,600 flops and 30,800 other cells before scan, about
+8,100 um2 at the figures above, which leaves the buffers and hold cells of
+placement inside the 9,000 um2, so the outline stands.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -716,21 +1406,32 @@ Internal paths
 
    * - path
      - budget
-   * - macro read to a register (grant compares in G2, context, sequence)
+   * - macro read to a register (grant word in G2, context in X3, fill in
+       X3, sequence word in M4)
      - 1000 + 50 (early macro clock) - 240 (218 ps clock to output, derated
        10%) - 30 - 40 = 740 ps, about 700 ps of logic and wire after the 5%
        derate
    * - register to a macro input
      - 1000 - 50 - 100 (clock to output) - 30 - 55 (macro setup, derated)
        = 765 ps
+   * - grant read to the leftover macro's address and enable in G2 (both
+       macros clocked early)
+     - 1000 - 240 - 30 - 55 = 675 ps, about 640 ps after the derate
    * - same-cycle merge and rotator in M4
      - 1000 - 100 - 30 - 40 = 830 ps, about 790 ps after the derate
+   * - X3 way choice through ``hold_x3`` and ``adv_x3`` to the ingress
+       ready flop
+     - the same 830 ps, for the longest chain of the trial synthesis (20
+       cells before buffering)
 
-The grant compares have the most work after a read. The twelve grant macros
-sit on both edges of the west half, so the multiplexer that selects one of
-them lies in the channel between the rows, and its select comes from a
-register. The rotator fans every byte to 32 positions under the thinned M7,
-so its wires rather than its gates set its delay.
+The grant word has the most work after a read. Within its cycle it passes
+the 12:1 multiplexer, the queue merge, the slot forward and the cache tag
+match before it drives the leftover macro, about 14 cells in the trial
+synthesis. The twelve grant macros sit on both edges of the west half, so
+the multiplexer that selects one of them lies in the channel between the
+rows, and its select comes from a register. The rotator fans every byte to
+32 positions under the thinned M7, so its wires rather than its gates set its
+delay.
 
 Crossings
 ~~~~~~~~~
@@ -751,40 +1452,71 @@ is read.
 Resets
 ------
 
-Each domain has a reset synchronizer (``ubd_reset_sync``, two flops with
-asynchronous clear) that asserts at once and releases on the second edge of
-its clock. Other registers take a synchronous reset from it, because the
-kit's scan flops have no reset pin. Every control register and valid bit
-must take the reset. A wide data register may go without, since nothing
-reads it while its valid bit is clear. ``cw_tready``, ``cfg_s_tready`` and the
-valid outputs are gated by the synchronized reset, so no port accepts or
-offers a transfer while the logic behind it is in reset.
+Four reset synchronizers (``ubd_reset_sync``, two flops with asynchronous
+clear, bypassed to the raw port in scan mode) assert at once and release on
+the second edge of their clock. Other registers take a synchronous reset from
+them, because the kit's scan flops have no reset pin. Every control register
+and valid bit takes the reset. Wide data registers go without, since nothing
+reads them while their valid bit is clear.
 
-The core pipeline, the configuration registers and the counters take the
-core reset alone. The FIFO halves, the packet parser, the MAP loader and the
-response builder take either reset, through the AND of the two raw resets,
-synchronized into each domain. The ``clk_sched`` open-packet tracking takes
-``rst_sched_n`` alone. It watches the combined reset, and when that asserts
-while ``rst_sched_n`` stays high, it knows that the core alone was reset.
+.. list-table:: Synchronized resets
+   :header-rows: 1
+   :widths: 20 28 14 38
+
+   * - reset
+     - source
+     - clock
+     - resets
+   * - ``core_rst_n``
+     - ``rst_core_n``
+     - ``clk_core``
+     - ``ubd_core``, the register file and counters, the outstanding-read
+       flag
+   * - ``core_any_rst_n``
+     - ``rst_core_n & rst_sched_n``
+     - ``clk_core``
+     - FIFO core halves, parser, MAP loader, read sequencer
+   * - ``sched_rst_n``
+     - ``rst_sched_n``
+     - ``clk_sched``
+     - ``cfg_m`` output register, both packet trackers
+   * - ``sched_any_rst_n``
+     - ``rst_core_n & rst_sched_n``
+     - ``clk_sched``
+     - FIFO scheduler halves
+
+``cfg_s_tready`` is gated by ``sched_any_rst_n``, so it falls as soon as
+either reset is asserted. ``cfg_m_tvalid`` is gated by ``sched_rst_n`` only,
+because a beat that is already presented must stay through a core reset.
+``cw_tready`` and ``burst_tvalid`` are gated by ``core_rst_n`` at the top. No
+port therefore accepts or offers a transfer while the logic behind it is in
+reset. The packet trackers watch the combined reset, and when it asserts
+while ``rst_sched_n`` stays high, they know that the core alone was reset.
 Qeshm-UBD interface, section Resets, gives what you see after each reset.
 The design meets it as follows.
 
-- Core reset alone. All slots become free and every list unloaded, because
-  the macros keep stale slots. The owner check at X3 rejects a codeword whose
-  slot a stale entry still names. The sequence table is cleared after the
-  reset ends. Both FIFOs are emptied, and a MAP load in progress is
-  discarded. On ``cfg_s``, the tracking knows whether a request packet was
-  open (a beat accepted without ``cfg_s_tlast``) and, only if so, discards
-  its remaining beats up to ``cfg_s_tlast``. A packet that starts after the
-  reset is taken whole. On ``cfg_m``, a beat already presented stays until it
-  is accepted, since AXI4-Stream forbids withdrawing it. If the packet is
-  still open after it, an abort beat (opcode 0x8F with the response's tag,
-  kept by the tracking) follows with ``cfg_m_tlast`` high. A held beat that
-  carries ``cfg_m_tlast`` ends its packet, and no abort beat is added.
+- Core reset alone. The free map, the list flags, the cache tags and LRU
+  order, the queues' valid bits, the command buffer and every pipeline valid
+  bit are reset. All slots become free, and every list becomes unloaded and
+  undefined, so stale grant entries, context words and leftover words in the
+  macros are never used. Bursts that were open are dropped without a last
+  word, and so are words still in H5 and E6. The owner check at X3 rejects a
+  codeword whose slot a stale entry still names. The sequence table is
+  cleared after the reset ends (see Sequence macros). The counters and
+  ``STATUS`` are cleared. Both FIFOs are emptied, and a MAP load in progress
+  is discarded. On ``cfg_s``, the request tracker discards the rest of a
+  packet only if one was open (see Crossings and packet tracking), and a
+  packet that starts after the reset is taken whole. On ``cfg_m``, a beat
+  already presented stays until it is accepted, since AXI4-Stream forbids
+  withdrawing it. If the packet is still open after it, an abort beat
+  follows. A held beat that carries ``cfg_m_tlast`` ends its packet, and no
+  abort beat is added.
 - Scheduler reset alone. Both FIFOs are emptied, and the parser, MAP loader
-  and response builder are reset. A MAP load in progress is discarded with
-  its list left unloaded, and a response not yet sent is discarded. Bursts,
-  slots, counters and loaded lists are kept, and codewords keep flowing.
+  and read sequencer are reset. A MAP load in progress is discarded with its
+  list left unloaded, and a response not yet sent is discarded. A core read
+  that was outstanding is still answered, and the outstanding-read flag keeps
+  the next command back until it is. Bursts, slots, counters and loaded
+  lists are kept, and codewords keep flowing.
 - Both. The union of the two.
 
 Minimum reset length
@@ -832,11 +1564,12 @@ Scan
 The design has full scan with SDFH flops. These have only a QN output, so
 every chain inverts at each flop. When you check a chain, expect its input
 shifted by its length and inverted when that length is odd. There are
-8 chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_sched``. In
-the estimate of section Size, the ``clk_sched`` domain holds about 1,200
-flops (the inbound FIFO's storage, its pointers and the open-packet
-tracking), close to a seventh of the core's 8,200, so one chain each keeps
-the chains balanced at about 1,200 flops. The chains
+8 chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_sched``. By
+the trial synthesis of section Size, the ``clk_sched`` domain holds about
+1,200 flops (the request FIFO's storage and pointers, the ``cfg_m`` output
+register and the packet trackers), and ``clk_core`` about 9,400. Seven core
+chains of about 1,350 flops and one scheduler chain of about 1,200 are close
+enough to balanced that the shift time is set by the core chains. The chains
 are stitched by placement. No chain mixes clocks or ends on a synchronizer's
 first stage.
 

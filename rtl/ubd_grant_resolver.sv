@@ -706,14 +706,14 @@ module ubd_grant_resolver
     end
   end
 
-  // Misfit count and grant read-back
+  // Misfit count, grant read-back and MAP load completion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       misfit_valid <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
       misfit_valid <= fire && misfit;
-      rsp_valid <= fire && x3_op.command && x3_op.code == CMD_GRANT_READ;
+      rsp_valid <= fire && x3_op.command && (x3_op.code == CMD_GRANT_READ || x3_op.code == CMD_MAP_END);
     end
   end
 
