@@ -1,0 +1,78 @@
+# Qeshm-UBD flow rules
+
+TOP ?= qeshm_ubd
+BUILD ?= build
+DESIGN_JSON ?= design.json
+FLOW_OUT ?= $(BUILD)/$(TOP)
+STAMPS := $(FLOW_OUT)/stamps
+STAGE := flow/run_stage.sh
+OPENROAD := env TOP=$(TOP) OUT_DIR=$(FLOW_OUT) openroad -exit -no_init
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+PYTHON_EXE ?= python3
+KIT_LEF := /opt/orfs/flow/platforms/asap7/lef
+PICTURE_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef \
+	fakeram7_64x256.lef fakeregfile_128x64.lef fakeram_256x128.lef)
+
+.PHONY: synth floorplan scan pdn global-place repair place ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
+
+synth:
+	@mkdir -p $(FLOW_OUT)
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" > $(FLOW_OUT)/files.txt
+	@$(STAGE) synth $(FLOW_OUT)/1_synth.v flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) -- \
+	  env TOP=$(TOP) OUT_DIR=$(FLOW_OUT) FILE_LIST=$(FLOW_OUT)/files.txt yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW_OUT)/2_floorplan.odb flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(STAMPS)/synth.sha256 -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) scan $(FLOW_OUT)/3_scan.odb flow/scan.tcl $(FLOW_COMMON) $(STAMPS)/floorplan.sha256 -- \
+	  $(OPENROAD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) pdn $(FLOW_OUT)/4_pdn.odb flow/pdn.tcl $(FLOW_COMMON) $(STAMPS)/scan.sha256 -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+global-place: pdn
+	@$(STAGE) global_place $(FLOW_OUT)/5_place_global.odb flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) \
+	  $(SDC_FILES) $(STAMPS)/pdn.sha256 -- $(OPENROAD) flow/global_place.tcl
+
+repair: global-place
+	@$(STAGE) repair $(FLOW_OUT)/6_repair.odb flow/repair.tcl $(FLOW_COMMON) $(STAMPS)/global_place.sha256 -- \
+	  $(OPENROAD) flow/repair.tcl
+
+place: repair
+	@$(STAGE) detail_place $(FLOW_OUT)/7_place.odb flow/detail_place.tcl $(FLOW_COMMON) $(STAMPS)/repair.sha256 -- \
+	  $(OPENROAD) flow/detail_place.tcl
+	@$(MAKE) --no-print-directory layout-picture
+
+# The flow through global placement, held to the floorplan and scan targets
+ci-flow: global-place
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_OUT)/5_place_global.odb
+	@$(MAKE) --no-print-directory check-floorplan-bad CHECK_DB=$(FLOW_OUT)/5_place_global.odb
+	@$(MAKE) --no-print-directory check-flow-guards
+
+CHECK_DB ?= $(FLOW_OUT)/7_place.odb
+check-floorplan:
+	TOP=$(TOP) OUT_DIR=$(FLOW_OUT) CHECK_DB=$(CHECK_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Show the check failing on a floorplan broken on purpose
+check-floorplan-bad:
+	@if TOP=$(TOP) OUT_DIR=$(FLOW_OUT) CHECK_DB=$(CHECK_DB) CHECK_CASE=tests/cases/floorplan_broken.tcl \
+	    openroad -exit -no_init scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the broken floorplan failed as it must"; \
+	fi
+
+layout-picture:
+	@printf 'read_db %s\nwrite_def %s\n' $(CHECK_DB) $(FLOW_OUT)/picture.def > $(FLOW_OUT)/picture.tcl
+	@openroad -exit -no_init $(FLOW_OUT)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_OUT)/picture.def $(FLOW_OUT)/layout.png $(PICTURE_LEFS)
+
+# Show each flow guard stopping on a broken input
+check-flow-guards:
+	env TOP=$(TOP) OUT_DIR=$(FLOW_OUT) CHECK_DB=$(FLOW_OUT)/5_place_global.odb openroad -exit -no_init tests/cases/flow_guards.tcl

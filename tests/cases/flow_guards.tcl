@@ -1,0 +1,51 @@
+# Flow guards against broken inputs
+source flow/common.tcl
+
+# Expect a guard to stop on a broken input
+proc expect_stop {name script} {
+    global failures
+    if {[catch {uplevel #0 $script} message]} {
+        puts "flow_guards: $name stopped as it must ($message)"
+    } else {
+        puts "flow_guards: FAIL $name passed a broken input"
+        incr failures
+    }
+}
+set failures 0
+read_views
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# An SDC naming a port that does not exist
+set sdc [file join $out_dir guard_unmatched.sdc]
+set handle [open $sdc w]
+puts $handle "create_clock -name clk_core -period 1000 \[get_ports clk_core\]"
+puts $handle "set_input_delay 100 -clock clk_core \[get_ports cw_tdata_missing\]"
+close $handle
+expect_stop "unmatched SDC name" [list read_constraints $sdc]
+
+# Constraints with a clock but no port delays
+expect_stop "unconstrained endpoints" {check_constraints}
+
+# A macro moved off the placement grid onto its neighbour
+set macro [lindex [macro_instances] 0]
+set box [$macro getBBox]
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {[$box xMin] + 1001}] [$box yMin]
+$macro setPlacementStatus FIRM
+expect_stop "illegal macro" {check_macros}
+
+# A cell whose supply pin has lost its net
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm VDD]
+    if {$iterm ne "NULL"} {
+        $iterm disconnect
+        break
+    }
+}
+expect_stop "unconnected supply pin" {check_supplies}
+
+if {$failures} {
+    exit 1
+}
+puts "flow_guards: every guard stopped its broken input"
