@@ -59,7 +59,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 10,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
@@ -71,7 +71,7 @@
       "+test=review +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_sched +seed=10",
-      "+test=reset_both +seed=11",
+      "+test=reset_both +seed=11 +verilator+rand+reset+2",
       "+test=mixed +seed=12"
     ]
   },

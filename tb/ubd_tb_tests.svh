@@ -1,0 +1,1367 @@
+// Runs
+
+// Plan helpers for directed bursts
+function void set_plan(input int key, input int flow, input int lens[$]);
+  plan[key].first = 100 + 90 * (key % 32);
+  plan[key].count = 60;
+  plan[key].flow = flow;
+  plan[key].ncw = lens.size();
+  plan[key].state = PLAN_UNUSED;
+  plan_len[key] = lens;
+  plan[key].bytes = 0;
+  foreach (lens[i])
+    plan[key].bytes = plan[key].bytes + lens[i];
+endfunction
+
+function int push_list_map(input int ch, input int lst);
+  logic [63:0] e[32];
+  for (int g = 0; g < 32; g++)
+    e[g] = plan_entry(grant_key(ch, lst, g));
+  push_map(ch, lst, e, 33);
+  return push_read(16'h0004 + (ch * 2 + lst) / 32, 1);
+endfunction
+
+task load_planned(input int ch, input int lst);
+  int tag;
+  tag = push_list_map(ch, lst);
+  wait_resp(tag);
+endtask
+
+function void push_burst(input int key);
+  for (int k = 0; k < plan[key].ncw; k++)
+    void'(eng_push_planned(key, k));
+  plan[key].state = PLAN_DONE;
+endfunction
+
+function void flows_range(input int first, input int count);
+  eng_flows = {};
+  for (int f = first; f < first + count; f++)
+    eng_flows.push_back(f);
+endfunction
+
+task start_run();
+  note("both resets held for the minimum 16 clk_sched cycles");
+  status_clearing = 1;
+  #(SCHED_PHASE + SCHED_PERIOD / 2.0 + 0.137 + 16 * SCHED_PERIOD);
+  release_resets(1, 1);
+  wait_clear();
+endtask
+
+task wait_clear();
+  int n;
+  n = 0;
+  while (clear_wait) begin
+    @(posedge vif.clk_core);
+    n = n + 1;
+    if (n > 2000) begin
+      fail("cw_tready never rose after the core reset");
+      return;
+    end
+  end
+endtask
+
+task finish_run();
+  if (!failed) begin
+    note($sformatf("done: %0d codewords accepted, %0d misfits, %0d bursts and %0d words checked, %0d responses, %0d aborts, %0d malformed packets",
+                   accepted_cws, misfits_seen, bursts_done, words_checked, responses_checked, aborts_seen, malformed_seen));
+    $display("BENCH PASS");
+  end
+  $finish;
+endtask
+
+// Ingress idle and every complete word out, without the long settle of a drain
+task settle(input string why);
+  int n;
+  n = 0;
+  while (cw_q.size() > 0 || in_cur >= 0 || words_pending() > 0) begin
+    @(posedge vif.clk_core);
+    n = n + 1;
+    if (n > 20000) begin
+      fail($sformatf("%s: words pending:%s", why, pending_report()));
+      return;
+    end
+  end
+  wait_core(12);
+endtask
+
+// Stall accounting over a window
+task measure_begin();
+  measuring = 1;
+  stall_cycles = 0;
+  stall_excess = 0;
+  credit_from = {};
+  credit_to = {};
+  measure_beats = 0;
+  measure_ends_base = burst_ends;
+endtask
+
+function int measure_excess();
+  measuring = 0;
+  return stall_excess;
+endfunction
+
+task expect_no_excess(input string what);
+  int excess;
+  excess = measure_excess();
+  note($sformatf("%s: %0d beats, %0d stall cycles, %0d burst ends, %0d excess", what, measure_beats, stall_cycles,
+                 burst_ends - measure_ends_base, excess));
+  if (excess > 0)
+    fail($sformatf("%s: %0d stall cycles beyond one per burst end", what, excess));
+endtask
+
+function void eng_setup(input int max_open, input int ncw_min, input int ncw_max, input int len_mode);
+  eng_max_open = max_open;
+  eng_ncw_min = ncw_min;
+  eng_ncw_max = ncw_max;
+  eng_len_mode = len_mode;
+endfunction
+
+function void eng_abandon_list(input int L);
+  int i;
+  i = 0;
+  while (i < eng_active.size()) begin
+    if (eng_active[i] / 32 == L)
+      eng_retire(i);
+    else
+      i = i + 1;
+  end
+  eng_list_state[L] = LIST_CLOSING;
+endfunction
+
+// Finish every burst the engine has open
+function void eng_finish_active();
+  int key;
+  while (eng_active.size() > 0) begin
+    key = eng_active[0];
+    while (eng_next[key] < plan[key].ncw) begin
+      void'(eng_push_planned(key, eng_next[key]));
+      eng_next[key] = eng_next[key] + 1;
+    end
+    eng_retire(0);
+  end
+endfunction
+
+task wait_accepted(input int id, input int limit, input string what);
+  int n;
+  n = 0;
+  while (!cw_accept_cycle.exists(id)) begin
+    @(posedge vif.clk_core);
+    n = n + 1;
+    if (n > limit) begin
+      fail($sformatf("%s: codeword not accepted within %0d cycles", what, limit));
+      return;
+    end
+  end
+endtask
+
+// Workload
+task test_workload();
+  int lists[$];
+  int tag;
+  int excess;
+  start_run();
+  lists = '{2 * 2 + 0, 9 * 2 + 1, 17 * 2 + 0, 26 * 2 + 1, 35 * 2 + 0, 44 * 2 + 1};
+  flows_range(96, 28);
+  eng_setup(CACHE_ENTRIES, 1, 5, 0);
+  eng_new_pct = 35;
+  eng_bad_status_pct = 2;
+  note("load six lists in six grant macros");
+  load_lists_now(lists);
+  note("sustained traffic with at most 6 bursts open");
+  measure_begin();
+  run_traffic(3000, "workload");
+  tag = push_read(16'h0000, 7);
+  run_traffic(3000, "workload");
+  eng_on = 0;
+  drain("workload");
+  excess = measure_excess();
+  $display("FIGURE excess_stall_cycles %0d", excess);
+  note($sformatf("%0d beats in %0d cycles, %0d stall cycles, %0d burst ends", measure_beats, cyc_core,
+                 stall_cycles, burst_ends - measure_ends_base));
+  if (excess > 0)
+    fail($sformatf("%0d ingress stall cycles beyond one per burst end", excess));
+  check_registers("workload read-back");
+endtask
+
+// Latency
+task test_latency();
+  int lists[$];
+  int sizes[$];
+  int key;
+  int n;
+  int L;
+  int lens[$];
+  start_run();
+  lists = '{0 * 2 + 0, 13 * 2 + 1, 25 * 2 + 0, 38 * 2 + 1, 47 * 2 + 0};
+  flows_range(500, 20);
+  eng_setup(1, 1, 3, 0);
+  sizes = '{40, 41, 47, 56, 63, 64, 65, 72, 100, 1800, 1799, 200, 500, 1000, 95, 96, 97, 128, 129, 300};
+  note("uncontended bursts, codeword 0 of 40 to 1800 bytes");
+  latency_armed = 1;
+  for (int round = 0; round < 2; round++) begin
+    foreach (lists[i]) begin
+      L = lists[i];
+      plan_list(L / 2, L % 2);
+      for (int g = 0; g < 32; g++) begin
+        key = grant_key(L / 2, L % 2, g);
+        lens = {};
+        n = (g < sizes.size()) ? sizes[g] : $urandom_range(1800, 40);
+        lens.push_back(n);
+        for (int k = 1; k < $urandom_range(3, 1); k++)
+          lens.push_back($urandom_range(1800, 1));
+        set_plan(key, eng_flows[$urandom_range(eng_flows.size() - 1, 0)], lens);
+      end
+      load_planned(L / 2, L % 2);
+    end
+    foreach (lists[i]) begin
+      L = lists[i];
+      for (int g = round; g < 32; g += 2) begin
+        settle("latency");
+        wait_core($urandom_range(12, 0));
+        push_burst(grant_key(L / 2, L % 2, g));
+      end
+    end
+  end
+  drain("latency");
+  $display("FIGURE first_word_latency_cycles %0d", latency_worst);
+  note($sformatf("%0d bursts timed, worst first-word latency %0d cycles", latency_count, latency_worst));
+  if (latency_count < 50)
+    fail($sformatf("only %0d bursts were timed", latency_count));
+  if (latency_worst > 10)
+    fail($sformatf("first word left %0d cycles after codeword 0, limit 10", latency_worst));
+  latency_armed = 0;
+endtask
+
+// Interleave beyond the cache (R5)
+task test_interleave();
+  int lists[$];
+  int lens[$];
+  int key;
+  int order[$];
+  int nb;
+  int variant;
+  int ch;
+  start_run();
+  lists = '{1 * 2 + 0, 5 * 2 + 1, 10 * 2 + 0, 15 * 2 + 1, 19 * 2 + 0, 30 * 2 + 1, 40 * 2 + 0, 46 * 2 + 1};
+  flows_range(700, 40);
+  eng_setup(8, 2, 10, 1);
+  eng_new_pct = 25;
+  load_lists_now(lists);
+  note("random interleave of 8 bursts");
+  run_traffic(2500, "interleave of 8");
+  drain("interleave of 8");
+  eng_finish_active();
+  drain("interleave of 8");
+
+  // R5: every codeword end evicts the entry that the next codeword needs
+  eng_on = 0;
+  for (int nbi = 0; nbi < 3; nbi++) begin
+    nb = (nbi == 0) ? 7 : ((nbi == 1) ? 8 : 10);
+    for (variant = 0; variant < 6; variant++) begin
+      note($sformatf("R5 round robin of %0d bursts beyond the cache, pattern %0d", nb, variant));
+      ch = 22 + variant % 2;
+      plan_list(ch, 0);
+      for (int b = 0; b < nb; b++) begin
+        lens = {};
+        for (int k = 0; k < 7; k++) begin
+          case (variant / 2)
+            0: lens.push_back(k == 0 ? $urandom_range(32, 8) : $urandom_range(32, 1));
+            1: lens.push_back($urandom_range(64, 33));
+            default: lens.push_back(k == 0 ? $urandom_range(96, 8) : $urandom_range(96, 1));
+          endcase
+        end
+        set_plan(grant_key(ch, 0, b), 700 + b, lens);
+      end
+      load_planned(ch, 0);
+      eng_gap_pct = (variant % 2) ? 30 : 0;
+      for (int k = 0; k < 7; k++) begin
+        order = {};
+        for (int b = 0; b < nb; b++)
+          order.push_back((k % 3 == 2) ? nb - 1 - b : b);
+        foreach (order[i])
+          void'(eng_push_planned(grant_key(ch, 0, order[i]), k));
+      end
+      drain("R5 round robin");
+    end
+  end
+  eng_gap_pct = 0;
+
+  note("random interleave of up to 40 bursts");
+  eng_on = 1;
+  eng_max_open = 40;
+  eng_new_pct = 60;
+  run_traffic(3000, "interleave of 40");
+  eng_on = 0;
+  drain("interleave of 40");
+  eng_finish_active();
+  check_registers("interleave read-back");
+endtask
+
+// Misfits and slot exhaustion
+task test_misfit();
+  int lists[$];
+  int xlists[$];
+  int lens[$];
+  int tag;
+  int id;
+  int key;
+  int L;
+  int victim;
+  start_run();
+  lists = '{4 * 2 + 0, 11 * 2 + 1, 18 * 2 + 0, 29 * 2 + 1, 36 * 2 + 0, 45 * 2 + 0};
+  flows_range(900, 30);
+  eng_setup(CACHE_ENTRIES, 1, 5, 1);
+  eng_misfit_pct = 15;
+  eng_invalid_pct = 10;
+  load_lists_now(lists);
+  note("random misfits of every kind, with truncation of open bursts");
+  run_traffic(3000, "misfits");
+  eng_on = 0;
+  drain("misfits");
+  eng_misfit_pct = 0;
+  eng_finish_active();
+  check_registers("misfit counters");
+
+  note("misfit counters clear on write");
+  quiet_begin("counter clear");
+  for (int c = 0; c < 48; c++)
+    push_write(16'h0100 + c, $urandom);
+  push_write(16'h0003, $urandom);
+  read_now(16'h0100, 32, tag);
+  read_now(16'h0120, 16, tag);
+  read_now(16'h0003, 1, tag);
+  quiet_end();
+
+  // slot exhaustion on eight lists that the engine does not use
+  eng_on = 0;
+  drain("before exhaustion");
+  if (open_count != 0)
+    fail($sformatf("bench error: %0d bursts still open before slot exhaustion", open_count));
+  xlists = '{6 * 2 + 1, 7 * 2 + 1, 8 * 2 + 1, 12 * 2 + 0, 20 * 2 + 1, 24 * 2 + 0, 31 * 2 + 0, 42 * 2 + 1, 43 * 2 + 0};
+  foreach (xlists[i]) begin
+    L = xlists[i];
+    plan_list(L / 2, L % 2);
+    for (int g = 0; g < 32; g++) begin
+      lens = '{24, 20};
+      set_plan(grant_key(L / 2, L % 2, g), 900 + (g % 30), lens);
+    end
+    load_planned(L / 2, L % 2);
+  end
+  note("open all 256 slots with one-beat codeword 0s");
+  for (int i = 0; i < 8; i++)
+    for (int g = 0; g < 32; g++)
+      void'(eng_push_planned(grant_key(xlists[i] / 2, xlists[i] % 2, g), 0));
+  drain("256 bursts open");
+  quiet_begin("all slots open");
+  read_now(16'h0002, 1, tag);
+  quiet_end();
+  if (open_count != 256)
+    fail($sformatf("bench error: %0d bursts open, expected 256", open_count));
+
+  note("codeword 0 with every slot taken is a misfit and does not wait");
+  L = xlists[8];
+  id = eng_push_planned(grant_key(L / 2, L % 2, 0), 0);
+  wait_accepted(id, 200, "codeword 0 without a free slot");
+  for (int g = 1; g < 12; g++)
+    id = eng_push_planned(grant_key(L / 2, L % 2, g), 0);
+  wait_accepted(id, 400, "codeword 0s without a free slot");
+  drain("misfits at exhaustion");
+
+  note("one slot freed, then a duplicate codeword 0 right before a good one");
+  victim = grant_key(xlists[3] / 2, xlists[3] % 2, 5);
+  void'(eng_push_planned(victim, 1));
+  drain("one burst ended");
+  quiet_begin("one slot free");
+  read_now(16'h0002, 1, tag);
+  quiet_end();
+  void'(eng_push_planned(victim, 0));
+  void'(eng_push_planned(grant_key(L / 2, L % 2, 20), 0));
+  void'(eng_push_planned(grant_key(L / 2, L % 2, 21), 0));
+  drain("slot reuse");
+  quiet_begin("slots full again");
+  read_now(16'h0002, 1, tag);
+  read_now(16'h0100 + L / 2, 1, tag);
+  quiet_end();
+
+  note("close all 256 bursts");
+  for (int i = 0; i < 8; i++)
+    for (int g = 0; g < 32; g++)
+      if (grant_key(xlists[i] / 2, xlists[i] % 2, g) != victim)
+        void'(eng_push_planned(grant_key(xlists[i] / 2, xlists[i] % 2, g), 1));
+  void'(eng_push_planned(grant_key(L / 2, L % 2, 20), 1));
+  drain("all bursts closed");
+  quiet_begin("all slots free");
+  read_now(16'h0000, 7, tag);
+  read_now(16'h0100, 32, tag);
+  read_now(16'h0120, 16, tag);
+  quiet_end();
+  if (open_count != 0)
+    fail($sformatf("bench error: %0d bursts open at the end", open_count));
+
+  note("MISFIT_OTHER saturates at 0xFFFF");
+  for (int i = 0; i < 65540; i++) begin
+    while (cw_q.size() > 16)
+      @(posedge vif.clk_core);
+    void'(push_cw_data(make_tag(48 + i % 16, i % 2, i % 32, i % 4, i % 4096, 1 + i % 32, i % 4), rand_bytes(1 + i % 32),
+                       0, KIND_NORMAL));
+  end
+  drain("saturation");
+  quiet_begin("saturated counter");
+  read_now(16'h0003, 1, tag);
+  quiet_end();
+endtask
+
+// Header CRC, sequence and decode failures
+task test_header();
+  int lists[$];
+  byte_q_t ascii;
+  int tag;
+  int L;
+  int key;
+  int lens[$];
+  int vals[8];
+  int f;
+  int seq;
+  start_run();
+  note("HCS of the bench against the ITU-T X.25 check value");
+  ascii = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+  if (crc_x25(ascii) != 16'h906E)
+    fail($sformatf("bench error: CRC of 123456789 is %h, not 906E", crc_x25(ascii)));
+  lists = '{3 * 2 + 1, 14 * 2 + 0, 27 * 2 + 1, 39 * 2 + 0};
+  eng_flows = '{200, 201, 202, 203, 208, 209, 210, 211, 4095, 0};
+  eng_setup(CACHE_ENTRIES, 1, 3, 0);
+  eng_bad_hcs_pct = 15;
+  eng_bad_seq_pct = 15;
+  eng_bad_status_pct = 15;
+  load_lists_now(lists);
+  note("random header, sequence and decode errors");
+  run_traffic(3000, "header errors");
+  eng_on = 0;
+  drain("header errors");
+  eng_finish_active();
+  check_registers("sequence table");
+
+  note("SEQ writes, then bursts against the written values");
+  eng_on = 0;
+  drain("before SEQ writes");
+  vals = '{8191, 0, 4096, 77, 1234, 8190, 5, 3000};
+  for (int i = 0; i < 8; i++)
+    push_write(16'h1000 + 300 + i, (i == 3 ? 32'h0000_0000 : 32'h0000_8000) | vals[i] | 32'hFFFF_6000);
+  wait_cfg_idle();
+  wait_core(120);
+  quiet_begin("SEQ read-back");
+  read_now(16'h1000 + 300, 8, tag);
+  quiet_end();
+  L = 33 * 2 + 0;
+  plan_list(L / 2, L % 2);
+  for (int g = 0; g < 32; g++) begin
+    lens = '{$urandom_range(60, 9)};
+    set_plan(grant_key(L / 2, L % 2, g), 300 + g % 8, lens);
+  end
+  load_planned(L / 2, L % 2);
+  for (int g = 0; g < 32; g++) begin
+    f = 300 + g % 8;
+    seq = (vals[g % 8] + g / 8) % 8192;
+    if (g == 9 || g == 20)
+      seq = (seq + 5) % 8192;
+    key = grant_key(L / 2, L % 2, g);
+    void'(push_cw(L / 2, L % 2, g, 0, plan[key].first, plan_len[key][0], (g == 12) ? 2 : 0, 0, seq, g != 11));
+    if (g % 8 == 7)
+      drain("SEQ bursts");
+  end
+  drain("SEQ bursts");
+  quiet_begin("SEQ after bursts");
+  read_now(16'h1000 + 300, 8, tag);
+  read_now(16'h1000 + 200, 12, tag);
+  quiet_end();
+endtask
+
+// Egress backpressure (R6)
+task test_backpressure();
+  int lists[$];
+  int lens[$];
+  int key;
+  int L;
+  int ids[$];
+  int g;
+  longint count_before;
+  start_run();
+  lists = '{7 * 2 + 0, 16 * 2 + 1, 28 * 2 + 0, 41 * 2 + 1};
+  flows_range(1100, 20);
+  eng_setup(CACHE_ENTRIES, 2, 4, 0);
+  load_lists_now(lists);
+
+  note("R6 burst_tready low in every cycle offset from a codeword's first beat");
+  g = 0;
+  L = 0;
+  for (int trig = 0; trig < 3; trig++) begin
+    for (int len = 1; len <= 5; len += 2) begin
+      for (int d = 0; d <= 20; d++) begin
+        if (g == 0) begin
+          plan_list(lists[L] / 2, lists[L] % 2);
+          for (int gg = 0; gg < 32; gg++) begin
+            lens = '{100, 70, $urandom_range(64, 1)};
+            set_plan(grant_key(lists[L] / 2, lists[L] % 2, gg), 1100 + gg % 20, lens);
+          end
+          load_planned(lists[L] / 2, lists[L] % 2);
+        end
+        key = grant_key(lists[L] / 2, lists[L] % 2, g);
+        drain("R6 setup");
+        ids = {};
+        for (int k = 0; k < 3; k++)
+          ids.push_back(eng_push_planned(key, k));
+        bp_trigger_cw = ids[trig];
+        bp_offset = d;
+        bp_len = len;
+        drain("R6 offset");
+        g = g + 1;
+        if (g == 32) begin
+          g = 0;
+          L = (L + 1) % lists.size();
+        end
+      end
+    end
+  end
+  bp_lo = 0;
+  bp_hi = 0;
+
+  note("random egress backpressure with interleaved traffic");
+  drain("before random backpressure");
+  foreach (lists[i])
+    eng_list_state[lists[i]] = LIST_STALE;
+  reload_engine_lists();
+  for (int r = 0; r < 3; r++) begin
+    eg_ready_pct = (r == 0) ? 20 : ((r == 1) ? 50 : 85);
+    run_traffic(1200, "random backpressure");
+  end
+  eg_ready_pct = 100;
+
+  note("long backpressure stops the pipeline, then ingress");
+  for (int r = 0; r < 3; r++) begin
+    eg_force_low = 1;
+    wait_core(150);
+    count_before = beats_accepted;
+    wait_core(150);
+    if (beats_accepted != count_before)
+      fail($sformatf("%0d ingress beats accepted after 150 cycles of burst_tready low", beats_accepted - count_before));
+    if (!o_cw_tvalid)
+      fail("bench error: no ingress traffic during the long backpressure");
+    eg_force_low = 0;
+    run_traffic(300, "after backpressure");
+  end
+  eng_on = 0;
+  drain("backpressure");
+  eng_finish_active();
+  check_registers("backpressure read-back");
+endtask
+
+// MAP loads during traffic, read-back and malformed packets (R3)
+task test_mapload();
+  logic [63:0] e[32];
+  int lists[$];
+  int L;
+  int tag;
+  int t2;
+  int lens[$];
+  int key;
+  int n;
+  start_run();
+  lists = '{1 * 2 + 1, 8 * 2 + 0, 15 * 2 + 0, 23 * 2 + 1, 34 * 2 + 1, 47 * 2 + 1};
+  flows_range(1300, 24);
+  eng_setup(CACHE_ENTRIES, 2, 6, 0);
+  load_lists_now(lists);
+  note("MAP loads during traffic, closing open bursts");
+  eng_on = 1;
+  for (int r = 0; r < 8; r++) begin
+    run_traffic(400, "traffic between MAP loads");
+    L = lists[$urandom_range(lists.size() - 1, 0)];
+    if (eng_list_state[L] != LIST_READY)
+      continue;
+    eng_abandon_list(L);
+    n = 0;
+    while (list_queued[L] > 0) begin
+      @(posedge vif.clk_core);
+      n = n + 1;
+      if (n > 20000)
+        fail("bench error: codewords of a closing list never left");
+    end
+    note($sformatf("MAP load of channel %0d list %0d with %0d bursts open", L / 2, L % 2, list_open_bursts(L)));
+    plan_list(L / 2, L % 2);
+    for (int g = 0; g < 32; g++)
+      e[g] = plan_entry(grant_key(L / 2, L % 2, g));
+    push_map(L / 2, L % 2, e, 33);
+    t2 = push_read(16'h4000 + 64 * L, 32);
+    eng_list_tag[L] = push_read(16'h0004 + L / 32, 1);
+    eng_list_state[L] = LIST_LOADING;
+  end
+  run_traffic(400, "traffic after MAP loads");
+  eng_on = 0;
+  drain("MAP loads");
+  eng_finish_active();
+  check_registers("read-back after MAP loads");
+
+  note("read-back of every register kind and unlisted addresses");
+  eng_on = 0;
+  quiet_begin("read-back");
+  read_now(16'h0000, 32, tag);
+  read_now(16'h00F0, 32, tag);
+  read_now(16'h0FF0, 32, tag);
+  read_now(16'h3FF0, 32, tag);
+  read_now(16'h57F0, 32, tag);
+  read_now(16'hFFE0, 32, tag);
+  read_now(16'h2000, 1, tag);
+  read_now(16'h1FFF, 1, tag);
+
+  note("writes to read-only and unlisted addresses are ignored");
+  push_write(16'h0000, 0);
+  push_write(16'h0002, 5);
+  push_write(16'h0004, 0);
+  push_write(16'h0005, 32'hFFFF_FFFF);
+  push_write(16'h4000 + 64 * lists[0], 0);
+  push_write(16'h4001 + 64 * lists[0], 32'hFFFF_FFFF);
+  push_write(16'h0007, 1);
+  push_write(16'h0130, 1);
+  push_write(16'h2000, 1);
+  push_write(16'hFFFF, 1);
+  read_now(16'h0000, 7, tag);
+  read_now(16'h4000 + 64 * lists[0], 4, tag);
+  read_now(16'h0007, 1, tag);
+  read_now(16'h0130, 1, tag);
+  read_now(16'h2000, 1, tag);
+
+  note("malformed packets set STATUS[0] and change nothing");
+  begin
+    beat_q_t b;
+    logic [63:0] w;
+    logic [63:0] e[32];
+    w = {8'h00, 56'h0};
+    b = '{{1'b1, w}};
+    void'(push_pkt(b));
+    w = {8'h7F, 56'h12345};
+    b = '{{1'b0, w}, {1'b0, w}, {1'b1, w}};
+    void'(push_pkt(b));
+    w = {8'h83, 56'h0};
+    b = '{{1'b1, w}};
+    void'(push_pkt(b));
+    w = {8'h02, 8'h00, 16'h1000 + 16'd1300, 32'h0000_8123};
+    b = '{{1'b0, w}, {1'b1, w}};
+    void'(push_pkt(b));
+    w = {8'h03, 8'hEE, 16'h0000, 32'h0000_0003};
+    b = '{{1'b0, w}, {1'b1, w}};
+    void'(push_pkt(b));
+    for (int g = 0; g < 32; g++)
+      e[g] = plan_entry(grant_key(lists[1] / 2, lists[1] % 2, g));
+    push_map(lists[1] / 2, lists[1] % 2, e, 10);
+    push_map(lists[2] / 2, lists[2] % 2, e, 34);
+    push_map(lists[3] / 2, lists[3] % 2, e, 1);
+  end
+  read_now(16'h0001, 6, tag);
+  read_now(16'h1000 + 1300, 1, tag);
+  push_write(16'h0001, 32'hFFFF_FFFE);
+  read_now(16'h0001, 1, tag);
+  push_write(16'h0001, 32'h0000_0001);
+  read_now(16'h0001, 1, tag);
+  quiet_end();
+  eng_list_state[lists[1]] = LIST_STALE;
+  eng_list_state[lists[2]] = LIST_STALE;
+  eng_list_state[lists[3]] = LIST_STALE;
+  reload_engine_lists();
+
+  test_r3();
+endtask
+
+function int list_open_bursts(input int L);
+  int n;
+  n = 0;
+  for (int g = 0; g < 32; g++)
+    if (gtab[L / 2][L % 2][g].open_burst >= 0)
+      n = n + 1;
+  return n;
+endfunction
+
+// R3: a codeword meets a MAP load on its grant, over the whole window
+task test_r3();
+  int ch;
+  int lst;
+  int gsel;
+  int dmax;
+  int key;
+  int lens[$];
+  int probe;
+  int tag;
+  int count_before;
+  int headers;
+  int flow;
+  int b;
+  int got;
+  int took_old;
+  int was_misfit;
+  logic [63:0] e[32];
+  ch = 21;
+  lst = 1;
+  flow = 3000;
+  eng_on = 0;
+  for (int gi = 0; gi < 2; gi++) begin
+    gsel = (gi == 0) ? 0 : 31;
+    dmax = (gi == 0) ? 16 : 48;
+    note($sformatf("R3 MAP load aimed at grant %0d while its codeword is in flight", gsel));
+    took_old = 0;
+    was_misfit = 0;
+    for (int d = -3; d <= dmax; d++) begin
+      phase = $sformatf("R3 grant %0d offset %0d", gsel, d);
+      drain("R3 setup");
+      plan_list(ch, lst);
+      key = grant_key(ch, lst, gsel);
+      lens = '{100, 200};
+      set_plan(key, flow, lens);
+      plan[key].first = 100;
+      plan[key].count = 50;
+      load_planned(ch, lst);
+      for (int g = 0; g < 32; g++)
+        e[g] = plan_entry(grant_key(ch, lst, g));
+      e[gsel][11:0] = 2000;
+      e[gsel][23:12] = 10;
+      e[gsel][39:24] = 500;
+      e[gsel][51:40] = flow + 1;
+      count_before = misfit_count[ch];
+      headers = map_headers_seen;
+      if (d < 0) begin
+        probe = push_cw(ch, lst, gsel, 0, 120, 100, 0, 0, $urandom_range(8191, 0), 1);
+        wait_accepted(probe, 100, "R3 probe");
+        wait_core(-d - 1);
+        push_map(ch, lst, e, 33);
+      end else begin
+        push_map(ch, lst, e, 33);
+        while (map_headers_seen == headers)
+          @(negedge vif.clk_core);
+        repeat (d) @(negedge vif.clk_core);
+        probe = push_cw_data(make_tag(ch, lst, gsel, 0, 120, 100, 0),
+                             {header_bytes($urandom_range(8191, 0), 1), rand_bytes(92)}, 0, KIND_PROBE);
+        probe_burst = -1;
+        wait_accepted(probe, 100, "R3 probe");
+      end
+      b = probe_burst;
+      tag = push_read(16'h0004 + (ch * 2 + lst) / 32, 1);
+      wait_resp(tag);
+      drain("R3 window");
+      wait_core(60);
+      quiet_begin("R3 outcome");
+      if (!misfit_known[ch]) begin
+        read_now(16'h0100 + ch, 1, tag);
+        got = resp_vals[tag][0];
+        if (got == count_before) begin
+          took_old = took_old + 1;
+          if (b < 0 || bursts[b].words_out != stamps[b].size())
+            fail($sformatf("R3 offset %0d: codeword not counted as a misfit, yet its truncated burst did not leave", d));
+        end else if (got == count_before + 1) begin
+          was_misfit = was_misfit + 1;
+          if (b >= 0 && bursts[b].words_out != 0)
+            fail($sformatf("R3 offset %0d: codeword counted as a misfit, yet its burst left", d));
+        end else begin
+          fail($sformatf("R3 offset %0d: MISFIT[%0d] went from %0d to %0d", d, ch, count_before, got));
+        end
+        misfit_count[ch] = got;
+        misfit_known[ch] = 1;
+        if (b >= 0) begin
+          bursts.delete(b);
+          pay.delete(b);
+          stamps.delete(b);
+        end
+        seq_set_known[flow] = 0;
+      end else begin
+        read_now(16'h0100 + ch, 1, tag);
+      end
+      read_now(16'h4000 + 128 * ch + 64 * lst + 2 * gsel, 2, tag);
+      quiet_end();
+      plan[key].first = 2000;
+      plan[key].count = 10;
+      plan[key].flow = flow + 1;
+      plan_len[key] = '{500};
+      plan[key].ncw = 1;
+      plan[key].bytes = 500;
+      void'(eng_push_planned(key, 0));
+      drain("R3 new entry");
+      flow = flow + 2;
+    end
+    note($sformatf("R3 grant %0d: inside the window %0d codewords took the old entry and %0d were misfits",
+                   gsel, took_old, was_misfit));
+  end
+endtask
+
+// Directed cases of the design reviews
+task test_review();
+  int la;
+  int lb;
+  int lens[$];
+  int key;
+  int keys[$];
+  int tag;
+  int flows[$];
+  int f;
+  int seqs[int];
+  int chans[$];
+  int lsts[$];
+  start_run();
+  eng_on = 0;
+  eng_bad_status_pct = 0;
+  flows_range(1500, 16);
+
+  // R1: slot reserved for back-to-back codeword 0s
+  note("R1 back-to-back one- and two-beat bursts from reset");
+  la = 3 * 2 + 0;
+  lb = 30 * 2 + 1;
+  plan_list(la / 2, la % 2);
+  plan_list(lb / 2, lb % 2);
+  for (int g = 0; g < 32; g++) begin
+    lens = '{$urandom_range(64, 9)};
+    set_plan(grant_key(la / 2, la % 2, g), 1500 + g % 16, lens);
+    lens = '{$urandom_range(64, 9)};
+    set_plan(grant_key(lb / 2, lb % 2, g), 1500 + (g + 5) % 16, lens);
+  end
+  load_planned(la / 2, la % 2);
+  load_planned(lb / 2, lb % 2);
+  measure_begin();
+  for (int g = 0; g < 32; g++) begin
+    void'(eng_push_planned(grant_key(la / 2, la % 2, g), 0));
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, 31 - g), 0));
+  end
+  drain("R1");
+  expect_no_excess("R1");
+  quiet_begin("R1 slots");
+  read_now(16'h0002, 1, tag);
+  quiet_end();
+
+  // R4: slot forwarded to the next codeword
+  note("R4 one-beat codeword 0, then codeword 1 on the next cycle");
+  plan_list(la / 2, la % 2);
+  plan_list(lb / 2, lb % 2);
+  for (int g = 0; g < 32; g++) begin
+    case (g % 4)
+      0: lens = '{$urandom_range(32, 8), $urandom_range(1800, 100)};
+      1: lens = '{$urandom_range(32, 8), $urandom_range(32, 1), $urandom_range(32, 1)};
+      2: lens = '{$urandom_range(64, 33), $urandom_range(1800, 1)};
+      default: lens = '{$urandom_range(32, 8), $urandom_range(64, 33), $urandom_range(600, 1)};
+    endcase
+    set_plan(grant_key(la / 2, la % 2, g), 1500 + g % 16, lens);
+    lens = '{$urandom_range(32, 8), $urandom_range(32, 1)};
+    set_plan(grant_key(lb / 2, lb % 2, g), 1500 + (g + 3) % 16, lens);
+  end
+  load_planned(la / 2, la % 2);
+  load_planned(lb / 2, lb % 2);
+  measure_begin();
+  for (int g = 0; g < 32; g++)
+    push_burst(grant_key(la / 2, la % 2, g));
+  for (int g = 0; g < 32; g += 2) begin
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, g), 0));
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, g + 1), 0));
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, g), 1));
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, g + 1), 1));
+  end
+  drain("R4");
+  expect_no_excess("R4");
+
+  // Second review case 2: write-back queue under six bursts
+  note("second review case 2: six bursts in one grant macro, A0 to F0 then A1 to F1");
+  chans = '{0, 1, 2, 3, 0, 1};
+  lsts = '{0, 0, 1, 0, 1, 1};
+  for (int i = 0; i < 6; i++)
+    plan_list(chans[i], lsts[i]);
+  for (int rep = 0; rep < 4; rep++) begin
+    keys = {};
+    for (int i = 0; i < 6; i++) begin
+      key = grant_key(chans[i], lsts[i], 4 * rep + i);
+      lens = '{$urandom_range(32, 8), $urandom_range(32, 1), $urandom_range(32, 1)};
+      set_plan(key, 8 + i, lens);
+      keys.push_back(key);
+    end
+  end
+  for (int i = 0; i < 6; i++)
+    load_planned(chans[i], lsts[i]);
+  measure_begin();
+  for (int rep = 0; rep < 4; rep++) begin
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 6; i++)
+        void'(eng_push_planned(grant_key(chans[i], lsts[i], 4 * rep + i), k));
+  end
+  drain("case 2");
+  expect_no_excess("case 2");
+  quiet_begin("case 2 counters");
+  read_now(16'h0100, 4, tag);
+  read_now(16'h1008, 6, tag);
+  quiet_end();
+
+  // R2: sequence word shared by flows
+  note("R2 flows sharing one sequence word, with SEQ writes in between");
+  plan_list(la / 2, la % 2);
+  plan_list(lb / 2, lb % 2);
+  flows = '{40, 41, 40, 42, 41, 40, 43, 40, 40, 41, 42, 43, 48, 40, 49, 41};
+  for (int g = 0; g < 32; g++) begin
+    lens = '{$urandom_range(32, 9)};
+    set_plan(grant_key(la / 2, la % 2, g), flows[g % 16], lens);
+    lens = '{$urandom_range(32, 9)};
+    set_plan(grant_key(lb / 2, lb % 2, g), (g < 16) ? flows[(g + 7) % 16] : 44 + g % 4, lens);
+  end
+  load_planned(la / 2, la % 2);
+  load_planned(lb / 2, lb % 2);
+  for (f = 40; f < 56; f++)
+    seqs[f] = $urandom_range(8191, 0);
+  for (int g = 0; g < 32; g++) begin
+    key = grant_key(la / 2, la % 2, g);
+    f = plan[key].flow;
+    void'(push_cw(la / 2, la % 2, g, 0, plan[key].first, plan_len[key][0], 0, 0,
+                  (g == 13) ? (seqs[f] + 9) % 8192 : seqs[f], g != 21));
+    if (g != 21)
+      seqs[f] = ((g == 13) ? seqs[f] + 10 : seqs[f] + 1) % 8192;
+    if (g == 6) begin
+      for (int i = 0; i < 4; i++)
+        push_write(16'h1000 + 44 + i, 32'h8000 | seqs[44 + i]);
+    end
+  end
+  for (int g = 0; g < 16; g++) begin
+    key = grant_key(lb / 2, lb % 2, g);
+    f = plan[key].flow;
+    void'(push_cw(lb / 2, lb % 2, g, 0, plan[key].first, plan_len[key][0], 0, 0, seqs[f], 1));
+    seqs[f] = (seqs[f] + 1) % 8192;
+  end
+  wait_cfg_idle();
+  drain("R2 first bursts");
+  wait_core(120);
+  for (int g = 16; g < 32; g++) begin
+    key = grant_key(lb / 2, lb % 2, g);
+    f = plan[key].flow;
+    void'(push_cw(lb / 2, lb % 2, g, 0, plan[key].first, plan_len[key][0], 0, 0,
+                  (g == 30) ? (seqs[f] + 1) % 8192 : seqs[f], 1));
+    seqs[f] = ((g == 30) ? seqs[f] + 2 : seqs[f] + 1) % 8192;
+  end
+  drain("R2 second bursts");
+  quiet_begin("R2 sequence table");
+  read_now(16'h1000 + 40, 16, tag);
+  quiet_end();
+
+  // R9: duplicate codeword 0
+  note("R9 duplicate codeword 0 during and after its burst");
+  plan_list(la / 2, la % 2);
+  for (int g = 0; g < 32; g++) begin
+    lens = '{40, 30, 30};
+    set_plan(grant_key(la / 2, la % 2, g), 1500 + g % 16, lens);
+  end
+  load_planned(la / 2, la % 2);
+  for (int g = 0; g < 16; g++) begin
+    key = grant_key(la / 2, la % 2, g);
+    void'(eng_push_planned(key, 0));
+    void'(eng_push_planned(key, 0));
+    void'(eng_push_planned(key, 1));
+  end
+  for (int g = 16; g < 32; g++) begin
+    key = grant_key(la / 2, la % 2, g);
+    push_burst(key);
+    void'(eng_push_planned(key, 0));
+  end
+  drain("R9");
+  quiet_begin("R9 slots and counters");
+  read_now(16'h0002, 1, tag);
+  read_now(16'h0100 + la / 2, 1, tag);
+  read_now(16'h4000 + 64 * la, 32, tag);
+  read_now(16'h4020 + 64 * la, 32, tag);
+  quiet_end();
+
+  // Second review case 5: empty truncation word
+  note("second review case 5: truncation with no leftover bytes");
+  plan_list(lb / 2, lb % 2);
+  for (int g = 0; g < 32; g++) begin
+    case (g % 4)
+      0: lens = '{40, 60, 100};
+      1: lens = '{8, 100};
+      2: lens = '{72, 64, 264};
+      default: lens = '{40, 200};
+    endcase
+    set_plan(grant_key(lb / 2, lb % 2, g), 1500 + g % 16, lens);
+  end
+  load_planned(lb / 2, lb % 2);
+  for (int g = 0; g < 24; g++) begin
+    key = grant_key(lb / 2, lb % 2, g);
+    case (g % 4)
+      0: begin
+        void'(eng_push_planned(key, 0));
+        void'(push_cw(lb / 2, lb % 2, g, 2, plan[key].first, 30, 0, 0, 0, 1));
+      end
+      1: begin
+        void'(eng_push_planned(key, 0));
+        void'(push_cw(lb / 2, lb % 2, g, 0, plan[key].first, 30, 0, 0, 0, 1));
+      end
+      2: begin
+        void'(eng_push_planned(key, 0));
+        void'(eng_push_planned(key, 1));
+      end
+      default: begin
+        void'(eng_push_planned(key, 0));
+        void'(push_cw(lb / 2, lb % 2, g, 1, plan[key].first + plan[key].count, 20, 0, 0, 0, 1));
+      end
+    endcase
+  end
+  drain("case 5 misfits");
+  // Second review case 5 by MAP load
+  note("second review case 5: MAP load closes bursts that hold no leftover bytes");
+  tag = push_list_map(lb / 2, lb % 2);
+  wait_resp(tag);
+  drain("case 5 MAP load");
+  quiet_begin("case 5 slots");
+  read_now(16'h0002, 1, tag);
+  quiet_end();
+endtask
+
+// Core reset alone (R7, R8, second review case 4)
+task test_reset_core();
+  logic [47:0] ztag;
+  int lists[$];
+  int tag;
+  int t2;
+  int id;
+  int lx;
+  int reads;
+  start_run();
+  lists = '{2 * 2 + 1, 12 * 2 + 0, 21 * 2 + 1, 32 * 2 + 0, 44 * 2 + 0};
+  flows_range(1700, 20);
+  eng_setup(CACHE_ENTRIES, 2, 6, 0);
+  load_lists_now(lists);
+
+  // R8: core reset in mid-traffic
+  note("R8 core reset in mid-traffic, the decoder going on");
+  for (int r = 0; r < 2; r++) begin
+    run_traffic($urandom_range(1200, 300), "before core reset");
+    tag = push_read(16'h0000, 7);
+    wait_sched($urandom_range(12, 0));
+    pulse_resets(1, 0, 16 + r * $urandom_range(20, 0));
+    note("decoder sends the rest of the old bursts into the unloaded lists");
+    eng_on = 0;
+    for (int i = zombie_tags.size() / 2; i > 0; i--) begin
+      ztag = zombie_tags.pop_front();
+      void'(push_cw_data(ztag, rand_bytes(ztag[44:34]), 0, KIND_NORMAL));
+    end
+    wait_clear();
+    drain("after core reset");
+    quiet_begin("registers after core reset");
+    read_now(16'h0000, 7, tag);
+    read_now(16'h0100, 48, tag);
+    read_now(16'h1000 + 1700, 20, tag);
+    quiet_end();
+    note("reload the lists, then stale codewords of the dropped bursts");
+    reload_engine_lists();
+    eng_push_zombies();
+    drain("stale codewords");
+    quiet_begin("registers after reload");
+    read_now(16'h0000, 7, tag);
+    read_now(16'h0100, 48, tag);
+    quiet_end();
+    eng_on = 1;
+  end
+  run_traffic(800, "after reloads");
+  eng_on = 0;
+  drain("after reloads");
+  eng_finish_active();
+  drain("after reloads");
+
+  // Second review case 4: packet framing across a core reset
+  note("case 4: core reset with cfg_s idle, then a MAP load and a codeword in the first cycle after it");
+  lx = 40 * 2 + 0;
+  fork
+    pulse_resets(1, 0, 16);
+    begin
+      wait (!o_rst_core_n);
+      id = push_cw(45, 0, 3, 0, 10, 50, 0, 0, 0, 1);
+      plan_list(lx / 2, lx % 2);
+      tag = push_list_map(lx / 2, lx % 2);
+    end
+  join
+  wait_accepted(id, 400, "first codeword after the core reset");
+  wait_resp(tag);
+  wait_clear();
+  push_burst(grant_key(lx / 2, lx % 2, 0));
+  drain("case 4");
+  reload_engine_lists();
+
+  // R7: core reset across a MAP load
+  note("R7 core reset in every phase of a MAP load");
+  for (int o = 0; o < 44; o++) begin
+    phase = $sformatf("R7 core reset %0d clk_sched cycles into a MAP load", o);
+    drain("R7 MAP load");
+    reads = map_headers_seen;
+    plan_list(lx / 2, lx % 2);
+    void'(push_list_map(lx / 2, lx % 2));
+    while (map_headers_seen == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o);
+    pulse_resets(1, 0, 16);
+    read_now(16'h0004, 3, tag);
+    wait_clear();
+    plan_list(lx / 2, lx % 2);
+    load_planned(lx / 2, lx % 2);
+    push_burst(grant_key(lx / 2, lx % 2, o % 32));
+  end
+  drain("R7 MAP load");
+
+  // Second review case 4: response cut by a core reset
+  note("second review case 4: core reset in every phase of a read response, with and without a held beat");
+  for (int o = 0; o < 56; o++) begin
+    phase = $sformatf("core reset %0d clk_sched cycles into a read, held beat %0d", o % 28, o / 28);
+    reads = reads_accepted;
+    tag = push_read(16'h0000, 8);
+    cm_force_low = o / 28;
+    while (reads_accepted == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o % 28);
+    pulse_resets(1, 0, 16);
+    wait_sched(3);
+    cm_force_low = 0;
+    read_now(16'h0000, 1, t2);
+    wait_clear();
+  end
+  if (aborts_seen == 0)
+    fail("no response was cut by a core reset, so the abort beat was never checked");
+endtask
+
+// Scheduler reset alone (R7)
+task test_reset_sched();
+  int lists[$];
+  int tag;
+  int t2;
+  int lx;
+  int reads;
+  int v;
+  start_run();
+  lists = '{5 * 2 + 0, 13 * 2 + 1, 26 * 2 + 0, 37 * 2 + 1};
+  flows_range(1900, 20);
+  eng_setup(CACHE_ENTRIES, 1, 5, 0);
+  load_lists_now(lists);
+
+  note("scheduler reset in mid-traffic, ingress going on at full rate");
+  for (int r = 0; r < 3; r++) begin
+    run_traffic($urandom_range(600, 200), "before scheduler reset");
+    measure_begin();
+    push_write(16'h1000 + 3500 + r, 32'h8000 | r);
+    tag = push_read(16'h0000, 16);
+    plan_list(18, 1);
+    void'(push_list_map(18, 1));
+    wait_sched($urandom_range(40, 0));
+    fork
+      pulse_resets(0, 1, 16 + $urandom_range(8, 0));
+      run_traffic(300, "during scheduler reset");
+    join
+    tag = push_read(16'h0000, 7);
+    run_traffic(300, "after scheduler reset");
+    expect_no_excess("ingress across a scheduler reset");
+    wait_resp(tag);
+    quiet_begin("registers after scheduler reset");
+    read_now(16'h1000 + 3500 + r, 1, tag);
+    v = resp_vals[tag][0];
+    if (seq_alt_valid[3500 + r]) begin
+      if (v != (32'h8000 | r) && !(v[31:16] == 0 && v[14:13] == 0 && v[15] == 0))
+        fail($sformatf("SEQ[%0d] after a write cut by the scheduler reset reads %h, neither old nor new", 3500 + r, v));
+      seq_alt_valid[3500 + r] = 0;
+      seq_set[3500 + r] = v[15];
+      seq_val[3500 + r] = v[12:0];
+      seq_val_known[3500 + r] = 1;
+    end
+    read_now(16'h0000, 7, tag);
+    read_now(16'h0100, 48, tag);
+    quiet_end();
+    reload_engine_lists();
+  end
+  eng_on = 0;
+  drain("scheduler resets");
+  eng_finish_active();
+  drain("scheduler resets");
+  check_registers("read-back after scheduler resets");
+
+  // R7: scheduler reset across a MAP load
+  note("R7 scheduler reset in every phase of a MAP load");
+  lx = 18 * 2 + 1;
+  plan_list(lx / 2, lx % 2);
+  load_planned(lx / 2, lx % 2);
+  for (int o = 0; o < 44; o++) begin
+    phase = $sformatf("R7 scheduler reset %0d clk_sched cycles into a MAP load", o);
+    reads = map_headers_seen;
+    void'(push_list_map(lx / 2, lx % 2));
+    while (map_headers_seen == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o);
+    fork
+      pulse_resets(0, 1, 16);
+      begin
+        wait (!o_rst_sched_n);
+        tag = push_read(16'h0004, 3);
+      end
+    join
+    wait_resp(tag);
+    read_now(16'h4000 + 64 * lx, 32, t2);
+    plan_list(lx / 2, lx % 2);
+    load_planned(lx / 2, lx % 2);
+    read_now(16'h4000 + 64 * lx, 32, t2);
+    push_burst(grant_key(lx / 2, lx % 2, o % 32));
+    drain("R7 scheduler MAP load");
+  end
+
+  // R7: scheduler reset across a read response
+  note("R7 scheduler reset in every phase of a read response");
+  for (int o = 0; o < 28; o++) begin
+    phase = $sformatf("scheduler reset %0d clk_sched cycles into a read", o);
+    reads = reads_accepted;
+    tag = push_read(16'h0100, 8);
+    cm_force_low = o % 2;
+    while (reads_accepted == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o / 2);
+    fork
+      pulse_resets(0, 1, 16);
+      begin
+        wait (!o_rst_sched_n);
+        cm_force_low = 0;
+        t2 = push_read(16'h0000, 2);
+      end
+    join
+    wait_resp(t2);
+    if (resp_done[tag] && resp_lost[tag])
+      fail("bench error: read both answered and lost");
+  end
+endtask
+
+// Both resets, minimum length, random start, every cycle of a crossing
+task test_reset_both();
+  int lists[$];
+  int tag;
+  int t2;
+  int lx;
+  int reads;
+  start_run();
+  lists = '{0 * 2 + 1, 9 * 2 + 0, 20 * 2 + 1, 31 * 2 + 0, 46 * 2 + 0};
+  flows_range(2100, 20);
+  eng_setup(CACHE_ENTRIES, 1, 5, 0);
+  load_lists_now(lists);
+
+  note("both resets at the minimum length in mid-traffic");
+  for (int r = 0; r < 3; r++) begin
+    run_traffic($urandom_range(900, 200), "before both resets");
+    tag = push_read(16'h0000, 16);
+    wait_sched($urandom_range(30, 0));
+    pulse_resets(1, 1, 16);
+    tag = push_read(16'h0000, 7);
+    wait_resp(tag);
+    wait_clear();
+    drain("after both resets");
+    eng_push_zombies();
+    drain("stale codewords");
+    quiet_begin("registers after both resets");
+    read_now(16'h0000, 7, tag);
+    read_now(16'h0100, 48, tag);
+    read_now(16'h1000 + 2100, 20, tag);
+    quiet_end();
+    reload_engine_lists();
+  end
+
+  note("overlapping resets: core first, then scheduler, and the reverse");
+  for (int r = 0; r < 2; r++) begin
+    run_traffic(300, "before overlapping resets");
+    tag = push_read(16'h0000, 16);
+    wait_sched(5);
+    @(negedge vif.clk_sched);
+    #0.137;
+    assert_resets(r == 0, r == 1);
+    #(7 * SCHED_PERIOD);
+    assert_resets(r == 1, r == 0);
+    #(16 * SCHED_PERIOD);
+    release_resets(r == 0, r == 1);
+    #(9 * SCHED_PERIOD);
+    release_resets(r == 1, r == 0);
+    tag = push_read(16'h0000, 7);
+    wait_resp(tag);
+    wait_clear();
+    drain("after overlapping resets");
+    eng_push_zombies();
+    drain("stale codewords");
+    reload_engine_lists();
+  end
+  drain("overlapping resets");
+  eng_on = 0;
+
+  note("both resets in every cycle of a register read crossing the clocks");
+  for (int o = 0; o < 28; o++) begin
+    phase = $sformatf("both resets %0d clk_sched cycles into a read", o);
+    reads = reads_accepted;
+    tag = push_read(16'h0000, 4);
+    while (reads_accepted == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o);
+    pulse_resets(1, 1, 16);
+    read_now(16'h0000, 7, t2);
+    wait_clear();
+  end
+
+  note("both resets in every cycle of a MAP load crossing the clocks");
+  lx = 11 * 2 + 1;
+  for (int o = 0; o < 44; o++) begin
+    phase = $sformatf("both resets %0d clk_sched cycles into a MAP load", o);
+    reads = map_headers_seen;
+    plan_list(lx / 2, lx % 2);
+    void'(push_list_map(lx / 2, lx % 2));
+    while (map_headers_seen == reads)
+      @(posedge vif.clk_sched);
+    wait_sched(o);
+    pulse_resets(1, 1, 16);
+    read_now(16'h0004, 3, tag);
+    wait_clear();
+    plan_list(lx / 2, lx % 2);
+    load_planned(lx / 2, lx % 2);
+    push_burst(grant_key(lx / 2, lx % 2, o % 32));
+    drain("both resets MAP load");
+  end
+endtask
+
+// Everything at once
+task test_mixed();
+  int lists[$];
+  int L;
+  int tag;
+  int n;
+  start_run();
+  lists = '{0 * 2 + 0, 6 * 2 + 1, 11 * 2 + 1, 17 * 2 + 0, 24 * 2 + 1, 30 * 2 + 0, 39 * 2 + 1, 43 * 2 + 1};
+  flows_range(2300, 12);
+  eng_setup(10, 1, 8, 1);
+  eng_new_pct = 40;
+  eng_misfit_pct = 6;
+  eng_bad_hcs_pct = 5;
+  eng_bad_seq_pct = 5;
+  eng_bad_status_pct = 5;
+  eng_invalid_pct = 5;
+  eng_gap_pct = 10;
+  eg_ready_pct = 70;
+  cm_ready_pct = 60;
+  cs_gap_pct = 20;
+  in_keep_junk = 1;
+  load_lists_now(lists);
+  note("mixed traffic with backpressure, misfits, header errors and MAP loads");
+  for (int r = 0; r < 6; r++) begin
+    run_traffic(700, "mixed");
+    L = lists[$urandom_range(lists.size() - 1, 0)];
+    if (eng_list_state[L] == LIST_READY) begin
+      eng_abandon_list(L);
+      n = 0;
+      while (list_queued[L] > 0 && n < 20000) begin
+        @(posedge vif.clk_core);
+        n = n + 1;
+      end
+      tag = load_list(L / 2, L % 2);
+    end
+    tag = push_read(16'h0000, 32);
+    if (r == 3) begin
+      note("scheduler reset during mixed traffic");
+      pulse_resets(0, 1, 16);
+      reload_engine_lists();
+    end
+  end
+  eng_on = 0;
+  drain("mixed");
+  eng_misfit_pct = 0;
+  eng_finish_active();
+  eg_ready_pct = 100;
+  check_registers("mixed read-back");
+endtask
