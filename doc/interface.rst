@@ -495,7 +495,8 @@ Throughput and latency
 The design accepts one ingress beat and sends one egress word per cycle while
 ``burst_tready`` is high and no more than ``CACHE_ENTRIES`` (6) bursts are
 open at once. Codewords may be back to back and of any length. Each burst end
-may cost one cycle of ``cw_tready`` low, and so may each cycle that a
+may cost one cycle of ``cw_tready`` low, within 16 cycles after the burst's
+last beat is accepted, and so may each cycle that a
 configuration request spends in the core pipeline (see Configuration
 packets). With more bursts open, the design
 stays correct and may hold ``cw_tready`` low.
@@ -534,7 +535,9 @@ and ``burst_tvalid`` are low.
        progress is discarded with its list left unloaded. If a request packet
        was open on ``cfg_s`` (a beat accepted without ``cfg_s_tlast``), its
        remaining beats are accepted and discarded up to its
-       ``cfg_s_tlast``; the next packet is taken whole. If a response packet
+       ``cfg_s_tlast``, which does not count as malformed; the next packet
+       is taken whole. The first ingress beat accepted after the reset
+       starts a codeword. If a response packet
        was open on ``cfg_m``, a beat already presented stays until it is
        accepted. If that beat has no ``cfg_m_tlast``, or none was
        presented, the packet is then ended by an abort beat.
