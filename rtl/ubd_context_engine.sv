@@ -4,6 +4,7 @@ module ubd_context_engine
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       adv_x3,
   input  logic       read_valid,
   input  logic [7:0] read_slot,
@@ -24,6 +25,7 @@ module ubd_context_engine
   context_t    held_data;
   context_t    live_data;
   logic [1:0][63:0] read_data;
+  logic        x3_clk;
 
   // Register the update, then write it in the next cycle
   always_ff @(posedge clk) begin
@@ -67,12 +69,22 @@ module ubd_context_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (adv_x3) begin
-      x3_slot <= read_slot;
-      forward_valid <= pending_valid && pending_slot == read_slot;
-      forward_data <= pending_data;
-    end
+  ubd_clock_gate u_x3_gate (
+    .clk         (clk),
+    .enable      (adv_x3),
+    .test_enable (scan_mode),
+    .gated_clk   (x3_clk)
+  );
+
+  always_ff @(posedge x3_clk) begin
+    forward_valid <= pending_valid && pending_slot == read_slot;
+    forward_data <= pending_data;
+  end
+
+  // Keep this copy of the X3 slot apart from the grant resolver's and the cache's
+  (* keep *)
+  always_ff @(posedge x3_clk) begin
+    x3_slot <= read_slot;
   end
 
   // Take the newest of pending update, forwarded update and macro word

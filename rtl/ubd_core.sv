@@ -33,7 +33,7 @@ module ubd_core
   output logic         init_busy
 );
 
-  localparam int COUNT_BITS = $clog2(CACHE_ENTRIES + 4);
+  localparam int COUNT_BITS = $clog2(CACHE_ENTRIES + 6);
 
   // Pipeline control
   logic stall_all;
@@ -86,10 +86,11 @@ module ubd_core
   logic [7:0]            g2_slot;
   logic                  x3_may_want_way;
   logic                  x3_wants_way;
-  logic [7:0]            x3_way_slot;
+  logic                  x3_new_burst;
   logic [63:0]           g2_header;
   logic                  g2_header_ok;
   logic                  x3_seq_request;
+  logic                  x3_seq_may_request;
   logic [1:0]            x3_seq_kind;
   logic [11:0]           x3_seq_flow;
   logic [12:0]           x3_seq_number;
@@ -144,10 +145,11 @@ module ubd_core
     .g2_slot           (g2_slot),
     .x3_may_want_way   (x3_may_want_way),
     .x3_wants_way      (x3_wants_way),
-    .x3_way_slot       (x3_way_slot),
+    .x3_new_burst      (x3_new_burst),
     .g2_header         (g2_header),
     .g2_header_ok      (g2_header_ok),
     .x3_seq_request    (x3_seq_request),
+    .x3_seq_may_request (x3_seq_may_request),
     .x3_seq_kind       (x3_seq_kind),
     .x3_seq_flow       (x3_seq_flow),
     .x3_seq_number     (x3_seq_number),
@@ -190,6 +192,7 @@ module ubd_core
   ubd_context_engine u_context_engine (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
     .adv_x3      (adv_x3),
     .read_valid  (ctx_read_valid),
     .read_slot   (ctx_read_slot),
@@ -217,7 +220,8 @@ module ubd_core
     .g2_slot      (g2_slot),
     .x3_may_want_way (x3_may_want_way),
     .x3_wants_way (x3_wants_way),
-    .x3_way_slot  (x3_way_slot),
+    .x3_new_burst (x3_new_burst),
+    .x3_new_slot  (candidate_slot),
     .x3_to_m4     (x3_to_m4),
     .hold_x3      (hold_x3),
     .m4_carry     (carry),
@@ -244,6 +248,7 @@ module ubd_core
     .g2_header      (g2_header),
     .g2_header_ok   (g2_header_ok),
     .x3_request     (x3_seq_request),
+    .x3_may_request (x3_seq_may_request),
     .x3_kind        (x3_seq_kind),
     .x3_flow        (x3_seq_flow),
     .x3_number      (x3_seq_number),

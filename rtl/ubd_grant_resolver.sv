@@ -3,7 +3,7 @@ module ubd_grant_resolver
   import ubd_pkg::*;
 #(
   parameter int CACHE_ENTRIES = 6,
-  parameter int COUNT_BITS = $clog2(CACHE_ENTRIES + 4)
+  parameter int COUNT_BITS = $clog2(CACHE_ENTRIES + 6)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -47,12 +47,13 @@ module ubd_grant_resolver
   output logic [7:0]            g2_slot,
   output logic                  x3_may_want_way,
   output logic                  x3_wants_way,
-  output logic [7:0]            x3_way_slot,
+  output logic                  x3_new_burst,
 
   // Header checker
   output logic [63:0]           g2_header,
   input  logic                  g2_header_ok,
   output logic                  x3_seq_request,
+  output logic                  x3_seq_may_request,
   output logic [1:0]            x3_seq_kind,
   output logic [11:0]           x3_seq_flow,
   output logic [12:0]           x3_seq_number,
@@ -104,7 +105,6 @@ module ubd_grant_resolver
   logic [5:0]   g1_channel;
   logic [3:0]   g1_macro;
   logic [7:0]   g1_address;
-  logic         read_now;
 
   logic [95:0]  list_defined;
 
@@ -199,7 +199,6 @@ module ubd_grant_resolver
   assign g1_channel = g1_op.tag.channel;
   assign g1_macro = g1_channel[5:2];
   assign g1_address = {g1_channel[1:0], g1_op.tag.list, g1_op.tag.grant};
-  assign read_now = g1_reads && adv_g1;
 
   // Grant write queue
 
@@ -207,66 +206,92 @@ module ubd_grant_resolver
   logic [N-1:0][11:0]  queue_key;
   logic [N-1:0][3:0]   queue_macro;
   logic [N-1:0][63:0]  queue_data;
-  logic [N-1:0]        drain_candidate;
-  logic [N-1:0]        drain;
-  logic                drain_any;
-  logic [11:0]         drain_key;
-  logic [63:0]         drain_data;
-  logic [3:0]          drain_macro;
-  logic [7:0]          drain_address;
   logic [MACROS-1:0][63:0] read_data;
   logic                writeback_valid;
   logic [11:0]         writeback_key;
   grant_t              writeback_data;
-  logic [N-1:0]        coalesce;
   logic [N-1:0]        first_empty;
   logic [COUNT_BITS-1:0] occupancy;
 
-  // Drain to a macro that G1 is not about to read
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      drain_candidate[e] = queue_valid[e] && !(g1_reads && !hold_g1 && queue_macro[e] == g1_macro);
-    end
-    drain = '0;
-    for (int e = N - 1; e >= 0; e--) begin
-      if (drain_candidate[e]) begin
-        drain = '0;
-        drain[e] = 1'b1;
-      end
-    end
-    drain_any = |drain_candidate;
-    drain_key = '0;
-    drain_data = '0;
-    for (int e = 0; e < N; e++) begin
-      drain_key = drain_key | (drain[e] ? queue_key[e] : 12'd0);
-      drain_data = drain_data | (drain[e] ? queue_data[e] : 64'd0);
-    end
-  end
+  logic                drain_valid;
+  logic [11:0]         drain_key;
+  logic [63:0]         drain_data;
+  logic [3:0]          drain_macro;
+  logic [7:0]          drain_address;
+  logic                drain_write;
+  logic                drain_free;
+  logic [N-1:0]        move_preferred;
+  logic [N-1:0]        move;
+  logic                move_any;
+  logic [11:0]         move_key;
+  logic [63:0]         move_data;
+  logic                drain_match;
+  logic [N-1:0]        queue_match;
+  logic                live_match;
+  logic                writeback_to_drain;
+  logic [N-1:0]        writeback_to_queue;
 
   assign drain_macro = drain_key[5:2];
   assign drain_address = {drain_key[1:0], drain_key[6], drain_key[11:7]};
+
+  // A G1 reader keeps its macro from the drain slot unless a full queue holds G1. Word and address come
+  // from the slot's registers, so only the hold and the macro decode reach the macro pins.
+  assign drain_write = drain_valid && !(g1_reads && drain_macro == g1_macro && !hold_g1);
+  assign drain_free = !drain_valid || drain_write;
 
   // Grant macros, channel / 4 picks the macro
   for (genvar k = 0; k < MACROS; k++) begin : g_bank
     logic bank_read;
     logic bank_write;
-    assign bank_read = read_now && g1_macro == k[3:0];
-    assign bank_write = drain_any && drain_macro == k[3:0];
+    assign bank_write = drain_write && drain_macro == k[3:0];
+    assign bank_read = g1_reads && g1_macro == k[3:0] && !bank_write;
     ubd_grant_ram u_ram (
       .clk        (clk),
       .enable     (bank_read || bank_write),
       .write      (bank_write),
-      .address    (bank_read ? g1_address : drain_address),
+      .address    (bank_write ? drain_address : g1_address),
       .write_data (drain_data),
       .read_data  (read_data[k])
     );
   end
 
-  // Queue a write-back, replacing a pending word of the same entry
+  // Pick the entry that moves into the drain slot, one away from the G1 macro if there is one
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      coalesce[e] = queue_valid[e] && queue_key[e] == writeback_key && !drain[e];
+      move_preferred[e] = queue_valid[e] && !(g1_reads && queue_macro[e] == g1_macro);
     end
+    move = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (queue_valid[e]) begin
+        move = '0;
+        move[e] = 1'b1;
+      end
+    end
+    for (int e = N - 1; e >= 0; e--) begin
+      if (move_preferred[e]) begin
+        move = '0;
+        move[e] = 1'b1;
+      end
+    end
+    if (!drain_free) begin
+      move = '0;
+    end
+    move_any = |move;
+    move_key = '0;
+    move_data = '0;
+    for (int e = 0; e < N; e++) begin
+      move_key = move_key | (move[e] ? queue_key[e] : 12'd0);
+      move_data = move_data | (move[e] ? queue_data[e] : 64'd0);
+    end
+  end
+
+  // Place a write-back where its key already waits, else in the free drain slot, else in a free entry
+  always_comb begin
+    drain_match = drain_valid && drain_key == writeback_key && !drain_write;
+    for (int e = 0; e < N; e++) begin
+      queue_match[e] = queue_valid[e] && queue_key[e] == writeback_key;
+    end
+    live_match = drain_match || |queue_match;
     first_empty = '0;
     for (int e = N - 1; e >= 0; e--) begin
       if (!queue_valid[e]) begin
@@ -274,12 +299,43 @@ module ubd_grant_resolver
         first_empty[e] = 1'b1;
       end
     end
+    writeback_to_drain = writeback_valid &&
+                         (drain_match || |(queue_match & move) || (!live_match && drain_free && !move_any));
+    for (int e = 0; e < N; e++) begin
+      writeback_to_queue[e] = writeback_valid &&
+                              ((queue_match[e] && !move[e]) ||
+                               (!live_match && !(drain_free && !move_any) && first_empty[e]));
+    end
+  end
+
+  // Drain slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else if (writeback_to_drain || move_any) begin
+      drain_valid <= 1'b1;
+    end else if (drain_write) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  logic drain_clk;
+  ubd_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (writeback_to_drain || move_any),
+    .test_enable (scan_mode),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_key <= writeback_to_drain ? writeback_key : move_key;
+    drain_data <= writeback_to_drain ? writeback_data : move_data;
   end
 
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic entry_clk;
     logic load;
-    assign load = writeback_valid && (coalesce[e] || (!(|coalesce) && first_empty[e]));
+    assign load = writeback_to_queue[e];
     ubd_clock_gate u_gate (
       .clk         (clk),
       .enable      (load),
@@ -300,18 +356,93 @@ module ubd_grant_resolver
         queue_valid[e] <= 1'b0;
       end else if (load) begin
         queue_valid[e] <= 1'b1;
-      end else if (drain[e]) begin
+      end else if (move[e]) begin
         queue_valid[e] <= 1'b0;
       end
     end
   end
 
   always_comb begin
-    occupancy = '0;
+    occupancy = COUNT_BITS'(drain_valid);
     for (int e = 0; e < N; e++) begin
       occupancy = occupancy + COUNT_BITS'(queue_valid[e]);
     end
   end
+
+  // C2 stage: capture of the grant word
+
+  logic              c2_valid;
+  op_t               c2_op;
+  logic [255:0]      c2_data;
+  logic              c2_clk;
+  logic [MACROS-1:0] c2_bank;
+  logic              c2_first;
+  logic [11:0]       c2_key;
+  logic [63:0]       c2_read;
+  logic [N-1:0]      c2_queue_match;
+  logic              c2_drain_match;
+  logic [63:0]       c2_queue_data;
+  grant_t            c2_live;
+  grant_t            c2_held;
+  grant_t            c2_entry;
+  logic              c2_cw0;
+
+  assign c2_key = {c2_op.tag.grant, c2_op.tag.list, c2_op.tag.channel};
+
+  // Load C2, or a bubble while G1 holds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+      c2_first <= 1'b0;
+      c2_bank <= '0;
+    end else begin
+      c2_first <= adv_g1;
+      if (adv_x3) begin
+        c2_valid <= adv_g1 && g1_valid;
+        for (int k = 0; k < MACROS; k++) begin
+          c2_bank[k] <= adv_g1 && g1_reads && g1_macro == k[3:0];
+        end
+      end
+    end
+  end
+
+  ubd_clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (adv_g1),
+    .test_enable (scan_mode),
+    .gated_clk   (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
+    c2_op <= g1_op;
+    c2_data <= g1_data;
+  end
+
+  // Grant word: a pending write wins over the macro word
+  always_comb begin
+    c2_read = '0;
+    for (int k = 0; k < MACROS; k++) begin
+      c2_read = c2_read | (c2_bank[k] ? read_data[k] : 64'd0);
+    end
+    for (int e = 0; e < N; e++) begin
+      c2_queue_match[e] = queue_valid[e] && queue_key[e] == c2_key;
+    end
+    c2_drain_match = drain_valid && drain_key == c2_key;
+    c2_queue_data = c2_drain_match ? drain_data : 64'd0;
+    for (int e = 0; e < N; e++) begin
+      c2_queue_data = c2_queue_data | (c2_queue_match[e] ? queue_data[e] : 64'd0);
+    end
+    c2_live = ((|c2_queue_match || c2_drain_match) && |c2_bank) ? grant_t'(c2_queue_data) : grant_t'(c2_read);
+  end
+
+  always_ff @(posedge clk) begin
+    if (c2_first) begin
+      c2_held <= c2_live;
+    end
+  end
+
+  assign c2_entry = c2_first ? c2_live : c2_held;
+  assign c2_cw0 = c2_valid && !c2_op.command && c2_op.first && c2_op.tag.index == 10'd0;
 
   // G2 stage
 
@@ -319,14 +450,7 @@ module ubd_grant_resolver
   op_t               g2_op;
   logic [255:0]      g2_data;
   logic              g2_clk;
-  logic [MACROS-1:0] g2_bank;
-  logic              g2_first;
-  grant_t            g2_held;
-  grant_t            g2_live;
   grant_t            g2_entry;
-  logic [63:0]       g2_read;
-  logic [N-1:0]      g2_queue_match;
-  logic [63:0]       g2_queue_data;
   logic              g2_channel_ok;
   logic [6:0]        g2_list;
   logic              g2_loaded;
@@ -371,63 +495,27 @@ module ubd_grant_resolver
   // Grant key {grant, list, channel}, as in the codeword tag
   assign g2_key = {g2_op.tag.grant, g2_op.tag.list, g2_op.tag.channel};
 
-  // Load G2, or a bubble while G1 holds
+  // Load G2, taking the write-back of the operation that leaves X3 at the same edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g2_valid <= 1'b0;
-      g2_first <= 1'b0;
-      g2_bank <= '0;
-    end else begin
-      g2_first <= adv_g1;
-      if (adv_x3) begin
-        g2_valid <= adv_g1 && g1_valid;
-        for (int k = 0; k < MACROS; k++) begin
-          g2_bank[k] <= read_now && g1_macro == k[3:0];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (adv_g1) begin
-      g2_op <= g1_op;
+    end else if (adv_x3) begin
+      g2_valid <= c2_valid;
     end
   end
 
   ubd_clock_gate u_g2_gate (
     .clk         (clk),
-    .enable      (adv_g1),
+    .enable      (adv_x3),
     .test_enable (scan_mode),
     .gated_clk   (g2_clk)
   );
 
   always_ff @(posedge g2_clk) begin
-    g2_data <= g1_data;
+    g2_op <= c2_op;
+    g2_data <= c2_data;
+    g2_entry <= (writeback_valid && writeback_key == c2_key) ? writeback_data : c2_entry;
   end
-
-  // Grant word: a pending write-back wins over the macro word
-  always_comb begin
-    g2_read = '0;
-    for (int k = 0; k < MACROS; k++) begin
-      g2_read = g2_read | (g2_bank[k] ? read_data[k] : 64'd0);
-    end
-    for (int e = 0; e < N; e++) begin
-      g2_queue_match[e] = queue_valid[e] && queue_key[e] == g2_key;
-    end
-    g2_queue_data = '0;
-    for (int e = 0; e < N; e++) begin
-      g2_queue_data = g2_queue_data | (g2_queue_match[e] ? queue_data[e] : 64'd0);
-    end
-    g2_live = (|g2_queue_match && |g2_bank) ? grant_t'(g2_queue_data) : grant_t'(g2_read);
-  end
-
-  always_ff @(posedge clk) begin
-    if (g2_first) begin
-      g2_held <= g2_live;
-    end
-  end
-
-  assign g2_entry = g2_first ? g2_live : g2_held;
 
   assign g2_channel_ok = g2_op.tag.channel < CHANNELS;
   assign g2_list = {g2_op.tag.channel, g2_op.tag.list};
@@ -488,16 +576,6 @@ module ubd_grant_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (adv_x3) begin
-      x3_op <= g2_op;
-      x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
-      x3_read_slot <= g2_slot_pick;
-      x3_range_ok <= g2_range_ok;
-      x3_header_ok <= g2_header_ok;
-    end
-  end
-
   ubd_clock_gate u_x3_gate (
     .clk         (clk),
     .enable      (adv_x3),
@@ -506,7 +584,18 @@ module ubd_grant_resolver
   );
 
   always_ff @(posedge x3_clk) begin
+    x3_op <= g2_op;
+    x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
+    x3_range_ok <= g2_range_ok;
+    x3_header_ok <= g2_header_ok;
     x3_data <= g2_data;
+  end
+
+  // The context engine and every cache way register the same slot for themselves. Keep this copy apart,
+  // because synthesis would merge the equal registers into one net that reaches all of them.
+  (* keep *)
+  always_ff @(posedge x3_clk) begin
+    x3_read_slot <= g2_slot_pick;
   end
 
   // X3 checks
@@ -569,7 +658,7 @@ module ubd_grant_resolver
   // The same request without the context compare, early enough for the X3 hold
   assign x3_may_want_way = new_burst_way ||
                            ((x3_first_beat || x3_map_entry) && x3_lookup && x3_entry.used && x3_read_slot == x3_entry.slot);
-  assign x3_way_slot = new_burst_way ? x3_new_slot : x3_read_slot;
+  assign x3_new_burst = new_burst_way;
 
   assign remaining0 = x3_entry.bytes - {5'd0, x3_op.tag.bytes};
   assign remaining_next = x3_context.remaining - {5'd0, x3_op.tag.bytes};
@@ -641,15 +730,21 @@ module ubd_grant_resolver
   assign first_decode = context_new.decode;
   assign first_header_error = context_new.header;
 
-  always_ff @(posedge clk) begin
-    if (fire && x3_first_beat) begin
-      current_offset <= first_offset;
-      current_end <= ends_now;
-      current_slot <= first_slot;
-      current_flow <= x3_entry.flow;
-      current_decode <= first_decode;
-      current_header_error <= first_header_error;
-    end
+  logic current_clk;
+  ubd_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (fire && x3_first_beat),
+    .test_enable (scan_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_offset <= first_offset;
+    current_end <= ends_now;
+    current_slot <= first_slot;
+    current_flow <= x3_entry.flow;
+    current_decode <= first_decode;
+    current_header_error <= first_header_error;
   end
 
   // Operation for M4
@@ -686,6 +781,10 @@ module ubd_grant_resolver
     end
   end
 
+  // The same request before the accept decision, for the macro pins and the queue drain
+  assign x3_seq_may_request = (x3_first_beat && x3_cw0 && x3_loaded) ||
+                              (x3_valid && x3_op.command && (x3_op.code == CMD_SEQ_WRITE || x3_op.code == CMD_SEQ_READ));
+
   assign x3_seq_number = {x3_data[4:0], x3_data[15:8]};
   assign x3_seq_header_ok = x3_header_ok;
   assign x3_seq_value = {x3_data[15], x3_data[12:0]};
@@ -717,11 +816,17 @@ module ubd_grant_resolver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      misfit_channel <= x3_op.tag.channel;
-      rsp_data <= channel_ok ? x3_entry : 64'd0;
-    end
+  logic fire_clk;
+  ubd_clock_gate u_fire_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_mode),
+    .gated_clk   (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
+    misfit_channel <= x3_op.tag.channel;
+    rsp_data <= channel_ok ? x3_entry : 64'd0;
   end
 
   // Write queue admission
@@ -741,14 +846,17 @@ module ubd_grant_resolver
   assign g1_seq_writer = g1_valid && (codeword0(g1_op.command, g1_op.first, g1_op.tag.index) ||
                                       (g1_op.command && g1_op.code == CMD_SEQ_WRITE));
   assign grant_inflight = occupancy +
+                          COUNT_BITS'(c2_valid && (c2_cw0 || (c2_op.command && c2_op.code == CMD_MAP_ENTRY))) +
                           COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_MAP_ENTRY))) +
                           COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || x3_map_entry));
   assign seq_inflight = sequence_pending +
+                        COUNT_BITS'(c2_valid && (c2_cw0 || (c2_op.command && c2_op.code == CMD_SEQ_WRITE))) +
                         COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_SEQ_WRITE))) +
                         COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || (x3_op.command && x3_op.code == CMD_SEQ_WRITE)));
 
-  // Keep a writer in G1 until both write queues have room for it
-  assign hold_g1 = (g1_grant_writer && grant_inflight >= COUNT_BITS'(N)) ||
-                   (g1_seq_writer && seq_inflight >= COUNT_BITS'(N));
+  // Keep a writer in G1 until both write queues have room for it. Each has one place more than
+  // CACHE_ENTRIES (the grant drain slot, the extra sequence entry) for the writer in C2.
+  assign hold_g1 = (g1_grant_writer && grant_inflight >= COUNT_BITS'(N + 1)) ||
+                   (g1_seq_writer && seq_inflight >= COUNT_BITS'(N + 1));
 
 endmodule

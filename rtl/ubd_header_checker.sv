@@ -3,7 +3,7 @@ module ubd_header_checker
   import ubd_pkg::*;
 #(
   parameter int CACHE_ENTRIES = 6,
-  parameter int COUNT_BITS = $clog2(CACHE_ENTRIES + 4)
+  parameter int COUNT_BITS = $clog2(CACHE_ENTRIES + 6)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,6 +18,7 @@ module ubd_header_checker
 
   // Sequence table access from X3
   input  logic                  x3_request,
+  input  logic                  x3_may_request,
   input  logic [1:0]            x3_kind,
   input  logic [11:0]           x3_flow,
   input  logic [12:0]           x3_number,
@@ -32,7 +33,7 @@ module ubd_header_checker
   output logic                  init_busy
 );
 
-  localparam int N = CACHE_ENTRIES;
+  localparam int N = CACHE_ENTRIES + 1;
 
   logic [N-1:0]     queue_valid;
   logic [N-1:0][8:0]   queue_word;
@@ -85,13 +86,15 @@ module ubd_header_checker
     end
   end
 
-  // Read in the cycle that the operation moves from X3 to M4
+  // The word is used from the cycle in which the operation moves from X3 to M4. The macro is read in every
+  // cycle that X3 holds an operation that may read it, so that neither the accept decision nor the
+  // pipeline enable reaches the macro pins.
   assign read_now = x3_request && adv_x3;
 
   // Drain one queued word to a macro that X3 is not about to read
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      drain_candidate[e] = queue_valid[e] && !init_busy && !(x3_request && queue_bank[e] == x3_flow[11]);
+      drain_candidate[e] = queue_valid[e] && !init_busy && !(x3_may_request && queue_bank[e] == x3_flow[11]);
     end
     drain = '0;
     for (int e = N - 1; e >= 0; e--) begin
@@ -113,7 +116,7 @@ module ubd_header_checker
   for (genvar k = 0; k < 2; k++) begin : g_bank
     logic bank_read;
     logic bank_write;
-    assign bank_read = read_now && x3_flow[11] == k[0];
+    assign bank_read = x3_may_request && x3_flow[11] == k[0];
     assign bank_write = init_busy || (drain_any && drain_word[8] == k[0]);
     ubd_sequence_ram u_ram (
       .clk        (clk),

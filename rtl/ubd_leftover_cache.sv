@@ -11,7 +11,8 @@ module ubd_leftover_cache #(
   input  logic [7:0]   g2_slot,
   input  logic         x3_may_want_way,
   input  logic         x3_wants_way,
-  input  logic [7:0]   x3_way_slot,
+  input  logic         x3_new_burst,
+  input  logic [7:0]   x3_new_slot,
   input  logic         x3_to_m4,
   output logic         hold_x3,
   output logic [248:0] m4_carry,
@@ -37,7 +38,7 @@ module ubd_leftover_cache #(
   logic                 evict_drain;
 
   logic                 g2_hit;
-  logic                 read_now;
+  logic                 read_request;
   logic [3:0][255:0]    read_data;
   logic                 x3_first;
   logic                 x3_read;
@@ -45,6 +46,10 @@ module ubd_leftover_cache #(
   logic [WORD_BITS-1:0] fill_live;
   logic [WORD_BITS-1:0] fill_held;
   logic [WORD_BITS-1:0] fill;
+  logic                 x3_clk;
+  logic [N-1:0][7:0]    way_slot;
+  logic [N-1:0][7:0]    way_read_slot;
+  logic [7:0]           evict_lookup_slot;
 
   logic [N-1:0]         hit_way;
   logic [N-1:0]         release_way;
@@ -69,16 +74,18 @@ module ubd_leftover_cache #(
     end
   end
 
-  assign read_now = g2_lookup && !g2_hit && adv_x3;
+  // Read on a miss when G2 advances. This is adv_x3 taken apart, so that the macro pins see hold_x3
+  // directly instead of through the enable's fan-out tree.
+  assign read_request = g2_lookup && !g2_hit && adv_m4 && !hold_x3;
 
   // Drain the eviction buffer when its macro is not being read
-  assign evict_drain = evict_valid && !(read_now && g2_slot[7:6] == evict_slot[7:6]);
+  assign evict_drain = evict_valid && !(read_request && g2_slot[7:6] == evict_slot[7:6]);
 
   // Leftover macros, slot[7:6] picks the macro
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic bank_read;
     logic bank_write;
-    assign bank_read = read_now && g2_slot[7:6] == k[1:0];
+    assign bank_read = read_request && g2_slot[7:6] == k[1:0];
     assign bank_write = evict_drain && evict_slot[7:6] == k[1:0];
     ubd_leftover_ram u_ram (
       .clk        (clk),
@@ -97,22 +104,48 @@ module ubd_leftover_cache #(
     end else begin
       x3_first <= adv_x3;
       if (adv_x3) begin
-        x3_read <= read_now;
+        x3_read <= read_request;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (adv_x3) begin
-      x3_read_bank <= g2_slot[7:6];
+  ubd_clock_gate u_x3_gate (
+    .clk         (clk),
+    .enable      (adv_x3),
+    .test_enable (scan_mode),
+    .gated_clk   (x3_clk)
+  );
+
+  // Register the X3 slot once per way and once for the eviction buffer. The copies are kept apart, because
+  // synthesis would otherwise merge them with the other X3 slot registers into one net of several hundred loads.
+  for (genvar w = 0; w < N; w++) begin : g_slot
+    logic [7:0] read_slot_q;
+    (* keep *)
+    always_ff @(posedge x3_clk) begin
+      read_slot_q <= g2_slot;
     end
+    assign way_read_slot[w] = read_slot_q;
+    assign way_slot[w] = x3_new_burst ? x3_new_slot : read_slot_q;
   end
+
+  logic [7:0] evict_read_slot;
+  (* keep *)
+  always_ff @(posedge x3_clk) begin
+    evict_read_slot <= g2_slot;
+  end
+
+  (* keep *)
+  always_ff @(posedge x3_clk) begin
+    x3_read_bank <= g2_slot[7:6];
+  end
+
+  assign evict_lookup_slot = x3_new_burst ? x3_new_slot : evict_read_slot;
 
   // Take the fill from the eviction buffer if the slot went there, else from the read
   always_comb begin
     logic [255:0] bank_data;
     bank_data = read_data[x3_read_bank];
-    if (evict_valid && evict_slot == x3_way_slot) begin
+    if (evict_valid && evict_slot == evict_lookup_slot) begin
       fill_live = evict_data;
     end else if (x3_read) begin
       fill_live = bank_data[WORD_BITS-1:0];
@@ -138,7 +171,7 @@ module ubd_leftover_cache #(
   // Match, free and victim ways for the X3 slot
   always_comb begin
     for (int w = 0; w < N; w++) begin
-      hit_way[w] = way_valid[w] && way_tag[w] == x3_way_slot;
+      hit_way[w] = way_valid[w] && (x3_new_burst ? way_tag[w] == x3_new_slot : way_tag[w] == way_read_slot[w]);
     end
   end
 
@@ -206,7 +239,7 @@ module ubd_leftover_cache #(
   always_ff @(posedge clk) begin
     for (int w = 0; w < N; w++) begin
       if (allocate && chosen_way[w]) begin
-        way_tag[w] <= x3_way_slot;
+        way_tag[w] <= way_slot[w];
       end
     end
   end
