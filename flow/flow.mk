@@ -37,7 +37,7 @@ pdn: scan
 	  $(OPENROAD) flow/pdn.tcl
 
 global-place: pdn
-	@$(STAGE) global_place $(FLOW_OUT)/5_place_global.odb flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) \
+	@$(STAGE) global_place $(FLOW_OUT)/5_place_global.odb flow/global_place.tcl flow/scan_chains.tcl flow/fanout_tree.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) $(STAMPS)/pdn.sha256 -- $(OPENROAD) flow/global_place.tcl
 
 repair: global-place

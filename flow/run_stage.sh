@@ -33,5 +33,5 @@ if ! "$@" > "$out_dir/$stage.log" 2>&1; then
     exit 1
 fi
 echo "flow: $stage done in $(( $(date +%s) - start )) s"
-grep -E "^(figure|timing|scan|macros|grid|constraints|cells|floorplan): " "$out_dir/$stage.log" || true
+grep -E "^(figure|timing|scan|fanout|macros|grid|constraints|cells|floorplan): " "$out_dir/$stage.log" || true
 echo "$digest" > "$stamp"

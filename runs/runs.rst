@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with the
+implementation constraints, 5% derates and the locked uncertainties. Setup
+slack is the worst of each clock, clk_core first and clk_sched second. TNS
+covers every path group, the crossing and reset bounds included. Hold is not
+repaired before the clock tree, so it is not reported at placement. Overflow
+is the global router's total after detailed placement. DRC is counted only
+once the design is routed.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 22 16 12 8 10 8 10 8
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - R1
+     - detailed placement
+     - -95.6 / +201.9
+     - -45,745
+     - not run
+     - 0
+     - not run
+     - 7,916
+     - 51,268
+   * - R2
+     - detailed placement
+     - -269.7 / +150.6
+     - -1,423,478
+     - not run
+     - 0
+     - not run
+     - 8,045
+     - 51,627
+   * - R3
+     - repair stopped (EST-0104)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+   * - R4
+     - detailed placement
+     - -60.7 / +169.1
+     - -6,405
+     - not run
+     - 0
+     - not run
+     - 7,913
+     - 50,784
+   * - R5
+     - detailed placement, RTL fixes in part
+     - -1.7 / +187.6
+     - -23
+     - not run
+     - 0
+     - not run
+     - 8,092
+     - 50,983
+   * - R6
+     - power grid stopped (PSM-0069)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+   * - R7
+     - detailed placement, RTL fixes but one
+     - -6.5 / +206.3
+     - -72
+     - not run
+     - 0
+     - not run
+     - 8,168
+     - 51,791
+   * - R8
+     - detailed placement
+     - -17.1 / +195.8
+     - -340
+     - not run
+     - 0
+     - not run
+     - 8,282
+     - 52,137
+
+Every run has a record in this folder, R3 with R2, R5 with R4 and R7 with
+R8. R5 and R7 ran while the RTL's timing fixes were still landing, so only R8
+stands for the current RTL. Every run that placed used the same macro row,
+254.1 um wide, for an aspect of 1.23 to 1.24.
