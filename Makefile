@@ -39,6 +39,6 @@ function: check-tools
 early: check-tools
 	signoff run $(CONFIG) --early $(PLACED)
 
-ci: function
+ci: bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
