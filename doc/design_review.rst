@@ -8,11 +8,13 @@ fault below was shown with a failing case, and the plan was corrected before
 the specification was written. Findings R1 to R13 come from that reading, and
 S1 to S5 from a second reading of the corrected plan.
 
-The design as built departs from the corrected plan in four ways that change
+The design as built departs from the corrected plan in six ways that change
 the architecture. Rows D1 to D4 give each departure with the case that it
-must still meet. Rows M1 to M4 are faults that the protocol models found in
-the plan, with what the design does about each. Qeshm-UBD specification,
-sections Pipeline, Burst rules and Protocol models, gives the detail.
+must still meet, and rows D5 and D6 the two changes that placed timing
+called for. Rows M1 to M4 are faults that the protocol models found in the
+plan, with what the design does about each. Qeshm-UBD specification,
+sections Pipeline, Burst rules, Grant write queue, Internal paths and
+Protocol models, gives the detail.
 
 The same reading found these sound: the codeword tag fits ``cw_tuser`` with a
 bit to spare, the address maps cover 48 channels, 256 slots and 4,096 flows,
@@ -228,7 +230,9 @@ the Murphi runs of ``make model``, named as in its log.
        Each cycle drains the lowest entry whose macro is not about to be
        read. A writer leaves G1 only while the queued entries and the
        writers ahead of it in the pipeline are fewer than ``CACHE_ENTRIES``.
-       A held G1 reads nothing, so an entry drains in that cycle.
+       A held G1 reads nothing, so an entry drains in that cycle. D5 and
+       D6 add one place to each queue and change how the grant queue
+       drains.
      - bench ``review`` (S2, ``excess_stall_cycles`` at 0) and
        ``workload``; model ``burst_queue_stall``, ``one_entry_buffer`` and
        ``without_end_bubble``
@@ -260,6 +264,38 @@ the Murphi runs of ``make model``, named as in its log.
        offset) and ``mixed``; model ``without_map_wait``,
        ``without_map_close`` and ``without_map_read_wait``, which check the
        plan's rules
+   * - D5
+     - At 1.0 GHz the grant word passes the 12:1 multiplexer, the write
+       queue merge, the slot forward and the cache tag match in its read
+       cycle before it reaches the leftover macro's address and enable.
+       The multiplexer and merge alone take about 650 ps of the 675 ps of a
+       path between two macros, and placed timing at SS misses by about
+       266 ps.
+     - serious
+     - A capture stage C2 between G1 and G2 merges the grant word with the
+       write queue and its drain slot and holds it while the pipeline
+       waits. G2 registers the word and patches it with the write-back
+       leaving X3 at the same edge, as X3 does, so every read issued by G2
+       starts from registers. C2 loads on ``adv_x3``, and forwarding still
+       looks one stage ahead. Each write queue gets one more place for the
+       writer in C2. First-word latency grows from 7 to 8 cycles of the 10
+       allowed.
+     - bench ``latency`` (``first_word_latency_cycles`` at 8), the flow's
+       placed timing at SS
+   * - D6
+     - The grant queue's drain choice depends on ``hold_g1``, which comes
+       through the occupancy adders of both queues, and then passes a
+       priority chain and a 64-bit multiplexer to the pins of all 12 grant
+       macros. Placed timing at SS misses on those pins by about 270 ps.
+     - serious
+     - A one-entry drain slot is the only writer of the grant macros, and
+       its word and address come from registers. It writes whenever G1 does
+       not claim its macro, and a G1 held by a full queue claims nothing.
+       The lowest entry moves in when the slot is free or writing. A
+       write-back replaces its grant's word in the slot or the queue, so at
+       most one word per grant is pending, and the C2 merge searches both.
+     - bench ``review`` (S2 case, ``excess_stall_cycles`` at 0),
+       ``backpressure`` and ``mapload``, the flow's placed timing at SS
    * - M1
      - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
        with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with
@@ -267,11 +303,11 @@ the Murphi runs of ``make model``, named as in its log.
        drained entry has left the queue. Codeword 1 is checked against an
        entry without its slot and is dropped.
      - serious
-     - G2 merges the queue into the grant word in its capture cycle and
-       holds the merged word, so a later drain changes nothing. No
-       write-back enters the queue while G2 is held, since X3 writes back
-       only as it advances. The sequence word and the leftover fill are
-       captured the same way.
+     - C2 merges the queue and its drain slot into the grant word in its
+       capture cycle and holds the merged word, so a later drain changes
+       nothing. No write-back enters the queue while C2 is held, since X3
+       writes back only as it advances. The sequence word and the leftover
+       fill are captured the same way.
      - model ``without_drain_update``; bench ``backpressure``
        (``burst_tready`` low for one cycle at each offset 0 to 10 from
        codeword 0, full 88-byte burst expected)

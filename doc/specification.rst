@@ -21,7 +21,7 @@ sizes follow.
 Pipeline
 --------
 
-The core (``ubd_core``) is one in-order pipeline of seven stages on
+The core (``ubd_core``) is one in-order pipeline of eight stages on
 ``clk_core``. Every operation passes every stage in order. An operation is
 either one beat of a codeword or one configuration command. The stages move
 in lock step. A stage that must wait holds itself and every stage behind it,
@@ -42,14 +42,18 @@ and at the write queues.
        codeword.
    * - G1
      - grant resolver
-     - Inserts a waiting command between codewords. Issues the grant macro
-       read for a first beat, a ``MAP_ENTRY`` or a ``GRANT_READ``.
+     - Inserts a waiting command between codewords. Reads the grant macro
+       for a first beat, a ``MAP_ENTRY`` or a ``GRANT_READ``.
+   * - C2
+     - grant resolver
+     - Captures the grant word and merges it with the grant write queue and
+       its drain slot.
    * - G2
      - grant resolver, header checker
-     - Merges the grant word with the write queue and takes the slot,
-       forwarded from X3 where needed. Checks the minislot range and the HCS.
-       Issues the context read, looks up the cache tags and issues the
-       leftover read on a miss.
+     - Registers the grant word, patched with the write-back leaving X3, and
+       takes the slot, forwarded from X3 where needed. Checks the minislot
+       range and the HCS. Issues the context read, looks up the cache tags
+       and issues the leftover read on a miss.
    * - X3
      - grant resolver, slot allocator, context engine, leftover cache
      - Decides accept, misfit or close. Takes a slot for an accepted
@@ -68,10 +72,36 @@ and at the write queues.
      - Two-entry buffer that drives the ``burst_*`` ports.
 
 A burst's first word needs the 24 payload bytes of beat 0 and 8 bytes of
-beat 1. It leaves on ``burst_tdata`` seven cycles after codeword 0's first
-beat is accepted, against the limit of 10 in Qeshm-UBD interface, section
-Throughput and latency. The three spare cycles leave room for one more
-register after a macro read if placed timing asks for it.
+beat 1, so it is completed when beat 1 passes M4. Take the cycle in which
+codeword 0's first beat is accepted as cycle 0, the beat's I0 cycle. Beat 1
+follows in cycle 1 and passes one stage a cycle:
+
+.. list-table:: First word of a burst
+   :header-rows: 1
+   :widths: 12 11 11 11 11 11 11 11 11
+
+   * - cycle
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - beat 1
+     - I0
+     - G1
+     - C2
+     - G2
+     - X3
+     - M4
+     - H5
+     - E6
+
+The word is presented on ``burst_tdata`` in cycle 8, against the limit of 10
+in Qeshm-UBD interface, section Throughput and latency. C2 was added for
+timing (see Internal paths) and costs one cycle, and two cycles are left.
 
 Pipeline control
 ~~~~~~~~~~~~~~~~
@@ -97,12 +127,20 @@ few gates, so that the large enable fan-out starts early in the cycle.
      - G1 to X3 hold, M4 takes a bubble
    * - ``hold_g1``
      - G1 holds a table writer and a write queue could overflow
-     - G1 holds, G2 takes a bubble
+     - G1 holds, C2 takes a bubble
 
-``adv_m4`` is ``!stall_all && !hold_m4``, and ``adv_x3`` is
-``adv_m4 && !hold_x3``. The G2 and X3 registers both load on ``adv_x3``, so
-the operation in X3 always leaves in the cycle in which the operation in G2
-arrives. This keeps every forwarding path to one step.
+``adv_m4`` is ``!stall_all && !hold_m4``, ``adv_x3`` is
+``adv_m4 && !hold_x3``, and ``adv_g1`` is ``adv_x3 && !hold_g1``. The C2, G2
+and X3 registers all load on ``adv_x3`` (C2 takes a bubble while G1 holds),
+so the operation in X3 always leaves in the cycle in which the operation in
+G2 arrives. This keeps every forwarding path to one step.
+
+The wide pipeline registers load through clock gates enabled by these
+signals, not through enable multiplexers. These are the beat of G1, the
+operation and beat of C2, G2 and X3, the grant word of G2 and X3, the context
+forward word, the decision that X3 keeps for the later beats of a codeword,
+and the misfit and read-back registers. An enable multiplexer on every bit
+made ``adv_x3`` a net of about 1,200 loads, most of which the gates remove.
 
 The ingress buffer absorbs a hold of one cycle without lowering
 ``cw_tready``, because its ready flop looks at the count after the current
@@ -113,17 +151,43 @@ Macro read data
 ~~~~~~~~~~~~~~~
 
 Read data of a macro counts as valid only in the cycle after the access, as
-in the kit's models. A stage issues a grant, leftover or sequence read only
-in the cycle in which it advances, so a held stage never keeps a single-port
-macro busy and never blocks a write queue from draining. The context macros
-have a read port of their own, which G2 uses in every cycle in which it holds
-a lookup.
+in the kit's models. The enables of the macro pins are built so that neither
+the pipeline enables' buffer trees nor the accept decision reach them:
+
+.. list-table:: Macro reads
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - macro
+     - read issued
+     - word used
+   * - grant
+     - by G1 in every cycle in which it holds a reader and ``hold_g1`` is
+       low, whether or not it advances
+     - the read of the cycle in which G1 advances
+   * - leftover
+     - by G2 on a cache miss, enabled by ``adv_m4 && !hold_x3``, which is
+       ``adv_x3`` taken apart
+     - the read of the cycle in which G2 advances
+   * - context
+     - by G2 on its own read port in every cycle in which it holds a lookup
+     - the read of the last G2 cycle
+   * - sequence
+     - by X3 in every cycle in which it holds a codeword 0 on a loaded list
+       or a sequence command (``x3_seq_may_request``)
+     - the read of the cycle in which X3 advances, if the operation needs it
+
+A stage that is held by a stage further down may keep its single-port macro
+busy, and the write queue of that macro waits. Such a hold never depends on
+the write queues, so the wait always ends. A hold that does depend on them,
+``hold_g1``, frees the grant macro (see Grant write queue).
 
 Every read is captured in the first cycle after the access, merged there with
 whatever pending write covers the same word, and the merged word is held
 while the stage waits:
 
-- G2 keeps the grant word, merged with the grant write queue,
+- C2 keeps the grant word, merged with the grant write queue and its drain
+  slot,
 - X3 keeps the context word, merged with the context updates in flight, and
   the leftover fill, taken from the eviction buffer when it holds the slot,
 - M4 keeps the sequence word, merged with the sequence write queue.
@@ -133,6 +197,12 @@ its macro while the stage is held therefore changes nothing, as the held word
 already contains it. No new write to the same word can arrive while the stage
 is held, since every writer sits at or ahead of the reader in the pipeline and
 stands still with it.
+
+The grant word is captured two stages behind X3, the only stage that writes
+grant entries back. The write-backs of the two operations ahead of it land
+after the capture, one at the edge into G2 and one at the edge into X3. G2
+and X3 each load the write-back of their edge in place of the word when it
+names the same grant.
 
 Same-cycle merge
 ~~~~~~~~~~~~~~~~
@@ -198,9 +268,10 @@ Because MAP writes travel through X3 in order with the codewords, the window
 in which a MAP write could meet a codeword's grant read and write-back does
 not exist. A codeword ahead of a ``MAP_ENTRY`` has written back before the
 entry's decision, and that decision sees the write-back through the
-forwarding path. A codeword behind it reads the new entry from the write
-queue. Codewords behind ``MAP_BEGIN`` see the list unloaded, so they are
-misfits until ``MAP_END`` has passed X3.
+forwarding path. A codeword behind it finds the new entry in the write queue
+or its drain slot when C2 captures its word, or takes it as the write-back at
+the edge into G2 or X3. Codewords behind ``MAP_BEGIN`` see the list
+unloaded, so they are misfits until ``MAP_END`` has passed X3.
 
 A ``MAP_ENTRY`` takes part in the close check only if its list has been
 loaded completely since the last core reset (the list's defined flag).
@@ -220,17 +291,18 @@ Units
      - two-entry buffer, first-beat flag
    * - grant resolver (``ubd_grant_resolver``)
      - command buffer and insertion, 12 grant macros behind
-       ``ubd_grant_ram``, one grant write queue, slot forwarding, 96
-       list-loaded and 96 list-defined flags, the fit checks and the
-       decision at X3, the misfit pulse
+       ``ubd_grant_ram``, the grant write queue and its drain slot, the C2
+       capture, slot forwarding, 96 list-loaded and 96 list-defined flags,
+       the fit checks and the decision at X3, the misfit pulse
    * - slot allocator (``ubd_slot_allocator``)
      - 256-bit free map, candidate register, free-slot count
    * - context engine (``ubd_context_engine``)
      - 2 two-port context macros behind ``ubd_context_ram``, the bypass of
        updates between read and write
    * - leftover cache (``ubd_leftover_cache``)
-     - ``CACHE_ENTRIES`` ways, age matrix for the least recently used way,
-       eviction buffer, 4 leftover macros behind ``ubd_leftover_ram``
+     - ``CACHE_ENTRIES`` ways, each with its own copy of the X3 slot, age
+       matrix for the least recently used way, eviction buffer, 4 leftover
+       macros behind ``ubd_leftover_ram``
    * - concatenator (``ubd_concatenator``)
      - 32-position byte rotator, merge with the way, header strip, word and
        last-word generation
@@ -313,7 +385,7 @@ Bits 14:13 are 0.
 
    * - queue
      - entry
-   * - grant write queue
+   * - grant write queue and its drain slot
      - valid bit, grant key (12 bits, which give the macro
        ``channel[5:2]`` and the address {channel[1:0], list, grant}), the
        whole 64-bit grant word
@@ -343,9 +415,9 @@ and the slot.
 Later codewords. G2 needs the slot of the burst that the operation may
 continue or close. When X3 holds an operation of the same grant, the slot
 comes from X3: the candidate that X3's codeword 0 takes if it is accepted, or
-X3's entry slot. Otherwise it is the slot of the merged grant word. At X3 the
-entry is patched with the write-back of the operation that leaves X3 at the
-same edge.
+X3's entry slot. Otherwise it is the slot of G2's grant word, which C2
+merged and the edge into G2 patched. At X3 the entry is patched again with
+the write-back of the operation that leaves X3 at the same edge.
 
 Open burst. A burst is open on a grant when its entry is used, the slot read
 at G2 is the entry's slot, and the context of that slot is open and owned by
@@ -421,6 +493,15 @@ the operation is in G2, the operation finds the slot in the eviction buffer
 when it reaches X3. ``CACHE_ENTRIES`` must be at least 3 (see Protocol
 models), and the range 4 to 7 meets this.
 
+Every way and the eviction buffer register the slot of the X3 operation for
+themselves, and the grant resolver and the context engine keep copies of
+their own. One shared register would reach every tag compare and tag
+register through a long buffer chain. The copies carry the ``keep``
+attribute, because the synthesis flow's ``opt`` passes merge equal registers
+otherwise. Each way compares its tag with its copy and with the allocator's
+candidate, and ``x3_new_burst`` (a codeword 0 that can open a burst) selects
+one of the two results after the compares.
+
 Concatenation
 ~~~~~~~~~~~~~
 
@@ -463,11 +544,13 @@ Header and sequence check
 
 G2 computes the HCS over the header bytes of the beat and registers the
 result for X3, where it becomes the context's header flag when codeword 0 is
-accepted. X3 issues the sequence read for an accepted codeword 0 and for the
-two sequence commands, in the cycle in which it advances. M4 captures the
-word and merges it with the sequence queue. For codeword 0 with a right HCS,
-M4 sets the sequence flag if the lane is set and differs from the header's
-number, and writes the lane with the number plus 1 (modulo 8192). The flag is
+accepted. X3 reads the sequence word for a codeword 0 on a loaded list and
+for the two sequence commands (see Macro read data). M4 captures the word of
+the cycle in which X3 advances, merges it with the sequence queue, and uses
+it only for an accepted codeword 0 or a sequence command. For codeword 0
+with a right HCS, M4 sets the sequence flag if the lane is set and differs
+from the header's number, and writes the lane with the number plus 1 (modulo
+8192). The flag is
 stored in bit 248 of the burst's leftover word. It travels with the burst
 through the way, the eviction buffer and the macro and reaches the burst's
 last word.
@@ -496,7 +579,8 @@ Memories
      - 12
      - macro channel[5:2], address {channel[1:0], list, grant}, one grant
        entry of 64 bits a word
-     - read issued by G1, drain of the grant write queue
+     - read issued by G1, write from the drain slot of the grant write
+       queue
    * - leftover payload
      - fakeram7_64x256
      - 4
@@ -522,25 +606,42 @@ Grant write queue
 ~~~~~~~~~~~~~~~~~
 
 One queue of ``CACHE_ENTRIES`` entries serves all 12 grant macros. An entry
-holds a grant key and the whole word. A write-back to a key that is already
-queued replaces that entry's word, so the queue holds at most one word for
-each grant and its search needs no age order. If the matching entry drains
-in the same cycle, a new entry is taken instead.
+holds a grant key and the whole word. The queue empties through a one-entry
+drain slot of the same format, which is the only writer of the grant macros.
+The slot's word and address come from registers, so only ``hold_g1`` and the
+decode of the slot's macro reach the enable and the address select of the
+macro pins.
 
-One entry drains in each cycle, the lowest entry whose macro G1 is not about
-to read. A G1 read has priority. The drain does not depend on whether G1
-actually advances, which keeps it off the enable path.
+- The slot writes its word in any cycle in which G1 does not claim the
+  slot's macro. G1 claims its macro while it holds a reader and ``hold_g1``
+  is low (see Macro read data).
+- When the slot is empty or writes in this cycle, the lowest entry moves into
+  it at the edge. An entry whose macro G1 is not reading is taken first.
+- A write-back replaces the word of its grant wherever that grant waits: in
+  the slot if the slot does not write in this cycle, in its queue entry, or
+  in the slot when that entry moves in this cycle. Otherwise it goes into the
+  slot if the slot is free and no entry moves in, else into the lowest free
+  entry. A write-back whose grant the slot writes in the same cycle is
+  therefore taken as a new word.
 
-A table writer (codeword 0 or ``MAP_ENTRY``) leaves G1 only while the queued
-entries plus the writers in G2 and X3 are fewer than ``CACHE_ENTRIES``, so
-the queue never overflows. A held G1 issues no read, so the oldest eligible
-entry drains in the held cycle. Within the promised traffic a writer finds
-the count at ``CACHE_ENTRIES`` only after a burst has ended, because every
-queued entry belongs to a different grant whose codeword 0 was accepted
+A grant thus has at most one word pending, and the C2 merge needs no age
+order. It ORs the words of the matching entry and of the slot, of which at
+most one matches.
+
+A table writer (codeword 0 or ``MAP_ENTRY``) leaves G1 only while the words
+in the queue and the slot plus the writers in C2, G2 and X3 are at most
+``CACHE_ENTRIES``. With the writer itself that makes at most
+``CACHE_ENTRIES`` + 1 words for ``CACHE_ENTRIES`` + 1 places, so the queue
+never overflows. The slot is the place that the writer in C2 needs, so C2
+adds no hold. A G1 held by ``hold_g1`` claims no macro, so the slot writes in
+every held cycle in which it holds a word. Within the promised traffic a
+writer finds the queue full only after a burst has ended, because every
+pending word belongs to a different grant whose codeword 0 was accepted
 recently and at most ``CACHE_ENTRIES`` bursts are open. The ingress buffer
 absorbs the held cycle without lowering ``cw_tready``. Six one-beat codeword
 0s on one grant macro followed by their codeword 1s run without a stall. The
-six words wait in the queue while the macro is read in every cycle.
+six words wait in the queue and the slot while the codeword 1s read the
+macro in every cycle.
 
 Context macros
 ~~~~~~~~~~~~~~
@@ -579,12 +680,14 @@ idle.
 Sequence macros
 ~~~~~~~~~~~~~~~
 
-The sequence write queue has ``CACHE_ENTRIES`` entries for both macros. A new
-word replaces a queued word of the same address or takes a free entry. One
-entry drains in each cycle, never to the macro that X3 is about to read.
-Sequence writers (codeword 0 and ``SEQ_WRITE``) are admitted at G1 by the
-same count as grant writers, against the queued words plus the writers in
-G2, X3 and M4.
+The sequence write queue has ``CACHE_ENTRIES`` + 1 entries for both macros.
+A new word replaces a queued word of the same address or takes a free entry.
+One entry drains in each cycle, never to the macro that X3 may read. That
+choice follows ``x3_seq_may_request``, which comes from registers, and not the
+accept decision. Sequence writers (codeword 0 and ``SEQ_WRITE``) are admitted
+at G1 by the same rule as grant writers, against the queued words plus the
+writers in C2, G2, X3 and M4, at most ``CACHE_ENTRIES``. The entry beyond
+``CACHE_ENTRIES`` is the place that the writer in C2 needs.
 
 After a core reset the header checker writes 0 to all 256 words of both
 macros at once, one address a cycle, with ``init_busy`` high for 256 cycles.
@@ -913,6 +1016,14 @@ the eviction buffer instead. Each change removes a window that the models
 check rather than adding one, and the testbench carries the cases (see
 Qeshm-UBD design review).
 
+The grant capture stage C2 and the drain slot of the grant write queue were
+added for timing after that, and the models do not contain them either. C2
+puts one more stage between the grant read and the decision at X3, so one
+more write-back lands after the capture, and G2 takes it in the same way as
+X3 (see Macro read data). The drain slot is one more place in which a
+pending word can wait, and the merge in C2 searches it with the queue. The
+testbench carries these cases too.
+
 .. list-table:: Runs without a rule, which must end in the counterexample
    :header-rows: 1
    :widths: 30 30 40
@@ -986,11 +1097,11 @@ read data from before the drain, and the drained entry has left the queue, so
 the queue search finds nothing. The codeword is then checked against an entry
 without its slot. Example: one-beat codewords 0, 1 and 2 of one grant in
 three cycles, with ``burst_tready`` low for one cycle. The design merges the
-queue into the grant word in G2's capture cycle and holds the merged word
-(see Macro read data). A later drain writes a word that the held copy already
-contains, and no write-back can enter the queue while G2 is held, since X3
-writes back only as it advances. The sequence word in M4 and the leftover
-fill in X3 are captured the same way.
+queue and its drain slot into the grant word in C2, the capture cycle, and
+holds the merged word (see Macro read data). A later drain writes a word that
+the held copy already contains, and no write-back can enter the queue while
+C2 is held, since X3 writes back only as it advances. The sequence word in M4
+and the leftover fill in X3 are captured the same way.
 
 M2. The plan made a MAP write wait for codewords between G1 and X3, but not
 the MAP's read of the old entry. A codeword 0 accepted after that read writes
@@ -1039,7 +1150,13 @@ Size
 
 A trial synthesis with Yosys and ABC against the ASAP7 RVT SS libraries,
 with ``CACHE_ENTRIES`` at 6, gives the counts below. They are estimated from
-a trial synthesis before scan, buffering and placement.
+a trial synthesis before scan, buffering and placement, and they were taken
+before C2, the drain slot, the extra sequence queue entry and the X3 slot
+copies were added. These add about 650 flops to the grant resolver, the
+header checker and the leftover cache: about 390 in C2 (operation, beat,
+held grant word and macro select), 77 in the drain slot, 138 in the
+sequence entry and about 60 in the slot copies. The trial synthesis has not
+been repeated since.
 
 .. list-table:: Core units, trial synthesis before scan
    :header-rows: 1
@@ -1095,16 +1212,17 @@ cells, which the flow adds on the way to the placed count.
 
 A way costs about 1,400 cells (249 data flops, their load multiplexer and the
 read multiplexer), so each step of ``CACHE_ENTRIES`` moves the core by about
-that much. ``CACHE_ENTRIES`` stays at 6. The two shared write queues take
-6 x 77 + 6 x 138, about 1,300 flops. One queue for each macro would have
-taken about 7,000.
+that much. ``CACHE_ENTRIES`` stays at 6. The two shared write queues, with
+the drain slot and the extra sequence entry, take 7 x 77 + 7 x 138, about
+1,500 flops. One queue for each macro would have taken about 7,000.
 
 The longest register-to-register chain before buffering is 20 cells. It runs
 from the X3 operation through the way-slot selection, the tag match and
 ``hold_x3`` to ``adv_x3``, and on to the ingress ready flop. Paths from
-macro outputs are shorter. The longest, from grant read data through the
-12:1 multiplexer, the queue merge, the slot forward and the tag match to the
-leftover macro's address and enable, is about 14 cells.
+macro outputs were shorter in cells. The longest, from grant read data
+through the 12:1 multiplexer, the queue merge, the slot forward and the tag
+match to the leftover macro's address and enable, was about 14 cells, and C2
+now cuts it (see Internal paths).
 
 Floorplan
 ---------
@@ -1406,7 +1524,7 @@ Internal paths
 
    * - path
      - budget
-   * - macro read to a register (grant word in G2, context in X3, fill in
+   * - macro read to a register (grant word in C2, context in X3, fill in
        X3, sequence word in M4)
      - 1000 + 50 (early macro clock) - 240 (218 ps clock to output, derated
        10%) - 30 - 40 = 740 ps, about 700 ps of logic and wire after the 5%
@@ -1414,9 +1532,10 @@ Internal paths
    * - register to a macro input
      - 1000 - 50 - 100 (clock to output) - 30 - 55 (macro setup, derated)
        = 765 ps
-   * - grant read to the leftover macro's address and enable in G2 (both
-       macros clocked early)
-     - 1000 - 240 - 30 - 55 = 675 ps, about 640 ps after the derate
+   * - macro read to another macro's input in the same cycle (both macros
+       clocked early)
+     - 1000 - 240 - 30 - 55 = 675 ps, about 640 ps after the derate. No such
+       path is left.
    * - same-cycle merge and rotator in M4
      - 1000 - 100 - 30 - 40 = 830 ps, about 790 ps after the derate
    * - X3 way choice through ``hold_x3`` and ``adv_x3`` to the ingress
@@ -1424,14 +1543,54 @@ Internal paths
      - the same 830 ps, for the longest chain of the trial synthesis (20
        cells before buffering)
 
-The grant word has the most work after a read. Within its cycle it passes
-the 12:1 multiplexer, the queue merge, the slot forward and the cache tag
-match before it drives the leftover macro, about 14 cells in the trial
-synthesis. The twelve grant macros sit on both edges of the west half, so
-the multiplexer that selects one of them lies in the channel between the
-rows, and its select comes from a register. The rotator fans every byte to
-32 positions under the thinned M7, so its wires rather than its gates set its
+The grant word has the most work after a read. Without C2 it passed the 12:1
+multiplexer, the queue merge, the slot forward and the cache tag match in one
+cycle before it reached the leftover macro's address and enable and the
+context macro's read address. The multiplexer and the merge alone take about
+650 ps of the 675 ps, and placed timing at SS missed on this path by about
+266 ps. No reordering of the later logic could close it, so C2 registers the
+merged word, and every read that G2 issues starts from registers with the
+765 ps of a register to a macro input. The grant macro pins are driven from
+the drain slot's registers (see Grant write queue), and the enables of the
+leftover and sequence macros stay off the buffer tree of ``adv_x3`` (see
+Macro read data).
+
+The twelve grant macros sit on both edges of the west half, so the
+multiplexer that selects one of them lies in the channel between the rows,
+and its select comes from a register. The rotator fans every byte to 32
+positions under the thinned M7, so its wires rather than its gates set its
 delay.
+
+An estimate before placement (the flow's synthesis script, then OpenSTA with
+buffering for gain and without sizing) gives the slack below at SS. Every
+figure on a macro path rests on the macros' typical-only timing and is an
+estimate. The last two groups are still long and are judged on the placed
+reports.
+
+.. list-table:: Slack before placement, before and after the timing changes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - path
+     - before
+     - after
+   * - grant macro pins
+     - -314 ps
+     - -31 ps
+   * - sequence macro pins
+     - -176 ps
+     - +57 ps
+   * - context macro read address
+     - +191 ps
+     - +324 ps
+   * - X3 way decision through ``hold_x3`` to the leftover macro enables
+       and the ingress ready flop
+     - -260 to -320 ps
+     - -260 to -320 ps
+   * - context macro read through the X3 arithmetic to the concatenator's M4
+       registers
+     - -329 ps
+     - -254 ps
 
 Crossings
 ~~~~~~~~~

@@ -168,7 +168,9 @@ endfunction
 // Ingress and egress monitors
 function void core_posedge();
   cyc_core = cyc_core + 1;
-  if (!o_rst_core_n) begin
+  // Judge from the second edge on: a reset held low since time 0 gives no event, so the
+  // synchronizers clear on the first edge and the power-up state is still visible there
+  if (!o_rst_core_n && cyc_core > 1) begin
     if (i_cw_tready)
       fail("cw_tready high while rst_core_n is low");
     if (i_burst_tvalid)
@@ -261,7 +263,7 @@ endfunction
 function void sched_posedge();
   bit was_held;
   cyc_sched = cyc_sched + 1;
-  if ((!o_rst_core_n || !o_rst_sched_n) && i_cfg_s_tready)
+  if ((!o_rst_core_n || !o_rst_sched_n) && i_cfg_s_tready && cyc_sched > 1)
     fail("cfg_s_tready high while a reset is low");
   if (o_cfg_s_tvalid && i_cfg_s_tready && o_rst_sched_n) begin
     cfg_accept(o_cfg_s_tdata, o_cfg_s_tlast);
