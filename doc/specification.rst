@@ -614,7 +614,13 @@ macro pins.
 
 - The slot writes its word in any cycle in which G1 does not claim the
   slot's macro. G1 claims its macro while it holds a reader and ``hold_g1``
-  is low (see Macro read data).
+  is low (see Macro read data), unless it can take its grant word another
+  way. That is the case when its grant waits in a queue entry, since only
+  the slot writes the macros and C2 then takes the queued word, or when a
+  reader of the same grant is in C2 or G2, whose merged word C2 then takes
+  from G2 or X3 one step later, the nearer reader winning. Without this, a
+  group of bursts whose codewords all use one grant macro keeps G1 on that
+  macro in every cycle, and the codeword 0 write-backs fill the queue.
 - When the slot is empty or writes in this cycle, the lowest entry moves into
   it at the edge. An entry whose macro G1 is not reading is taken first.
 - A write-back replaces the word of its grant wherever that grant waits: in

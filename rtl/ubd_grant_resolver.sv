@@ -105,6 +105,10 @@ module ubd_grant_resolver
   logic [5:0]   g1_channel;
   logic [3:0]   g1_macro;
   logic [7:0]   g1_address;
+  logic [11:0]  g1_key;
+  logic         g1_from_c2;
+  logic         g1_from_g2;
+  logic         g1_forwarded;
 
   logic [95:0]  list_defined;
 
@@ -199,6 +203,7 @@ module ubd_grant_resolver
   assign g1_channel = g1_op.tag.channel;
   assign g1_macro = g1_channel[5:2];
   assign g1_address = {g1_channel[1:0], g1_op.tag.list, g1_op.tag.grant};
+  assign g1_key = {g1_op.tag.grant, g1_op.tag.list, g1_op.tag.channel};
 
   // Grant write queue
 
@@ -213,6 +218,7 @@ module ubd_grant_resolver
   logic [N-1:0]        first_empty;
   logic [COUNT_BITS-1:0] occupancy;
 
+  logic                g1_queued;
   logic                drain_valid;
   logic [11:0]         drain_key;
   logic [63:0]         drain_data;
@@ -234,9 +240,20 @@ module ubd_grant_resolver
   assign drain_macro = drain_key[5:2];
   assign drain_address = {drain_key[1:0], drain_key[6], drain_key[11:7]};
 
-  // A G1 reader keeps its macro from the drain slot unless a full queue holds G1. Word and address come
-  // from the slot's registers, so only the hold and the macro decode reach the macro pins.
-  assign drain_write = drain_valid && !(g1_reads && drain_macro == g1_macro && !hold_g1);
+  // Find a G1 key that already waits in the queue. C2 then takes the queued word, which stays pending
+  // until C2 because only the drain slot writes, so G1 leaves its macro to the drain slot.
+  always_comb begin
+    g1_queued = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      g1_queued = g1_queued | (queue_valid[e] && queue_key[e] == g1_key);
+    end
+  end
+
+  // A G1 reader keeps its macro from the drain slot unless a full queue holds G1 or its word is queued or
+  // forwarded. Word and address come from the slot's registers, so only the hold, the key compares and the
+  // macro decode reach the pins.
+  assign g1_forwarded = g1_queued || g1_from_c2 || g1_from_g2;
+  assign drain_write = drain_valid && !(g1_reads && drain_macro == g1_macro && !hold_g1 && !g1_forwarded);
   assign drain_free = !drain_valid || drain_write;
 
   // Grant macros, channel / 4 picks the macro
@@ -386,6 +403,9 @@ module ubd_grant_resolver
   grant_t            c2_held;
   grant_t            c2_entry;
   logic              c2_cw0;
+  logic              c2_take_g2;
+  logic              c2_take_x3;
+  grant_t            c2_fresh;
 
   assign c2_key = {c2_op.tag.grant, c2_op.tag.list, c2_op.tag.channel};
 
@@ -415,6 +435,8 @@ module ubd_grant_resolver
 
   always_ff @(posedge c2_clk) begin
     c2_op <= g1_op;
+    c2_take_g2 <= g1_from_c2;
+    c2_take_x3 <= g1_from_g2 && !g1_from_c2;
     c2_data <= g1_data;
   end
 
@@ -437,11 +459,11 @@ module ubd_grant_resolver
 
   always_ff @(posedge clk) begin
     if (c2_first) begin
-      c2_held <= c2_live;
+      c2_held <= c2_fresh;
     end
   end
 
-  assign c2_entry = c2_first ? c2_live : c2_held;
+  assign c2_entry = c2_first ? c2_fresh : c2_held;
   assign c2_cw0 = c2_valid && !c2_op.command && c2_op.first && c2_op.tag.index == 10'd0;
 
   // G2 stage
@@ -462,6 +484,7 @@ module ubd_grant_resolver
   logic [12:0]       g2_minislot_offset;
   logic              g2_range_ok;
   logic [11:0]       g2_key;
+  logic              g2_reads;
 
   // X3 stage
 
@@ -473,6 +496,9 @@ module ubd_grant_resolver
   logic         x3_lookup;
   logic [7:0]   x3_new_slot;
   logic         x3_new_slot_valid;
+
+  // Word of a C2 reader whose key was in flight one or two stages ahead when it left G1
+  assign c2_fresh = c2_take_g2 ? g2_entry : (c2_take_x3 ? x3_entry : c2_live);
 
   // New slot for a codeword 0 in X3
   assign x3_new_slot = candidate_slot;
@@ -495,12 +521,20 @@ module ubd_grant_resolver
   // Grant key {grant, list, channel}, as in the codeword tag
   assign g2_key = {g2_op.tag.grant, g2_op.tag.list, g2_op.tag.channel};
 
+  // Find a grant reader of the G1 key in C2 or G2. When G1 advances, that reader moves on by one stage, and
+  // C2 takes its word from there (patched at the next edge like any C2 word), because a queue entry for the
+  // key can only be older. The nearer reader holds the newer word.
+  assign g1_from_c2 = |c2_bank && c2_key == g1_key;
+  assign g1_from_g2 = g2_reads && g2_key == g1_key;
+
   // Load G2, taking the write-back of the operation that leaves X3 at the same edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g2_valid <= 1'b0;
+      g2_reads <= 1'b0;
     end else if (adv_x3) begin
       g2_valid <= c2_valid;
+      g2_reads <= |c2_bank;
     end
   end
 

@@ -170,10 +170,10 @@ function void core_posedge();
   cyc_core = cyc_core + 1;
   // Judge from the second edge on: a reset held low since time 0 gives no event, so the
   // synchronizers clear on the first edge and the power-up state is still visible there
-  if (!o_rst_core_n && cyc_core > 1) begin
-    if (i_cw_tready)
+  if (!o_rst_core_n) begin
+    if (i_cw_tready && cyc_core > 1)
       fail("cw_tready high while rst_core_n is low");
-    if (i_burst_tvalid)
+    if (i_burst_tvalid && cyc_core > 1)
       fail("burst_tvalid high while rst_core_n is low");
   end else if (!core_reset_event && i_cw_tready != mid_ready) begin
     fail("cw_tready changed between clock edges, so it is not driven from a flop");
