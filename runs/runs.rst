@@ -94,8 +94,17 @@ once the design is routed.
      - not run
      - 8,282
      - 52,137
+   * - R9
+     - detailed placement
+     - -21.5 / +208.9
+     - -206
+     - not run
+     - 0
+     - not run
+     - 8,261
+     - 52,175
 
-Every run has a record in this folder, R3 with R2, R5 with R4 and R7 with
-R8. R5 and R7 ran while the RTL's timing fixes were still landing, so only R8
-stands for the current RTL. Every run that placed used the same macro row,
+Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
+and R9 in ``r9-grant-yield.rst``. R5 and R7 ran while the RTL's timing fixes
+were still landing. R9 stands for the current RTL. Every run that placed used the same macro row,
 254.1 um wide, for an aspect of 1.23 to 1.24.
