@@ -1218,7 +1218,15 @@ cells, which the flow adds on the way to the placed count.
 
 A way costs about 1,400 cells (249 data flops, their load multiplexer and the
 read multiplexer), so each step of ``CACHE_ENTRIES`` moves the core by about
-that much. ``CACHE_ENTRIES`` stays at 6. The two shared write queues, with
+that much.
+
+The flow's own synthesis of the whole design, with C2 and the drain slot
+in, gives 44,134 cells, and placement run R9 places 52,175 (see the table of
+runs). The synthesized count lies below the plan's 48,000 and the placed
+count above it, and repair buffering still moves the placed count while
+timing is not met. ``CACHE_ENTRIES`` therefore stays at 6 until placed timing
+is met, when the placed count decides it within 4 to 7. The two shared write
+queues, with
 the drain slot and the extra sequence entry, take 7 x 77 + 7 x 138, about
 1,500 flops. One queue for each macro would have taken about 7,000.
 
