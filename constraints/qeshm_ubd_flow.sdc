@@ -20,9 +20,19 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$sched_edge -max 200 -add_delay [get_ports scan_en]
 set_input_delay {*}$sched_edge -min 0 -add_delay [get_ports scan_en]
 
+# Each domain's flops take scan_en against their own clock. Launched on the other clock it would fall under
+# the crossing bound, which the shift enable does not need.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_sched]
+set_false_path -from [get_clocks clk_sched] -through [get_ports scan_en] -to [get_clocks clk_core]
+
 # scan_mode is static within each mode and reaches both domains through the reset bypass, so its paths take
 # the resets' bound instead of a budget on either clock, and no hold check. The input delay only clocks the
-# clock gates' test enables, which a bound from an unclocked port leaves unconstrained.
-set_input_delay {*}$core_edge 0 [get_ports scan_mode]
+# clock gates' test enables, which a bound from an unclocked port leaves unconstrained. It counts from the
+# clock's source, since a reference pin would add the tree's latency to a bound that ignores latency.
+set_input_delay -clock clk_core 0 [get_ports scan_mode]
 set_max_delay 800 -ignore_clock_latency -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
+
+# scan_mode reaches the handshake outputs through the reset gating. Sign-off holds it constant in both modes,
+# and the tester changes it only with the clocks stopped, so these paths get no budget.
+set_false_path -from [get_ports scan_mode] -to [all_outputs]

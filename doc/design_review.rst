@@ -8,13 +8,13 @@ fault below was shown with a failing case, and the plan was corrected before
 the specification was written. Findings R1 to R13 come from that reading, and
 S1 to S5 from a second reading of the corrected plan.
 
-The design as built departs from the corrected plan in six ways that change
-the architecture. Rows D1 to D4 give each departure with the case that it
-must still meet, and rows D5 and D6 the two changes that placed timing
-called for. Rows M1 to M4 are faults that the protocol models found in the
-plan, with what the design does about each. Qeshm-UBD specification,
-sections Pipeline, Burst rules, Grant write queue, Internal paths and
-Protocol models, gives the detail.
+The design as built departs from the corrected plan in seven ways that change
+the architecture. Rows D1 to D4 give each departure with the case that it must
+still meet, rows D5 and D6 the two changes that placed timing called for, and
+row D7 the change that the clock tree called for. Rows M1 to M4 are faults
+that the protocol models found in the plan, with what the design does about
+each. Qeshm-UBD specification, sections Pipeline, Burst rules, Grant write
+queue, Internal paths and Protocol models, gives the detail.
 
 The same reading found these sound: the codeword tag fits ``cw_tuser`` with a
 bit to spare, the address maps cover 48 channels, 256 slots and 4,096 flows,
@@ -296,6 +296,19 @@ the Murphi runs of ``make model``, named as in its log.
        most one word per grant is pending, and the C2 merge searches both.
      - bench ``review`` (S2 case, ``excess_stall_cycles`` at 0),
        ``backpressure`` and ``mapload``, the flow's placed timing at SS
+   * - D7
+     - The plan gates each register group with a clock gate. The pipeline
+       registers' gates take ``adv_g1``, ``adv_x3``, ``adv_m4`` and the
+       cache's load decisions, which are among the longest paths. Once the
+       tree is built, a gate's clock pin is one gate delay and one subtree
+       ahead of the launching flops, and the gates' enable checks missed by
+       130 to 280 ps at SS in run R11.
+     - serious
+     - The pipeline registers load through enable multiplexers, about 6,400
+       more cells. Clock gates stay where the enable comes from a flop (FIFO
+       words, captured macro read data, H5). The bench gives the same
+       results before and after, stall counts included.
+     - the flow's clock tree stage (runs R11 and R12); every bench run
    * - M1
      - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
        with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with

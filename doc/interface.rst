@@ -493,7 +493,7 @@ Throughput and latency
 ----------------------
 
 The design accepts one ingress beat and sends one egress word per cycle while
-``burst_tready`` is high and no more than ``CACHE_ENTRIES`` (6) bursts are
+``burst_tready`` is high and no more than ``CACHE_ENTRIES`` (4) bursts are
 open at once. Codewords may be back to back and of any length. Each burst end
 may cost one cycle of ``cw_tready`` low, within 16 cycles after the burst's
 last beat is accepted, and so may each cycle that a

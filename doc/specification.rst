@@ -135,12 +135,18 @@ and X3 registers all load on ``adv_x3`` (C2 takes a bubble while G1 holds),
 so the operation in X3 always leaves in the cycle in which the operation in
 G2 arrives. This keeps every forwarding path to one step.
 
-The wide pipeline registers load through clock gates enabled by these
-signals, not through enable multiplexers. These are the beat of G1, the
-operation and beat of C2, G2 and X3, the grant word of G2 and X3, the context
-forward word, the decision that X3 keeps for the later beats of a codeword,
-and the misfit and read-back registers. An enable multiplexer on every bit
-made ``adv_x3`` a net of about 1,200 loads, most of which the gates remove.
+The wide pipeline registers load through enable multiplexers driven by these
+signals. These are the beat of G1, the operation and beat of C2, G2 and X3,
+the grant word of G2 and X3, the context forward word, the cache ways and
+eviction buffer, the decision that X3 keeps for the later beats of a
+codeword, and the misfit and read-back registers. ``adv_x3`` then reaches
+about 1,200 loads, which the flow's fan-out trees spread by location.
+Clock gates on these registers were tried first (run R11). With the clock
+tree built, each gate's clock pin sits one gate delay and one subtree ahead
+of the flops that launch its enable, so its enable check lost 130 to 280 ps
+at SS, against a placed slack near zero. Clock gates stay only where the
+enable comes straight from a flop: the FIFO words, the captured macro read
+data (``fill`` and ``held``) and the H5 register.
 
 The ingress buffer absorbs a hold of one cycle without lowering
 ``cw_tready``, because its ready flop looks at the count after the current
@@ -1221,14 +1227,17 @@ read multiplexer), so each step of ``CACHE_ENTRIES`` moves the core by about
 that much.
 
 The flow's own synthesis of the whole design, with C2 and the drain slot
-in, gives 44,134 cells, and placement run R9 places 52,175 (see the table of
-runs). The synthesized count lies below the plan's 48,000 and the placed
-count above it, and repair buffering still moves the placed count while
-timing is not met. ``CACHE_ENTRIES`` therefore stays at 6 until placed timing
-is met, when the placed count decides it within 4 to 7. The two shared write
-queues, with
-the drain slot and the extra sequence entry, take 7 x 77 + 7 x 138, about
-1,500 flops. One queue for each macro would have taken about 7,000.
+in, gives 44,134 cells at ``CACHE_ENTRIES`` = 6, and placement run R9 places
+52,175, within the timing bar at placement. Each step of ``CACHE_ENTRIES``
+takes about 1,680 synthesized cells, since the write queues and the header
+checker's sequence entries shrink with the cache. With placement adding
+about 18%, the placed counts come to about 52,200 at 6, 50,200 at 5 and
+48,200 at 4, so ``CACHE_ENTRIES`` is set to 4, nearest the plan's 48,000.
+At 4 the flow synthesizes 40,779 cells and run R10 places 48,620 (see the
+table of runs). Full rate is then promised for up to 4 open bursts. The two
+shared write queues, with the drain slot and the extra sequence entry, take
+5 x 77 + 5 x 138, about 1,080 flops. One queue for each macro would have
+taken about 4,700.
 
 The longest register-to-register chain before buffering is 20 cells. It runs
 from the X3 operation through the way-slot selection, the tag match and
@@ -1441,9 +1450,9 @@ Clocks
 asynchronous. In scan shift both run at 200 MHz.
 
 The ``clk_core`` tree starts at its pin on the south edge and is designed
-from the floorplan. Integrated clock gates (ICGx1_ASAP7_75t_R and larger,
-behind the ``ubd_clock_gate`` wrapper) gate each register group, with
-``scan_mode`` on their test enable. The macro clock pins join the register
+from the floorplan. Integrated clock gates (ICGx1_ASAP7_75t_R, behind the
+``ubd_clock_gate`` wrapper) gate the register groups whose enable comes from
+a flop, with ``scan_mode`` on their test enable (see Pipeline). The macro clock pins join the register
 tree, but are clocked about 50 ps early by useful skew. The macros' hold time
 of 50 ps, derated by 10%, would otherwise need a hold buffer on most of their
 2,508 input pins. The 50 ps also moves the read paths, which are the tighter

@@ -154,7 +154,7 @@ proc port_names {patterns} {
 }
 
 # Place the ports by edge: ingress west between the grant rows, egress east between the sequence macros,
-# and the rest south in the widest gap between macros
+# and the rest south over the leftover macros, which leave M5 free
 proc place_ports {} {
     global macro_keepout edge_pin_layers south_pin_layer
     set block [ord::get_db_block]
@@ -164,7 +164,8 @@ proc place_ports {} {
     set west_high [$core yMax]
     set east_low [$core yMin]
     set east_high [$core yMax]
-    set south_spans {}
+    set south_low [$core xMin]
+    set south_high [$core xMax]
     set keepout [expr {round($macro_keepout * $dbu)}]
     foreach inst [macro_instances] {
         set box [$inst getBBox]
@@ -176,24 +177,16 @@ proc place_ports {} {
             if {$north} { set east_high [$box yMin] } else { set east_low [$box yMax] }
         }
         if {!$north} {
-            lappend south_spans [list [$box xMin] [$box xMax]]
+            switch [[$inst getMaster] getName] {
+                fakeregfile_128x64 { set south_low [$box xMax] }
+                fakeram_256x128 { set south_high [$box xMin] }
+            }
         }
-    }
-    set best {0 0}
-    set from [$core xMin]
-    foreach span [lsort -integer -index 0 $south_spans] {
-        if {[lindex $span 0] - $from > [lindex $best 1] - [lindex $best 0]} {
-            set best [list $from [lindex $span 0]]
-        }
-        set from [expr {max($from, [lindex $span 1])}]
-    }
-    if {[$core xMax] - $from > [lindex $best 1] - [lindex $best 0]} {
-        set best [list $from [$core xMax]]
     }
     set to_um [expr {1.0 / $dbu}]
     set west [format "left:%.3f-%.3f" [expr {($west_low + $keepout) * $to_um}] [expr {($west_high - $keepout) * $to_um}]]
     set east [format "right:%.3f-%.3f" [expr {($east_low + $keepout) * $to_um}] [expr {($east_high - $keepout) * $to_um}]]
-    set south [format "bottom:%.3f-%.3f" [expr {([lindex $best 0] + $keepout) * $to_um}] [expr {([lindex $best 1] - $keepout) * $to_um}]]
+    set south [format "bottom:%.3f-%.3f" [expr {($south_low + $keepout) * $to_um}] [expr {($south_high - $keepout) * $to_um}]]
     puts "ports: ingress $west, egress $east, configuration, scan, clocks and resets $south"
     set_io_pin_constraint -pin_names [port_names {cw_*}] -region $west
     set_io_pin_constraint -pin_names [port_names {burst_*}] -region $east
@@ -285,3 +278,4 @@ proc check_supplies {} {
     }
     puts "grid: every supply pin connected"
 }
+

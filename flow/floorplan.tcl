@@ -69,10 +69,10 @@ foreach use {grant leftover context sequence} {
     set width($use) [snap [lindex $size($use) 0] $site_width]
 }
 set row_length [expr {6 * $width(grant) + 3 * $grant_channel \
-    + $width(context) + $grant_channel + $south_pin_gap \
+    + $width(context) + $grant_channel \
     + 2 * $width(leftover) + $leftover_channel \
     + $grant_channel + $width(sequence)}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+set core_area [expr {(($cell_area + $scan_growth) * $layout_growth + $macro_area) / $target_utilization}]
 set core_width [expr {max(sqrt($core_area), $row_length)}]
 set core_width [snap $core_width $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
@@ -126,7 +126,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
 
 # Place the context macros back to back with the grant rows, pins facing east
 put_macro [lindex $bank(context) 0] $x north MY
-set context_end [expr {[put_macro [lindex $bank(context) 1] $x south MY] + $grant_channel + $south_pin_gap}]
+set context_end [expr {[put_macro [lindex $bank(context) 1] $x south MY] + $grant_channel}]
 
 # Place the sequence macros in the east corners, pins facing west
 set sequence_x [expr {$core_left + floor(($core_right - [lindex $size(sequence) 0] - $core_left) / $site_width) * $site_width}]

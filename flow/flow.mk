@@ -8,7 +8,9 @@ STAMPS := $(FLOW_OUT)/stamps
 STAGE := flow/run_stage.sh
 OPENROAD := env TOP=$(TOP) OUT_DIR=$(FLOW_OUT) openroad -exit -no_init
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
-SDC_FILES := $(wildcard constraints/*.sdc)
+LAYOUT_COMMON := $(FLOW_COMMON) flow/layout.tcl
+# The SDCs that the flow reads, with the sign-off modes that share the interface file
+SDC_FILES := $(addprefix constraints/,qeshm_ubd_flow.sdc qeshm_ubd_func.sdc qeshm_ubd_interfaces.sdc qeshm_ubd_shift.sdc)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 PYTHON_EXE ?= python3
 KIT_LEF := /opt/orfs/flow/platforms/asap7/lef
@@ -16,7 +18,7 @@ PICTURE_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef \
 	fakeram7_64x256.lef fakeregfile_128x64.lef fakeram_256x128.lef)
 
-.PHONY: synth floorplan scan pdn global-place repair place ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
+.PHONY: synth floorplan scan pdn global-place repair place cts cts-repair global-route route final ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
 
 synth:
 	@mkdir -p $(FLOW_OUT)
@@ -48,6 +50,27 @@ place: repair
 	@$(STAGE) detail_place $(FLOW_OUT)/7_place.odb flow/detail_place.tcl $(FLOW_COMMON) $(STAMPS)/repair.sha256 -- \
 	  $(OPENROAD) flow/detail_place.tcl
 	@$(MAKE) --no-print-directory layout-picture
+
+cts: place
+	@$(STAGE) cts $(FLOW_OUT)/8_cts.odb flow/cts.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/detail_place.sha256 -- \
+	  $(OPENROAD) flow/cts.tcl
+
+cts-repair: cts
+	@$(STAGE) cts_repair $(FLOW_OUT)/9_cts_repair.odb flow/cts_repair.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/cts.sha256 -- \
+	  $(OPENROAD) flow/cts_repair.tcl
+
+global-route: cts-repair
+	@$(STAGE) global_route $(FLOW_OUT)/10_global_route.odb flow/global_route.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
+	  $(STAMPS)/cts_repair.sha256 -- $(OPENROAD) flow/global_route.tcl
+
+route: global-route
+	@$(STAGE) route $(FLOW_OUT)/11_route.odb flow/route.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/global_route.sha256 -- \
+	  $(OPENROAD) flow/route.tcl
+
+final: route
+	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/route.sha256 -- \
+	  $(OPENROAD) flow/final.tcl
+	@$(MAKE) --no-print-directory layout-picture CHECK_DB=$(FLOW_OUT)/final.odb
 
 # The flow through global placement, held to the floorplan and scan targets
 ci-flow: global-place

@@ -16,13 +16,14 @@ set clock_period_ps 1000
 
 # Floorplan
 set target_utilization 0.48
+# Cell area growth from the scan netlist to the routed design (repair, clock trees, hold cells)
+set layout_growth 1.25
 set max_aspect 1.25
 set site_width 0.054
 set row_height 0.270
 set macro_keepout 1.08
 set grant_channel 8.0
 set leftover_channel 12.0
-set south_pin_gap 10.0
 set edge_pin_layers {M4 M6}
 set south_pin_layer M5
 set m7_pitch 0.064
@@ -40,7 +41,8 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.032 spacing 12.448 pitch 24.96 offset 2.0}
 set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 4.0}
-set m9_strap {width 1.6 spacing 10.9 pitch 25.0 offset 4.0}
+# Each net repeats on M9 within 16 um less a strap width, so that every bump pad covers a strap of its own net
+set m9_strap {width 1.6 spacing 4.4 pitch 12.0 offset 4.0}
 
 # Placement
 set place_density 0.62

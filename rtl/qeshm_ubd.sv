@@ -1,7 +1,7 @@
 // Qeshm-UBD top
 
 module qeshm_ubd #(
-  parameter int CACHE_ENTRIES = 6
+  parameter int CACHE_ENTRIES = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_sched,

@@ -71,7 +71,6 @@ module ubd_concatenator (
   logic         m4_decode;
   logic         m4_header_error;
   logic         m4_tail;
-  logic         data_clk;
 
   logic [255:0] rotated;
   logic         sequence_flag;
@@ -147,15 +146,11 @@ module ubd_concatenator (
     end
   end
 
-  ubd_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (adv_m4 && adv_x3 && x3_to_m4),
-    .test_enable (scan_mode),
-    .gated_clk   (data_clk)
-  );
 
-  always_ff @(posedge data_clk) begin
-    m4_data <= x3_data;
+  always_ff @(posedge clk) begin
+    if (adv_m4 && adv_x3 && x3_to_m4) begin
+      m4_data <= x3_data;
+    end
   end
 
   // Second cycle of a burst end that leaves a full word and a tail

@@ -25,7 +25,6 @@ module ubd_context_engine
   context_t    held_data;
   context_t    live_data;
   logic [1:0][63:0] read_data;
-  logic        x3_clk;
 
   // Register the update, then write it in the next cycle
   always_ff @(posedge clk) begin
@@ -69,22 +68,20 @@ module ubd_context_engine
     end
   end
 
-  ubd_clock_gate u_x3_gate (
-    .clk         (clk),
-    .enable      (adv_x3),
-    .test_enable (scan_mode),
-    .gated_clk   (x3_clk)
-  );
 
-  always_ff @(posedge x3_clk) begin
-    forward_valid <= pending_valid && pending_slot == read_slot;
-    forward_data <= pending_data;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      forward_valid <= pending_valid && pending_slot == read_slot;
+      forward_data <= pending_data;
+    end
   end
 
   // Keep this copy of the X3 slot apart from the grant resolver's and the cache's
   (* keep *)
-  always_ff @(posedge x3_clk) begin
-    x3_slot <= read_slot;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_slot <= read_slot;
+    end
   end
 
   // Take the newest of pending update, forwarded update and macro word

@@ -31,8 +31,6 @@ module ubd_egress (
   logic                 pop;
   logic                 load_head;
   logic                 load_tail;
-  logic                 head_clk;
-  logic                 tail_clk;
   logic [WORD_BITS-1:0] head_q;
   logic [WORD_BITS-1:0] tail_q;
 
@@ -87,31 +85,24 @@ module ubd_egress (
     end
   end
 
-  ubd_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (load_head),
-    .test_enable (scan_mode),
-    .gated_clk   (head_clk)
-  );
 
-  ubd_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (load_tail),
-    .test_enable (scan_mode),
-    .gated_clk   (tail_clk)
-  );
 
-  always_ff @(posedge head_clk) begin
-    head_q <= (count == 2'd2) ? tail_q : h5_word;
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_q <= (count == 2'd2) ? tail_q : h5_word;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_q <= h5_word;
+  always_ff @(posedge clk) begin
+    if (load_tail) begin
+      tail_q <= h5_word;
+    end
   end
 
   assign burst_tdata = head_q[255:0];
   assign burst_tkeep = head_q[287:256];
-  assign burst_tlast = head_q[288];
+  // Qualify tlast with the valid, so that it is never unknown after reset
+  assign burst_tlast = head_q[288] && head_valid;
   assign burst_tid = head_q[296:289];
   assign burst_tuser = head_q[312:297];
   assign burst_tvalid = head_valid && rst_n;

@@ -100,7 +100,6 @@ module ubd_grant_resolver
   logic         g1_valid;
   op_t          g1_op;
   logic [255:0] g1_data;
-  logic         g1_clk;
   logic         g1_reads;
   logic [5:0]   g1_channel;
   logic [3:0]   g1_macro;
@@ -185,15 +184,11 @@ module ubd_grant_resolver
     end
   end
 
-  ubd_clock_gate u_g1_gate (
-    .clk         (clk),
-    .enable      (adv_g1),
-    .test_enable (scan_mode),
-    .gated_clk   (g1_clk)
-  );
 
-  always_ff @(posedge g1_clk) begin
-    g1_data <= take_command ? {192'd0, command_data} : in_data;
+  always_ff @(posedge clk) begin
+    if (adv_g1) begin
+      g1_data <= take_command ? {192'd0, command_data} : in_data;
+    end
   end
 
   // Grant read on a first beat, a MAP entry or a grant read-back
@@ -336,34 +331,24 @@ module ubd_grant_resolver
     end
   end
 
-  logic drain_clk;
-  ubd_clock_gate u_drain_gate (
-    .clk         (clk),
-    .enable      (writeback_to_drain || move_any),
-    .test_enable (scan_mode),
-    .gated_clk   (drain_clk)
-  );
 
-  always_ff @(posedge drain_clk) begin
-    drain_key <= writeback_to_drain ? writeback_key : move_key;
-    drain_data <= writeback_to_drain ? writeback_data : move_data;
+  always_ff @(posedge clk) begin
+    if (writeback_to_drain || move_any) begin
+      drain_key <= writeback_to_drain ? writeback_key : move_key;
+      drain_data <= writeback_to_drain ? writeback_data : move_data;
+    end
   end
 
   for (genvar e = 0; e < N; e++) begin : g_entry
-    logic entry_clk;
     logic load;
     assign load = writeback_to_queue[e];
-    ubd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_mode),
-      .gated_clk   (entry_clk)
-    );
     logic [11:0] key_q;
     logic [63:0] data_q;
-    always_ff @(posedge entry_clk) begin
-      key_q <= writeback_key;
-      data_q <= writeback_data;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        key_q <= writeback_key;
+        data_q <= writeback_data;
+      end
     end
     assign queue_key[e] = key_q;
     assign queue_macro[e] = key_q[5:2];
@@ -391,7 +376,6 @@ module ubd_grant_resolver
   logic              c2_valid;
   op_t               c2_op;
   logic [255:0]      c2_data;
-  logic              c2_clk;
   logic [MACROS-1:0] c2_bank;
   logic              c2_first;
   logic [11:0]       c2_key;
@@ -426,18 +410,14 @@ module ubd_grant_resolver
     end
   end
 
-  ubd_clock_gate u_c2_gate (
-    .clk         (clk),
-    .enable      (adv_g1),
-    .test_enable (scan_mode),
-    .gated_clk   (c2_clk)
-  );
 
-  always_ff @(posedge c2_clk) begin
-    c2_op <= g1_op;
-    c2_take_g2 <= g1_from_c2;
-    c2_take_x3 <= g1_from_g2 && !g1_from_c2;
-    c2_data <= g1_data;
+  always_ff @(posedge clk) begin
+    if (adv_g1) begin
+      c2_op <= g1_op;
+      c2_take_g2 <= g1_from_c2;
+      c2_take_x3 <= g1_from_g2 && !g1_from_c2;
+      c2_data <= g1_data;
+    end
   end
 
   // Grant word: a pending write wins over the macro word
@@ -471,7 +451,6 @@ module ubd_grant_resolver
   logic              g2_valid;
   op_t               g2_op;
   logic [255:0]      g2_data;
-  logic              g2_clk;
   grant_t            g2_entry;
   logic              g2_channel_ok;
   logic [6:0]        g2_list;
@@ -490,7 +469,6 @@ module ubd_grant_resolver
 
   logic         x3_valid;
   op_t          x3_op;
-  logic         x3_clk;
   grant_t       x3_entry;
   logic [7:0]   x3_read_slot;
   logic         x3_lookup;
@@ -538,17 +516,13 @@ module ubd_grant_resolver
     end
   end
 
-  ubd_clock_gate u_g2_gate (
-    .clk         (clk),
-    .enable      (adv_x3),
-    .test_enable (scan_mode),
-    .gated_clk   (g2_clk)
-  );
 
-  always_ff @(posedge g2_clk) begin
-    g2_op <= c2_op;
-    g2_data <= c2_data;
-    g2_entry <= (writeback_valid && writeback_key == c2_key) ? writeback_data : c2_entry;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      g2_op <= c2_op;
+      g2_data <= c2_data;
+      g2_entry <= (writeback_valid && writeback_key == c2_key) ? writeback_data : c2_entry;
+    end
   end
 
   assign g2_channel_ok = g2_op.tag.channel < CHANNELS;
@@ -610,26 +584,24 @@ module ubd_grant_resolver
     end
   end
 
-  ubd_clock_gate u_x3_gate (
-    .clk         (clk),
-    .enable      (adv_x3),
-    .test_enable (scan_mode),
-    .gated_clk   (x3_clk)
-  );
 
-  always_ff @(posedge x3_clk) begin
-    x3_op <= g2_op;
-    x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
-    x3_range_ok <= g2_range_ok;
-    x3_header_ok <= g2_header_ok;
-    x3_data <= g2_data;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_op <= g2_op;
+      x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
+      x3_range_ok <= g2_range_ok;
+      x3_header_ok <= g2_header_ok;
+      x3_data <= g2_data;
+    end
   end
 
   // The context engine and every cache way register the same slot for themselves. Keep this copy apart,
   // because synthesis would merge the equal registers into one net that reaches all of them.
   (* keep *)
-  always_ff @(posedge x3_clk) begin
-    x3_read_slot <= g2_slot_pick;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_read_slot <= g2_slot_pick;
+    end
   end
 
   // X3 checks
@@ -764,21 +736,16 @@ module ubd_grant_resolver
   assign first_decode = context_new.decode;
   assign first_header_error = context_new.header;
 
-  logic current_clk;
-  ubd_clock_gate u_current_gate (
-    .clk         (clk),
-    .enable      (fire && x3_first_beat),
-    .test_enable (scan_mode),
-    .gated_clk   (current_clk)
-  );
 
-  always_ff @(posedge current_clk) begin
-    current_offset <= first_offset;
-    current_end <= ends_now;
-    current_slot <= first_slot;
-    current_flow <= x3_entry.flow;
-    current_decode <= first_decode;
-    current_header_error <= first_header_error;
+  always_ff @(posedge clk) begin
+    if (fire && x3_first_beat) begin
+      current_offset <= first_offset;
+      current_end <= ends_now;
+      current_slot <= first_slot;
+      current_flow <= x3_entry.flow;
+      current_decode <= first_decode;
+      current_header_error <= first_header_error;
+    end
   end
 
   // Operation for M4
@@ -850,17 +817,12 @@ module ubd_grant_resolver
     end
   end
 
-  logic fire_clk;
-  ubd_clock_gate u_fire_gate (
-    .clk         (clk),
-    .enable      (fire),
-    .test_enable (scan_mode),
-    .gated_clk   (fire_clk)
-  );
 
-  always_ff @(posedge fire_clk) begin
-    misfit_channel <= x3_op.tag.channel;
-    rsp_data <= channel_ok ? x3_entry : 64'd0;
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      misfit_channel <= x3_op.tag.channel;
+      rsp_data <= channel_ok ? x3_entry : 64'd0;
+    end
   end
 
   // Write queue admission

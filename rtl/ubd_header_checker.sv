@@ -205,20 +205,15 @@ module ubd_header_checker
   end
 
   for (genvar e = 0; e < N; e++) begin : g_entry
-    logic entry_clk;
     logic load;
     assign load = fire && update && (coalesce[e] || (!(|coalesce) && first_empty[e]));
-    ubd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_mode),
-      .gated_clk   (entry_clk)
-    );
     logic [8:0]   word_q;
     logic [127:0] data_q;
-    always_ff @(posedge entry_clk) begin
-      word_q <= m4_flow[11:3];
-      data_q <= new_word;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        word_q <= m4_flow[11:3];
+        data_q <= new_word;
+      end
     end
     assign queue_word[e] = word_q;
     assign queue_bank[e] = word_q[8];

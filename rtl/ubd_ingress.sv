@@ -26,8 +26,6 @@ module ubd_ingress (
   logic                  push;
   logic                  load_head;
   logic                  load_tail;
-  logic                  head_clk;
-  logic                  tail_clk;
   logic [ENTRY_BITS-1:0] incoming;
   logic [ENTRY_BITS-1:0] head_q;
   logic [ENTRY_BITS-1:0] tail_q;
@@ -63,26 +61,18 @@ module ubd_ingress (
   assign load_head = (push && (count == 2'd0 || pop)) || (pop && count == 2'd2);
   assign load_tail = push && count == 2'd1 && !pop;
 
-  ubd_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (load_head),
-    .test_enable (scan_mode),
-    .gated_clk   (head_clk)
-  );
 
-  ubd_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (load_tail),
-    .test_enable (scan_mode),
-    .gated_clk   (tail_clk)
-  );
 
-  always_ff @(posedge head_clk) begin
-    head_q <= (count == 2'd2) ? tail_q : incoming;
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_q <= (count == 2'd2) ? tail_q : incoming;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_q <= incoming;
+  always_ff @(posedge clk) begin
+    if (load_tail) begin
+      tail_q <= incoming;
+    end
   end
 
   assign cw_tready = ready_q & rst_n;

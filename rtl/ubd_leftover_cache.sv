@@ -46,7 +46,6 @@ module ubd_leftover_cache #(
   logic [WORD_BITS-1:0] fill_live;
   logic [WORD_BITS-1:0] fill_held;
   logic [WORD_BITS-1:0] fill;
-  logic                 x3_clk;
   logic [N-1:0][7:0]    way_slot;
   logic [N-1:0][7:0]    way_read_slot;
   logic [7:0]           evict_lookup_slot;
@@ -109,20 +108,16 @@ module ubd_leftover_cache #(
     end
   end
 
-  ubd_clock_gate u_x3_gate (
-    .clk         (clk),
-    .enable      (adv_x3),
-    .test_enable (scan_mode),
-    .gated_clk   (x3_clk)
-  );
 
   // Register the X3 slot once per way and once for the eviction buffer. The copies are kept apart, because
   // synthesis would otherwise merge them with the other X3 slot registers into one net of several hundred loads.
   for (genvar w = 0; w < N; w++) begin : g_slot
     logic [7:0] read_slot_q;
     (* keep *)
-    always_ff @(posedge x3_clk) begin
-      read_slot_q <= g2_slot;
+    always_ff @(posedge clk) begin
+      if (adv_x3) begin
+        read_slot_q <= g2_slot;
+      end
     end
     assign way_read_slot[w] = read_slot_q;
     assign way_slot[w] = x3_new_burst ? x3_new_slot : read_slot_q;
@@ -130,13 +125,17 @@ module ubd_leftover_cache #(
 
   logic [7:0] evict_read_slot;
   (* keep *)
-  always_ff @(posedge x3_clk) begin
-    evict_read_slot <= g2_slot;
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      evict_read_slot <= g2_slot;
+    end
   end
 
   (* keep *)
-  always_ff @(posedge x3_clk) begin
-    x3_read_bank <= g2_slot[7:6];
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_read_bank <= g2_slot[7:6];
+    end
   end
 
   assign evict_lookup_slot = x3_new_burst ? x3_new_slot : evict_read_slot;
@@ -267,36 +266,26 @@ module ubd_leftover_cache #(
 
   // Way data: a fill on allocation, else the M4 carry
   for (genvar w = 0; w < N; w++) begin : g_way
-    logic way_clk;
     logic load_fill;
     logic load_carry;
     assign load_fill = allocate && chosen_way[w];
     assign load_carry = m4_write && m4_way[w];
-    ubd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load_fill || load_carry),
-      .test_enable (scan_mode),
-      .gated_clk   (way_clk)
-    );
     logic [WORD_BITS-1:0] data_q;
-    always_ff @(posedge way_clk) begin
-      data_q <= load_fill ? fill : m4_new_carry;
+    always_ff @(posedge clk) begin
+      if (load_fill || load_carry) begin
+        data_q <= load_fill ? fill : m4_new_carry;
+      end
     end
     assign way_data[w] = data_q;
   end
 
   // Eviction buffer
-  logic evict_clk;
-  ubd_clock_gate u_evict_gate (
-    .clk         (clk),
-    .enable      (allocate && evict),
-    .test_enable (scan_mode),
-    .gated_clk   (evict_clk)
-  );
 
-  always_ff @(posedge evict_clk) begin
-    evict_slot <= victim_tag;
-    evict_data <= victim_data;
+  always_ff @(posedge clk) begin
+    if (allocate && evict) begin
+      evict_slot <= victim_tag;
+      evict_data <= victim_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,131 @@
+# Qeshm-UBD clock trees
+source [file dirname [info script]]/layout.tcl
+
+load_checkpoint 7_place
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate clock wires on M5, which the trees use, instead of the platform's figure for M2
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# Take the macro clock pins off the root net
+# The tree builder would give the 22 macro pins a macro tree of their own, clocked well before the flops.
+# They join the register tree once it is built instead.
+set macro_clocks {}
+foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "clock: [llength $macro_clocks] macro clock pins held back from the tree"
+
+# Build both trees
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7*}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Time the trees as built
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Tree buffers that the root reaches without a gate
+proc free_tree_buffers {root_name} {
+    set found {}
+    set nets [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} continue
+            lappend found $inst
+            lappend nets $out
+        }
+    }
+    return $found
+}
+
+# Give each macro clock pin a buffer of its own, fed from the tree net whose arrival clocks the macro
+# macro_clock_advance ahead of the flops. The early clock cuts the hold buffers at the macro inputs and
+# lends the read paths time.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set added 0
+foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
+    lassign [::clock_arrival::measure $root] name pins means
+    set flop_mean [expr {1e12 * [dict get $means slow]}]
+    set target [expr {$flop_mean - $macro_clock_advance - $macro_buffer_delay}]
+    set taps {}
+    foreach inst [free_tree_buffers $root] {
+        set pin [get_pins [$inst getName]/Y]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times $root slow]} continue
+        set points {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set box [$iterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        lappend taps [list $inst [expr {1e12 * [dict get $times $root slow]}] $points]
+    }
+    puts [format "clock: %s flops at %.1f ps (slow), macro taps aimed at %.1f ps, %d tree nets to choose from" \
+        $root $flop_mean $target [llength $taps]]
+    foreach entry $macro_clocks {
+        lassign $entry iterm net_name
+        if {$net_name ne $root} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        set best_cost 1e18
+        foreach tap $taps {
+            lassign $tap inst time points
+            set distance 1e18
+            foreach point $points {
+                lassign $point tap_x tap_y
+                set distance [expr {min($distance, (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu))}]
+            }
+            set cost [expr {$distance + $macro_tap_ps_per_um * abs($time - $target)}]
+            if {$cost < $best_cost} {
+                set best [list $inst $time $distance]
+                set best_cost $cost
+            }
+        }
+        lassign $best inst time distance
+        set source [[$inst findITerm Y] getNet]
+        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$added]
+        set net [odb::dbNet_create $block clknet_macro_$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] [expr {$y - [$macro_buffer getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s/%s fed from %s (%.1f ps), %.1f um away" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$source getName] $time $distance]
+        incr added
+    }
+}
+
+# Repair the nets that took a macro pin, then legalize the tree's buffers
+# The estimate must be made again after the netlist edits above, or repair stops on EST-0104.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Time with the macros on the tree
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_arrivals 8_cts
+report_clock_slack 8_cts
+report_figures 8_cts
+write_checkpoint 8_cts

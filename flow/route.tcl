@@ -1,0 +1,21 @@
+# Qeshm-UBD detailed routing
+source [file dirname [info script]]/layout.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 10_global_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route
+detailed_route -output_drc $out_dir/11_route.drc.rpt -output_maze $out_dir/11_route.maze.log \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter $route_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+puts "figure: 11_route router_violations $violations"
+
+# Check antennas, which the kit's technology LEF gives no rules for
+check_antennas -report_file $out_dir/11_route.antenna.rpt
+
+estimate_parasitics -global_routing
+report_clock_slack 11_route
+report_hold_slack 11_route
+write_checkpoint 11_route
