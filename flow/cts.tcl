@@ -53,16 +53,18 @@ proc free_tree_buffers {root_name} {
     return $found
 }
 
-# Give each macro clock pin a buffer of its own, fed from the tree net whose arrival clocks the macro
-# macro_clock_advance ahead of the flops. The early clock cuts the hold buffers at the macro inputs and
-# lends the read paths time.
+# Give each macro clock pin a buffer of its own, placed at the tree net whose arrival, with the buffer and
+# the wire to the macro, clocks the macro macro_clock_advance ahead of the flops. The macros sit along the
+# core's edges, far from the flops' tree, so the buffer drives the long wire. The early clock cuts the hold
+# buffers at the macro inputs and lends the read paths time.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
 set added 0
+set macro_pins {}
 foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
     lassign [::clock_arrival::measure $root] name pins means
     set flop_mean [expr {1e12 * [dict get $means slow]}]
-    set target [expr {$flop_mean - $macro_clock_advance - $macro_buffer_delay}]
+    set target [expr {$flop_mean - $macro_clock_advance}]
     set taps {}
     foreach inst [free_tree_buffers $root] {
         set pin [get_pins [$inst getName]/Y]
@@ -75,7 +77,7 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
         }
         lappend taps [list $inst [expr {1e12 * [dict get $times $root slow]}] $points]
     }
-    puts [format "clock: %s flops at %.1f ps (slow), macro taps aimed at %.1f ps, %d tree nets to choose from" \
+    puts [format "clock: %s flops at %.1f ps (slow), macros aimed at %.1f ps, %d tree nets to choose from" \
         $root $flop_mean $target [llength $taps]]
     foreach entry $macro_clocks {
         lassign $entry iterm net_name
@@ -89,16 +91,22 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
             lassign $tap inst time points
             set distance 1e18
             foreach point $points {
-                lassign $point tap_x tap_y
-                set distance [expr {min($distance, (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu))}]
+                lassign $point point_x point_y
+                set here [expr {(abs($point_x - $x) + abs($point_y - $y)) / double($dbu)}]
+                if {$here < $distance} {
+                    set distance $here
+                    set tap_x $point_x
+                    set tap_y $point_y
+                }
             }
-            set cost [expr {$distance + $macro_tap_ps_per_um * abs($time - $target)}]
+            set predicted [expr {$time + $macro_buffer_delay + $macro_wire_ps_per_um * $distance}]
+            set cost [expr {abs($predicted - $target) + $macro_tap_distance_weight * $distance}]
             if {$cost < $best_cost} {
-                set best [list $inst $time $distance]
+                set best [list $inst $time $distance $predicted $tap_x $tap_y]
                 set best_cost $cost
             }
         }
-        lassign $best inst time distance
+        lassign $best inst time distance predicted tap_x tap_y
         set source [[$inst findITerm Y] getNet]
         set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$added]
         set net [odb::dbNet_create $block clknet_macro_$added]
@@ -106,10 +114,12 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
         $iterm connect $net
-        $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] [expr {$y - [$macro_buffer getHeight] / 2}]
+        $buffer setLocation [expr {$tap_x - [$macro_buffer getWidth] / 2}] [expr {$tap_y - [$macro_buffer getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        puts [format "clock: %s/%s fed from %s (%.1f ps), %.1f um away" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$source getName] $time $distance]
+        set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend macro_pins [list $label $predicted]
+        puts [format "clock: %s fed from %s (%.1f ps), %.1f um away, predicted %.1f ps" $label \
+            [$source getName] $time $distance $predicted]
         incr added
     }
 }
@@ -126,6 +136,14 @@ connect_supplies
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_arrivals 8_cts
+foreach entry $macro_pins {
+    lassign $entry label predicted
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $label] vertices] 0] rise 1]
+    dict for {clock corners} $times {
+        puts [format "clock: 8_cts %s at %.1f ps (slow), predicted %.1f ps" $label \
+            [expr {1e12 * [dict get $corners slow]}] $predicted]
+    }
+}
 report_clock_slack 8_cts
 report_figures 8_cts
 write_checkpoint 8_cts

@@ -5,10 +5,11 @@ source [file dirname [info script]]/common.tcl
 set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_advance 50
-set macro_buffer_delay 25
-set macro_tap_ps_per_um 1.0
+set macro_buffer_delay 45
+set macro_wire_ps_per_um 0.6
+set macro_tap_distance_weight 0.1
 
 # Repair after the trees
 # Revision B raises hold uncertainty from 5 to 10 ps and lowers data slew to 110 ps, so A is repaired to

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Qeshm-UBD supply feed points under the bump pads"""
+# Qeshm-UBD supply feed points under the bump pads
 
 import re
 import sys

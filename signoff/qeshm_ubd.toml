@@ -1,12 +1,12 @@
 # Qeshm-UBD revision A sign-off configuration
 
-include = "signoff/qeshm_ubd.limits.toml"
+include = ["signoff/qeshm_ubd.limits.toml", "signoff/qeshm_ubd.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/qeshm_ubd/1_synth.v"
-odb = "build/qeshm_ubd/6_final.odb"
-gds = "build/qeshm_ubd/6_final.gds"
+odb = "build/qeshm_ubd/final.odb"
+gds = "build/qeshm_ubd/final.gds"
 
 [[mode]]
 name = "func"
