@@ -9,9 +9,12 @@ BUILD := build
 THREADS := 8
 
 -include flow/flow.mk
+-include flow/views.mk
 -include model/model.mk
+-include scripts/sim_checks.mk
+-include scripts/layout_checks.mk
 
-.PHONY: help check-tools bench function early ci model
+.PHONY: help check-tools bench function early ci model signoff own-checks
 
 PLACED := $(BUILD)/$(TOP)/5_place_global.odb
 
@@ -21,6 +24,8 @@ help:
 	@echo "make function  bench, mutants and coverage"
 	@echo "make model     the Murphi models and the reference model's self-tests"
 	@echo "make place     the flow through placement"
+	@echo "make final     the flow through detailed routing and fill"
+	@echo "make signoff   the layout to GDS and views, the whole sign-off run and the project's own checks"
 
 # check the installed tools
 check-tools:
@@ -33,7 +38,7 @@ bench: check-tools
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function: check-tools
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed database
 early: check-tools
@@ -42,3 +47,17 @@ early: check-tools
 ci: bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
+
+# The whole sign-off: layout to GDS, views, the sign-off command in every mode, then the project's own checks.
+# The own checks run even when the command fails, and the target fails if either does.
+signoff: check-tools
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory gds abstract views
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks, each with its bad case; a miss must be listed in signoff/pending by the check's name
+own-checks:
+	scripts/own_checks.sh

@@ -23,7 +23,7 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # Fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Report hold slack for each clock at the fast and slow corners
 proc report_hold_slack {stage} {

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Qeshm-UBD own sign-off checks
+set -uo pipefail
+
+# Each check and the make target that runs it; every check also has a target NAME-bad
+# that passes only when the check fails on its broken input
+checks=(
+    "reset_check check-reset"
+    "scan_shift check-scan-shift"
+    "clock_slew check-clock-slew"
+    "slvt_share check-slvt-share"
+    "hold_cell_area check-hold-cell-area"
+    "utilization check-utilization"
+    "m7_tracks check-m7-tracks"
+)
+pending=${PENDING:-signoff/pending}
+log_dir=${CHECKS_LOG:-build/checks/logs}
+mkdir -p "$log_dir"
+
+# Run each check and its bad case
+failed=0
+for entry in "${checks[@]}"; do
+    read -r name target <<< "$entry"
+    echo "own checks: $name"
+    if make --no-print-directory "$target" > "$log_dir/$name.log" 2>&1; then
+        result=pass
+    else
+        result=fail
+    fi
+    if make --no-print-directory "$target-bad" > "$log_dir/$name-bad.log" 2>&1; then
+        bad=fails-as-it-must
+    else
+        bad=passed-a-broken-input
+    fi
+
+    # A miss counts only when signoff/pending lists the check by its own name
+    listed=no
+    if grep -q "^$name[[:space:]]" "$pending" 2>/dev/null; then
+        listed=yes
+    fi
+    echo "own checks: $name $result, bad case $bad, listed as pending: $listed"
+    if [[ $bad != fails-as-it-must ]]; then
+        failed=1
+    elif [[ $result == fail && $listed == no ]]; then
+        failed=1
+    elif [[ $result == pass && $listed == yes ]]; then
+        echo "own checks: $name passes but is still listed in $pending"
+        failed=1
+    fi
+done
+
+if (( failed )); then
+    echo "own checks: FAIL"
+    exit 1
+fi
+echo "own checks: PASS"
