@@ -1297,6 +1297,15 @@ Size gives about 10,600 flops and 30,800 other cells before scan, about
 8,100 um2 at the figures above, which leaves the buffers and hold cells of
 placement inside the 9,000 um2, so the outline stands.
 
+The flow derives the outline from its own synthesis in the same way. It
+takes the synthesized cell area, adds the growth of each flop into its scan
+twin, and multiplies by 1.25 for the buffers, clock trees and hold cells
+that layout adds. Placement alone added 14% in R9, and the closing notes of
+the kit's flows give 8 to 24% from the scan netlist to routing. For R12
+that is (6,697 + 750) x 1.25 + 18,022 = 27,331 um2 of cells and macros, a
+core of 56,939 um2 at 48%. The macro row sets the width at 244.1 um (see
+Macro placement), so the core is 244.1 x 233.3 um, an aspect of 1.05.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -1342,15 +1351,17 @@ so signals can cross them on M5 to M7. The channels are therefore sized by
 pin access and by the buffers placed in them, not by routing tracks. Each
 channel must hold its buses' drivers and the hold buffers of revisions A and
 B. The leftover pair's channel, with 512 data pins a macro, needs the
-widest. If the channels and the south pin gap together need more than the
-45 um, the floorplan widens the core to the length of the macro row at the
-same area, and so the same utilization, up to an aspect ratio of 1.25. The
-heights, widths and track counts below then follow the new sides.
+widest. If the channels together need more than the 45 um, the floorplan
+widens the core to the length of the macro row at the same area, and so the
+same utilization, up to an aspect ratio of 1.25. The heights, widths and
+track counts below then follow the new sides. With 8 um channels, which the
+M5 strap pitch sets (each channel's rows must hold a VDD and VSS strap pair),
+and 12 um at the leftover pair, the row is 244.1 um.
 
-The band between the macro rows is 237 - 2 x 46.8 = 144 um high at the
-leftover pairs and 237 - 2 x 42 = 153 um at the west end. At the east end the
-sequence macros leave 237 - 2 x 84 = 69 um of the east edge for the egress
-pins.
+With the core 233.3 um high, the band between the macro rows is 233.3 - 2 x
+46.8 = 139.7 um high at the leftover pairs and 233.3 - 2 x 42 = 149.3 um at
+the west end. At the east end the sequence macros leave 233.3 - 2 x 84 =
+65.3 um of the east edge for the egress pins.
 
 Pins
 ~~~~
@@ -1358,8 +1369,9 @@ Pins
 Ingress pins are placed on the west edge in the central band, and egress pins
 on the east edge between the sequence macros. Both use M4 and M6, the
 horizontal layers. The south pins (configuration, clocks, resets and scan)
-use M5 and are placed in the widest gap between the south macros, which the
-floorplan opens beside the context macro.
+use M5 and are placed between the context macro and the sequence macro,
+over the south leftover pair. The macros do not obstruct M5, so the pins
+need no gap of their own.
 
 With a pin on every other track, an edge offers 1 / 0.096 = 10.4 pins per um
 on M4 (48 nm pitch), 1 / 0.128 = 7.8 on M6 (64 nm) and 10.4 on M5 (48 nm).
@@ -1379,22 +1391,22 @@ on M4 (48 nm pitch), 1 / 0.128 = 7.8 on M6 (64 nm) and 10.4 on M5 (48 nm).
      - 339
      - M4, M6
      - 18.6
-     - 153
+     - 147
    * - east
      - ``burst_*``
      - 315
      - M4, M6
      - 17.3
-     - 69
+     - 63
    * - south
      - ``cfg_s_*``, ``cfg_m_*``, clocks, resets, scan
      - 156
      - M5
      - 15.0
-     - widest gap
+     - 92
 
 The west and east edges have at least three times the length their pins
-need. The south gap, less the macro keep-outs, must be at least 15 um wide.
+need, and the south edge six times.
 
 M7 reservation
 ~~~~~~~~~~~~~~

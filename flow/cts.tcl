@@ -23,6 +23,43 @@ foreach inst [macro_instances] {
 }
 puts "clock: [llength $macro_clocks] macro clock pins held back from the tree"
 
+# Buffer each clock at its pin, so that the wire to the root is driven by a strong cell instead of the
+# port's BUFx4 driver, which gave the root buffer's input 147 ps of slew at SS
+set port_buffer [[ord::get_db] findMaster $clock_port_buffer]
+foreach clock_port {clk_core clk_sched} {
+    set bterm [$block findBTerm $clock_port]
+    set port_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer clkbuf_port_$clock_port]
+    set net [odb::dbNet_create $block ${clock_port}_port]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: $clock_port buffered at its pin by [$port_buffer getName]"
+}
+detailed_placement
+
+# Size the clock gates up, since an ICGx1 driving the root buffer of its subtree left 142 ps of slew there
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "clock: $resized clock gates sized to $clock_gate_cell"
+detailed_placement
+
 # Build both trees
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7*}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -124,10 +161,10 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
     }
 }
 
-# Repair the nets that took a macro pin, then legalize the tree's buffers
+# Split the long clock wires, the macro taps' among them, then legalize the tree's buffers
 # The estimate must be made again after the netlist edits above, or repair stops on EST-0104.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire_um
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -5,6 +5,10 @@ source [file dirname [info script]]/common.tcl
 set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_port_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_R
+# Longest clock wire between buffers, to hold every pin of the tree under 100 ps at SS
+set clock_max_wire_um 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_advance 50
 set macro_buffer_delay 45

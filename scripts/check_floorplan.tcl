@@ -247,12 +247,20 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-                lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        set decoder [odb::new_dbWireDecoder]
+        $decoder begin $wire
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} continue
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > $top_routing} {
+                lappend problems "[$net getName] is routed on [$layer getName]"
+                break
             }
         }
+        odb::delete_dbWireDecoder $decoder
     }
 }
 foreach bterm [$block getBTerms] {
