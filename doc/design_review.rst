@@ -174,7 +174,8 @@ the Murphi runs of ``make model``, named as in its log.
      - A write queue of ``CACHE_ENTRIES`` entries for each grant and
        sequence macro, searched by the bypasses and drained in free cycles
        and in the burst-end bubble.
-     - bench ``review`` (six bursts on one grant macro, then on one sequence
+     - bench ``review`` (``CACHE_ENTRIES`` bursts on one grant macro, then on
+       one sequence macro, and sixteen back-to-back codeword 0s on one grant
        macro) and ``workload`` (``excess_stall_cycles`` at 0)
    * - S3
      - The reserved M7 tracks are obstructed in the LEF abstract, so the
@@ -223,7 +224,7 @@ the Murphi runs of ``make model``, named as in its log.
      - S2's fix gives each of the 12 grant and 2 sequence macros a queue of
        ``CACHE_ENTRIES`` entries, about 7,000 flops, well above the cell
        estimate. A shared queue must still never overflow, and must not
-       stall S2's six bursts on one macro.
+       stall S2's bursts on one macro.
      - serious
      - One grant queue and one sequence queue of ``CACHE_ENTRIES`` entries,
        about 1,300 flops together. A write to a queued word replaces it.

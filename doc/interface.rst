@@ -422,8 +422,10 @@ reset has an undefined value.
 
 Requests are carried out in the order they arrive. A MAP load and every
 read of ``SEQ`` or ``GRANT`` and write of ``SEQ`` are carried out in the core
-pipeline between codewords, one cycle for each entry or address, so each
-waits at most for the codeword that is entering the pipeline. A register read that
+pipeline between codewords, one cycle for each command: a MAP load takes
+34 (a begin, its 32 entries and an end), and each ``SEQ`` write and each
+``SEQ`` or ``GRANT`` address read takes one. Each waits at most for the
+codeword that is entering the pipeline. A register read that
 follows a register write or a MAP load returns the values that they left.
 Responses leave in the order of their reads.
 

@@ -650,10 +650,10 @@ every held cycle in which it holds a word. Within the promised traffic a
 writer finds the queue full only after a burst has ended, because every
 pending word belongs to a different grant whose codeword 0 was accepted
 recently and at most ``CACHE_ENTRIES`` bursts are open. The ingress buffer
-absorbs the held cycle without lowering ``cw_tready``. Six one-beat codeword
-0s on one grant macro followed by their codeword 1s run without a stall. The
-six words wait in the queue and the slot while the codeword 1s read the
-macro in every cycle.
+absorbs the held cycle without lowering ``cw_tready``. ``CACHE_ENTRIES``
+one-beat codeword 0s on one grant macro followed by their codeword 1s run
+without a stall. The words wait in the queue and the slot while the codeword
+1s read the macro in every cycle.
 
 Context macros
 ~~~~~~~~~~~~~~

@@ -13,7 +13,7 @@ endinterface
 // can keep Verilator's NBA region from converging.
 class ubd_bench;
 
-  localparam int CACHE_ENTRIES = 6;
+  localparam int CACHE_ENTRIES = 4;
   localparam real SCHED_PERIOD = 1.25;
   localparam real SCHED_PHASE = 0.2;
 

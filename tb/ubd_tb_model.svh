@@ -25,6 +25,12 @@ typedef struct {
 } grant_t;
 
 typedef struct {
+  longint opens;
+  longint expires;
+  int request;
+} cmd_credit_t;
+
+typedef struct {
   int ch;
   int lst;
   int grant;
@@ -81,6 +87,9 @@ int held_count = 0;
 int burst_ends = 0;
 longint credit_from[$];
 longint credit_to[$];
+cmd_credit_t cmd_credits[$];
+int cmd_credits_made = 0;
+int cfg_request = 0;
 longint beats_accepted = 0;
 longint last_stamp = -1;
 int words_checked = 0;
@@ -159,15 +168,58 @@ function void add_credit(input longint from);
   credit_to.push_back(from + 16);
 endfunction
 
+// A configuration command excuses one stall cycle from the acceptance of its request beat. Its credit is
+// given a deadline once a later response shows that the command has left the command buffer.
+function void add_cmd_credits(input int count);
+  cmd_credit_t c;
+  c.opens = cyc_core;
+  c.expires = 64'h7FFF_FFFF_FFFF_FFFF;
+  c.request = cfg_request;
+  for (int i = 0; i < count; i++)
+    cmd_credits.push_back(c);
+  cmd_credits_made = cmd_credits_made + count;
+endfunction
+
+function void limit_cmd_credits(input int last_request, input longint expires);
+  int i;
+  i = 0;
+  while (i < cmd_credits.size()) begin
+    if (cmd_credits[i].request <= last_request && cmd_credits[i].expires > expires)
+      cmd_credits[i].expires = expires;
+    if (cmd_credits[i].expires < cyc_core)
+      cmd_credits.delete(i);
+    else
+      i = i + 1;
+  end
+endfunction
+
+// Take the open credit that expires first
 function bit take_credit();
+  int pick;
+  int i;
   while (credit_to.size() > 0 && credit_to[0] < cyc_core) begin
     void'(credit_from.pop_front());
     void'(credit_to.pop_front());
   end
-  if (credit_from.size() == 0 || credit_from[0] > cyc_core)
+  i = 0;
+  while (i < cmd_credits.size()) begin
+    if (cmd_credits[i].expires < cyc_core)
+      cmd_credits.delete(i);
+    else
+      i = i + 1;
+  end
+  pick = -1;
+  foreach (cmd_credits[j])
+    if (cmd_credits[j].opens <= cyc_core && (pick < 0 || cmd_credits[j].expires < cmd_credits[pick].expires))
+      pick = j;
+  if (credit_from.size() > 0 && credit_from[0] <= cyc_core && (pick < 0 || credit_to[0] <= cmd_credits[pick].expires)) begin
+    void'(credit_from.pop_front());
+    void'(credit_to.pop_front());
+    return 1;
+  end
+  if (pick < 0)
     return 0;
-  void'(credit_from.pop_front());
-  void'(credit_to.pop_front());
+  cmd_credits.delete(pick);
   return 1;
 endfunction
 

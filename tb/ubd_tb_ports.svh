@@ -4,6 +4,7 @@ typedef struct {
   int tag;
   int addr;
   int count;
+  int request;
   logic [31:0] vals[32];
   logic [31:0] masks[32];
   bit windows[96];
@@ -42,6 +43,7 @@ bit measuring = 0;
 longint stall_cycles = 0;
 longint stall_excess = 0;
 int measure_ends_base = 0;
+int measure_cmds_base = 0;
 longint measure_beats = 0;
 longint core_release_cycle = 0;
 bit clear_wait = 0;
@@ -63,6 +65,9 @@ int cs_op = 0;
 bit cs_discard = 0;
 bit cs_bad = 0;
 longint map_hdr_sched = 0;
+longint map_hdr_core = 0;
+bit map_hdr_quiet = 0;
+longint last_beat_core = -1000;
 
 // response checker state
 resp_t rq[$];
@@ -202,6 +207,7 @@ function void core_posedge();
       cw_accept_cycle[in_cur] = cyc_core;
     end
     beats_accepted = beats_accepted + 1;
+    last_beat_core = cyc_core;
     in_accepted = 1;
   end
   if (eg_prev_wait && o_rst_core_n && !core_reset_event) begin
@@ -307,31 +313,43 @@ function void cfg_accept(input logic [63:0] data, input logic last);
     op = data[63:56];
     cs_op = op;
     cs_bad = 0;
+    cfg_request = cfg_request + 1;
     if (op == 1) begin
       map_headers_seen = map_headers_seen + 1;
       map_ch = data[53:48];
       map_lst = data[47];
       map_hdr_sched = cyc_sched;
-      if (map_ch < 48)
+      map_hdr_core = cyc_core;
+      map_hdr_quiet = rq.size() == 0 && cyc_core - last_beat_core > 8;
+      if (map_ch < 48) begin
         map_header(map_ch, map_lst);
-      else
-        fail("bench error: MAP load for a channel above 47");
+        add_cmd_credits(1);
+      end
     end else if (op == 2) begin
-      if (last)
+      if (last) begin
         reg_write(data[47:32], data[31:0]);
+        if (data[47:44] == 4'h1)
+          add_cmd_credits(1);
+      end
     end else if (op == 3) begin
       reads_accepted = reads_accepted + 1;
-      if (last)
+      if (last) begin
         expect_read(data[55:48], data[47:32], data[4:0] + 1);
+        add_cmd_credits(core_reads(data[47:32], data[4:0] + 1));
+      end
     end
   end else if (cs_op == 1) begin
     if (cs_pbeat <= 32)
       map_entries[cs_pbeat - 1] = data;
+    // Count the entry, and the end of the load on beat 32, unless the beat shows a length fault
+    if (map_ch >= 0 && map_ch < 48 && cs_pbeat <= 32 && last == (cs_pbeat == 32))
+      add_cmd_credits((cs_pbeat == 32) ? 2 : 1);
   end
   cs_pbeat = cs_pbeat + 1;
   if (last) begin
     if (cs_op == 1 && cs_pbeat == 33) begin
-      map_complete(map_ch, map_lst);
+      if (map_ch >= 0 && map_ch < 48)
+        map_complete(map_ch, map_lst);
     end else if (!((cs_op == 2 || cs_op == 3) && cs_pbeat == 1)) begin
       status_malformed = 1;
       malformed_seen = malformed_seen + 1;
@@ -346,6 +364,7 @@ function void expect_read(input int tag, input int addr, input int count);
   r.tag = tag;
   r.addr = addr;
   r.count = count;
+  r.request = cfg_request;
   for (int i = 0; i < 32; i++) begin
     r.vals[i] = 0;
     r.masks[i] = 0;
@@ -356,6 +375,19 @@ function void expect_read(input int tag, input int addr, input int count);
     r.windows[n] = list_window[n / 2][n % 2];
   rq.push_back(r);
   resp_vals[tag] = {};
+endfunction
+
+// Addresses of a read that the core pipeline serves
+function int core_reads(input int addr, input int count);
+  int n;
+  int a;
+  n = 0;
+  for (int i = 0; i < count; i++) begin
+    a = (addr + i) % 65536;
+    if ((a >= 16'h1000 && a <= 16'h1FFF) || (a >= 16'h4000 && a <= 16'h57FF))
+      n = n + 1;
+  end
+  return n;
 endfunction
 
 function void response_done(input resp_t r);
@@ -388,6 +420,8 @@ function void cfg_m_beat(input logic [63:0] data, input logic last);
   end
   r = rq[0];
   if (rx_beat == 0) begin
+    // Every command before this read has left the parser, and the last of them waits at most one codeword.
+    limit_cmd_credits(r.request - 1, cyc_core + 64);
     if (data[63:56] != 8'h83 || data[55:48] != r.tag[7:0] || data[47:32] != r.addr[15:0] || data[4:0] != r.count - 1 || last)
       fail($sformatf("response header expected tag %0d address %h count %0d, got %h last %0d",
                      r.tag, r.addr, r.count, data, last));
@@ -404,6 +438,9 @@ function void cfg_m_beat(input logic [63:0] data, input logic last);
   end
   rx_beat = rx_beat + 1;
   if (rx_beat == r.count + 1) begin
+    // A read served by the core has passed X3 behind every earlier command
+    if (core_reads(r.addr, r.count) > 0)
+      limit_cmd_credits(r.request, cyc_core + 4);
     response_done(r);
     void'(rq.pop_front());
     rx_beat = 0;
@@ -473,13 +510,16 @@ function void cfg_sched_reset();
       seq_alt_valid[pending_writes[i] - 16'h1000] = 1;
   end
   pending_writes = {};
-  // Lists whose MAP load had not been read back
+  // Lists whose MAP load had not been read back. The header has surely reached the core after
+  // 7 clk_sched cycles only if no earlier read was being answered and no codeword was in flight,
+  // since either can keep the parser from taking it.
   for (int n = 0; n < 96; n++) begin
     if (list_window[n / 2][n % 2]) begin
       list_window[n / 2][n % 2] = 0;
       list_known[n / 2][n % 2] = 0;
       list_strict_unloaded[n / 2][n % 2] = (map_ch == n / 2) && (map_lst == n % 2) &&
-                                           (cyc_sched - map_hdr_sched >= 7);
+                                           (cyc_sched - map_hdr_sched >= 7) && map_hdr_quiet &&
+                                           last_beat_core < map_hdr_core;
       for (int g = 0; g < 32; g++)
         gtab[n / 2][n % 2][g].known = 0;
     end

@@ -84,15 +84,15 @@ task settle(input string why);
   wait_core(12);
 endtask
 
-// Stall accounting over a window
+// Stall accounting over a window. Credits of events just before the window stay, since their stall
+// can fall inside it.
 task measure_begin();
   measuring = 1;
   stall_cycles = 0;
   stall_excess = 0;
-  credit_from = {};
-  credit_to = {};
   measure_beats = 0;
   measure_ends_base = burst_ends;
+  measure_cmds_base = cmd_credits_made;
 endtask
 
 function int measure_excess();
@@ -103,10 +103,10 @@ endfunction
 task expect_no_excess(input string what);
   int excess;
   excess = measure_excess();
-  note($sformatf("%s: %0d beats, %0d stall cycles, %0d burst ends, %0d excess", what, measure_beats, stall_cycles,
-                 burst_ends - measure_ends_base, excess));
+  note($sformatf("%s: %0d beats, %0d stall cycles, %0d burst ends, %0d core commands, %0d excess", what, measure_beats,
+                 stall_cycles, burst_ends - measure_ends_base, cmd_credits_made - measure_cmds_base, excess));
   if (excess > 0)
-    fail($sformatf("%s: %0d stall cycles beyond one per burst end", what, excess));
+    fail($sformatf("%s: %0d stall cycles beyond one per burst end and one per core command", what, excess));
 endtask
 
 function void eng_setup(input int max_open, input int ncw_min, input int ncw_max, input int len_mode);
@@ -167,7 +167,7 @@ task test_workload();
   eng_bad_status_pct = 2;
   note("load six lists in six grant macros");
   load_lists_now(lists);
-  note("sustained traffic with at most 6 bursts open");
+  note($sformatf("sustained traffic with at most %0d bursts open", CACHE_ENTRIES));
   measure_begin();
   run_traffic(3000, "workload");
   tag = push_read(16'h0000, 7);
@@ -176,10 +176,10 @@ task test_workload();
   drain("workload");
   excess = measure_excess();
   $display("FIGURE excess_stall_cycles %0d", excess);
-  note($sformatf("%0d beats in %0d cycles, %0d stall cycles, %0d burst ends", measure_beats, cyc_core,
-                 stall_cycles, burst_ends - measure_ends_base));
+  note($sformatf("%0d beats in %0d cycles, %0d stall cycles, %0d burst ends, %0d core commands", measure_beats, cyc_core,
+                 stall_cycles, burst_ends - measure_ends_base, cmd_credits_made - measure_cmds_base));
   if (excess > 0)
-    fail($sformatf("%0d ingress stall cycles beyond one per burst end", excess));
+    fail($sformatf("%0d ingress stall cycles beyond one per burst end and one per core command", excess));
   check_registers("workload read-back");
 endtask
 
@@ -256,7 +256,7 @@ task test_interleave();
   // R5: every codeword end evicts the entry that the next codeword needs
   eng_on = 0;
   for (int nbi = 0; nbi < 3; nbi++) begin
-    nb = (nbi == 0) ? 7 : ((nbi == 1) ? 8 : 10);
+    nb = (nbi == 0) ? CACHE_ENTRIES + 1 : ((nbi == 1) ? CACHE_ENTRIES + 2 : 10);
     for (variant = 0; variant < 6; variant++) begin
       note($sformatf("R5 round robin of %0d bursts beyond the cache, pattern %0d", nb, variant));
       ch = 22 + variant % 2;
@@ -307,7 +307,10 @@ task test_misfit();
   int key;
   int L;
   int victim;
+  int lst;
+  int clears[$];
   start_run();
+  clears = '{16'h0107, 16'h0128, 16'h0003};
   lists = '{4 * 2 + 0, 11 * 2 + 1, 18 * 2 + 0, 29 * 2 + 1, 36 * 2 + 0, 45 * 2 + 0};
   flows_range(900, 30);
   eng_setup(CACHE_ENTRIES, 1, 5, 1);
@@ -321,6 +324,26 @@ task test_misfit();
   eng_misfit_pct = 0;
   eng_finish_active();
   check_registers("misfit counters");
+
+  note("a misfit on every channel, then clears of single counters");
+  eng_on = 0;
+  drain("before counter clears");
+  for (int c = 0; c < 48; c++) begin
+    lst = list_loaded[c][1] ? 0 : 1;
+    if (list_loaded[c][lst] || list_window[c][lst])
+      continue;
+    for (int i = 0; i <= c % 3; i++)
+      void'(push_cw_data(make_tag(c, lst, 7, 1, 0, 10, 0), rand_bytes(10), 0, KIND_NORMAL));
+  end
+  void'(push_cw_data(make_tag(52, 0, 7, 1, 0, 10, 0), rand_bytes(10), 0, KIND_NORMAL));
+  quiet_begin("single counter clears");
+  foreach (clears[i]) begin
+    push_write(clears[i], $urandom);
+    read_now(16'h0100, 32, tag);
+    read_now(16'h0120, 16, tag);
+    read_now(16'h0003, 1, tag);
+  end
+  quiet_end();
 
   note("misfit counters clear on write");
   quiet_begin("counter clear");
@@ -629,6 +652,28 @@ task test_mapload();
   read_now(16'h0130, 1, tag);
   read_now(16'h2000, 1, tag);
 
+  note("MAP loads for channels 48 to 63 change nothing and are not malformed");
+  begin
+    logic [63:0] e[32];
+    for (int g = 0; g < 32; g++)
+      e[g] = plan_entry(grant_key(lists[0] / 2, lists[0] % 2, g));
+    push_map(50, 0, e, 33);
+    push_map(63, 1, e, 33);
+  end
+  read_now(16'h0001, 6, tag);
+  read_now(16'h4000 + 64 * lists[0], 32, tag);
+
+  note("read responses held back on cfg_m until the response FIFO fills");
+  cm_force_low = 1;
+  tag = push_read(16'h0000, 32);
+  t2 = push_read(16'h4000 + 64 * lists[1], 32);
+  void'(push_read(16'h0100, 32));
+  wait_sched(200);
+  cm_force_low = 0;
+  cm_ready_pct = 20;
+  read_now(16'h0003, 1, tag);
+  cm_ready_pct = 100;
+
   note("malformed packets set STATUS[0] and change nothing");
   begin
     beat_q_t b;
@@ -654,6 +699,7 @@ task test_mapload();
     push_map(lists[1] / 2, lists[1] % 2, e, 10);
     push_map(lists[2] / 2, lists[2] % 2, e, 34);
     push_map(lists[3] / 2, lists[3] % 2, e, 1);
+    push_map(60, 1, e, 12);
   end
   read_now(16'h0001, 6, tag);
   read_now(16'h1000 + 1300, 1, tag);
@@ -792,9 +838,10 @@ endtask
 task test_review();
   int la;
   int lb;
+  int ga;
+  int gb;
   int lens[$];
   int key;
-  int keys[$];
   int tag;
   int flows[$];
   int f;
@@ -860,34 +907,90 @@ task test_review();
   drain("R4");
   expect_no_excess("R4");
 
-  // Second review case 2: write-back queue under six bursts
-  note("second review case 2: six bursts in one grant macro, A0 to F0 then A1 to F1");
-  chans = '{0, 1, 2, 3, 0, 1};
-  lsts = '{0, 0, 1, 0, 1, 1};
-  for (int i = 0; i < 6; i++)
+  // Second review case 2: write-back queue with as many open bursts as the cache holds
+  note($sformatf("second review case 2: %0d bursts in one grant macro, codeword 0s then codeword 1s", CACHE_ENTRIES));
+  chans = '{0, 1, 2, 3, 0, 1, 2};
+  lsts = '{0, 0, 1, 0, 1, 1, 0};
+  for (int i = 0; i < CACHE_ENTRIES; i++)
     plan_list(chans[i], lsts[i]);
   for (int rep = 0; rep < 4; rep++) begin
-    keys = {};
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < CACHE_ENTRIES; i++) begin
       key = grant_key(chans[i], lsts[i], 4 * rep + i);
       lens = '{$urandom_range(32, 8), $urandom_range(32, 1), $urandom_range(32, 1)};
       set_plan(key, 8 + i, lens);
-      keys.push_back(key);
     end
   end
-  for (int i = 0; i < 6; i++)
+  for (int i = 0; i < CACHE_ENTRIES; i++)
     load_planned(chans[i], lsts[i]);
   measure_begin();
   for (int rep = 0; rep < 4; rep++) begin
     for (int k = 0; k < 3; k++)
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < CACHE_ENTRIES; i++)
         void'(eng_push_planned(grant_key(chans[i], lsts[i], 4 * rep + i), k));
   end
   drain("case 2");
   expect_no_excess("case 2");
   quiet_begin("case 2 counters");
   read_now(16'h0100, 4, tag);
-  read_now(16'h1008, 6, tag);
+  read_now(16'h1008, CACHE_ENTRIES, tag);
+  quiet_end();
+
+  // Grant write queue filled by codeword 0s that keep G1 on one grant macro
+  note("sixteen one-beat codeword 0s back to back on one grant macro, then their codeword 1s");
+  for (int i = 0; i < 4; i++) begin
+    plan_list(chans[i], lsts[i]);
+    for (int g = 16; g < 20; g++) begin
+      lens = '{$urandom_range(32, 8), $urandom_range(32, 1)};
+      set_plan(grant_key(chans[i], lsts[i], g), 12 + i, lens);
+    end
+    load_planned(chans[i], lsts[i]);
+  end
+  for (int k = 0; k < 2; k++)
+    for (int g = 16; g < 20; g++)
+      for (int i = 0; i < 4; i++)
+        void'(eng_push_planned(grant_key(chans[i], lsts[i], g), k));
+  drain("queue fill");
+  quiet_begin("queue fill entries");
+  for (int i = 0; i < 4; i++)
+    read_now(16'h4000 + 128 * chans[i] + 64 * lsts[i] + 32, 8, tag);
+  quiet_end();
+
+  // Sequence write queue filled by codeword 0s of flows in different words of both macros
+  note("back-to-back codeword 0s of twelve flows in twelve words of both sequence macros");
+  plan_list(la / 2, la % 2);
+  plan_list(lb / 2, lb % 2);
+  for (int g = 0; g < 32; g++) begin
+    lens = '{$urandom_range(32, 9)};
+    set_plan(grant_key(la / 2, la % 2, g), 1000 + 8 * (g % 6), lens);
+    lens = '{$urandom_range(32, 9)};
+    set_plan(grant_key(lb / 2, lb % 2, g), 3000 + 8 * ((g + 3) % 6), lens);
+  end
+  load_planned(la / 2, la % 2);
+  load_planned(lb / 2, lb % 2);
+  // Set every flow first, so that a lost update shows as a wrong expected number
+  for (int g = 0; g < 6; g++) begin
+    void'(eng_push_planned(grant_key(la / 2, la % 2, g), 0));
+    void'(eng_push_planned(grant_key(lb / 2, lb % 2, g), 0));
+  end
+  drain("sequence flows set");
+  // Runs of random length from each macro, so that the queue holds words of both while one drains
+  ga = 6;
+  gb = 6;
+  while (ga < 32 || gb < 32) begin
+    if (gb == 32 || (ga < 32 && $urandom_range(99, 0) < 65)) begin
+      void'(eng_push_planned(grant_key(la / 2, la % 2, ga), 0));
+      ga = ga + 1;
+    end else begin
+      void'(eng_push_planned(grant_key(lb / 2, lb % 2, gb), 0));
+      gb = gb + 1;
+    end
+  end
+  drain("sequence queue");
+  quiet_begin("sequence queue words");
+  for (int i = 0; i < 6; i++) begin
+    read_now(16'h1000 + 1000 + 8 * i, 1, tag);
+    read_now(16'h1000 + 3000 + 8 * i, 1, tag);
+  end
   quiet_end();
 
   // R2: sequence word shared by flows
@@ -1019,6 +1122,8 @@ task test_reset_core();
   int id;
   int lx;
   int reads;
+  int lens[$];
+  int tags[$];
   start_run();
   lists = '{2 * 2 + 1, 12 * 2 + 0, 21 * 2 + 1, 32 * 2 + 0, 44 * 2 + 0};
   flows_range(1700, 20);
@@ -1118,6 +1223,35 @@ task test_reset_core();
   end
   if (aborts_seen == 0)
     fail("no response was cut by a core reset, so the abort beat was never checked");
+
+  // Stale entries after a core reset: a list is not defined again until its own full load
+  note("a burst open on every list, a core reset, two lists reloaded, then codeword 1s into the others");
+  drain("before open bursts on every list");
+  flows_range(1720, 8);
+  for (int n = 0; n < 96; n++) begin
+    plan_list(n / 2, n % 2);
+    lens = '{$urandom_range(32, 8), $urandom_range(200, 1)};
+    set_plan(grant_key(n / 2, n % 2, 9), 1720 + n % 8, lens);
+    tags.push_back(push_list_map(n / 2, n % 2));
+  end
+  foreach (tags[i])
+    wait_resp(tags[i]);
+  for (int n = 0; n < 96; n++)
+    void'(eng_push_planned(grant_key(n / 2, n % 2, 9), 0));
+  drain("bursts open on every list");
+  pulse_resets(1, 0, 16);
+  wait_clear();
+  for (int n = 94; n < 96; n++) begin
+    plan_list(n / 2, n % 2);
+    load_planned(n / 2, n % 2);
+  end
+  for (int n = 0; n < 94; n++)
+    void'(eng_push_planned(grant_key(n / 2, n % 2, 9), 1));
+  drain("codeword 1s into unloaded lists");
+  quiet_begin("counters after stale codewords");
+  read_now(16'h0000, 7, tag);
+  read_now(16'h0100, 48, tag);
+  quiet_end();
 endtask
 
 // Scheduler reset alone (R7)

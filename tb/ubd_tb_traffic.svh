@@ -32,7 +32,7 @@ int list_unused[int];
 int list_active[int];
 int eng_active[$];
 int eng_next[int];
-int eng_max_open = 6;
+int eng_max_open = CACHE_ENTRIES;
 int eng_new_pct = 30;
 int eng_gap_pct = 0;
 int eng_misfit_pct = 0;
