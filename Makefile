@@ -19,7 +19,7 @@ THREADS := 8
 PLACED := $(BUILD)/$(TOP)/5_place_global.odb
 
 help:
-	@echo "make ci        what CI runs: function checks, flow through global placement, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: bench, mutants and coverage, the flow through global placement, early sign-off, floorplan check"
 	@echo "make bench     the testbench on the RTL through signoff (lock, design, bench)"
 	@echo "make function  bench, mutants and coverage"
 	@echo "make model     the Murphi models and the reference model's self-tests"
@@ -44,7 +44,7 @@ function: check-tools
 early: check-tools
 	signoff run $(CONFIG) --early $(PLACED)
 
-ci: bench
+ci: function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

@@ -185,7 +185,11 @@ module ubd_header_checker
 
   always_comb begin
     new_word = base_word;
-    new_word[16 * m4_flow[2:0] +: 16] = new_lane;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (m4_flow[2:0] == 3'(lane)) begin
+        new_word[16 * lane +: 16] = new_lane;
+      end
+    end
   end
 
   assign fire = m4_valid && !stall_all;
