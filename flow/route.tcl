@@ -7,7 +7,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route
 detailed_route -output_drc $out_dir/11_route.drc.rpt -output_maze $out_dir/11_route.maze.log \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
     -droute_end_iter $route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "figure: 11_route router_violations $violations"
