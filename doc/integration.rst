@@ -18,8 +18,9 @@ orientation R0, or MX where the south pins must face north. MX keeps the M7
 tracks in place. MY and rotations move the ingress and egress sides and the
 reserved tracks, and are not supported.
 
-The outline is near-square, about 237 um on a side in the plan's estimate.
-The exact size is fixed at RTL freeze and given by the LEF abstract.
+The outline is near-square. The current core is 244.1 x 233.3 um inside a
+die of 246.2 x 235.4 um. The exact size is fixed at RTL freeze and given by
+the LEF abstract.
 
 Clocks and resets
 -----------------
@@ -214,8 +215,9 @@ built into the build tree and are not committed.
      - abstract with outline, pins, supply straps on M9, obstructions on M1
        to M6, and on M7 everywhere except the reserved tracks
    * - Liberty
-     - timing model of the block at the slow and fast corners, functional
-       mode
+     - timing model of the block at the slow, typical and fast corners,
+       functional mode, each written in a session with that corner alone
+       and without the ports' driving cell
    * - netlist
      - Verilog of the final block with scan inserted
    * - SPEF
@@ -225,5 +227,9 @@ built into the build tree and are not committed.
        budgets above
 
 The macros have only typical timing, derated by 10% in sign-off, so figures
-on macro paths in the Liberty views are estimates. A and B share the LEF
+on macro paths in the Liberty views are estimates. The GDS keeps the 20
+macros as empty cells, since the kit has no layout for them; drop in the
+memory layouts at the chip's stream-out. ``make gds``, ``make abstract`` and
+``make views`` write the GDS, the LEF (``qeshm_ubd.lef``) and the three
+Liberty files (``qeshm_ubd_slow.lib`` and so on) into ``build/qeshm_ubd``. A and B share the LEF
 abstract's outline and pins. Their GDS, netlist, SPEF and Liberty differ.

@@ -103,8 +103,46 @@ once the design is routed.
      - not run
      - 8,261
      - 52,175
+   * - R10
+     - detailed placement, ``CACHE_ENTRIES`` = 4, new outline
+     - -23.0 / +215.9
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 7,625
+     - 48,620
+   * - R11
+     - clock tree (stopped in repair)
+     - -251.9 / +170.1 after the tree
+     - not recorded
+     - not run
+     - 0 at placement
+     - not run
+     - 8,146
+     - 51,693
+   * - R12
+     - detailed placement, enable multiplexers
+     - -86.2 / +197.6
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 8,634
+     - 56,119
+   * - R13
+     - global route (R12's placement, second tree)
+     - -123.6 / +144.5
+     - -119,939 before repair
+     - +9.9 / +10.1
+     - 0
+     - not run
+     - 9,648
+     - 65,656
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
-and R9 in ``r9-grant-yield.rst``. R5 and R7 ran while the RTL's timing fixes
-were still landing. R9 stands for the current RTL. Every run that placed used the same macro row,
-254.1 um wide, for an aspect of 1.23 to 1.24.
+R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
+and R13 in ``r13-first-route.rst``. R5 and R7 ran while the RTL's timing fixes
+were still landing. R1 to R9 used a macro row 254.1 um wide, for an aspect of
+1.23 to 1.24; from R10 on the row is 244.1 um and the aspect 1.09 (R10, R11)
+and 1.05 (R12, R13). Hold is given for clk_core and clk_sched.
