@@ -36,3 +36,7 @@ set_false_path -hold -from [get_ports scan_mode]
 # scan_mode reaches the handshake outputs through the reset gating. Sign-off holds it constant in both modes,
 # and the tester changes it only with the clocks stopped, so these paths get no budget.
 set_false_path -from [get_ports scan_mode] -to [all_outputs]
+
+# The reset pins reach the handshake outputs only through the scan reset bypass. Functional mode holds
+# scan_mode low, and in shift mode the tester holds the resets deasserted, so these paths get no budget.
+set_false_path -from [get_ports {rst_core_n rst_sched_n}] -to [all_outputs]

@@ -17,3 +17,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Interfaces
 set scan_port_delay 1000
 source constraints/qeshm_ubd_interfaces.sdc
+
+# Resets in shift
+# The reset bypass hands both reset pins to the tester, which holds them deasserted while the chains shift,
+# so a reset pin reaches no handshake output in this mode and those paths take no bound.
+set_false_path -from [get_ports {rst_core_n rst_sched_n}] -to [all_outputs]

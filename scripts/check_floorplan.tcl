@@ -64,9 +64,8 @@ verdict [format "utilization %.1f%%, aspect %.2f" [expr {100 * $utilization}] $a
 
 # Check macro orientation and region by use
 set problems {}
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set grant_right 0
+set spans {}
 foreach inst $macros {
     set box [$inst getBBox]
     set master [[$inst getMaster] getName]
@@ -84,12 +83,19 @@ foreach inst $macros {
     } elseif {$orient ni {MY R0}} {
         lappend problems "$name has orientation $orient"
     }
-    if {$master eq "fakeram_256x64"} {
-        set grant_right [expr {max($grant_right, [$box xMax])}]
-    }
+    dict lappend spans $master [list [$box xMin] [$box xMax]]
 }
-if {$grant_right > $middle_x} {
-    lappend problems "grant macros reach past the west half"
+
+# Hold the groups in their order from west to east: grant, context, leftover, sequence
+set order {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128}
+for {set index 1} {$index < [llength $order]} {incr index} {
+    set west [lindex $order [expr {$index - 1}]]
+    set east [lindex $order $index]
+    set west_right [tcl::mathfunc::max {*}[lmap span [dict get $spans $west] {lindex $span 1}]]
+    set east_left [tcl::mathfunc::min {*}[lmap span [dict get $spans $east] {lindex $span 0}]]
+    if {$west_right > $east_left} {
+        lappend problems "$west macros reach past the $east macros"
+    }
 }
 foreach master {fakeram_256x64 fakeram7_64x256} {
     foreach inst $macros {

@@ -17,3 +17,12 @@ odb::dbObstruction_destroy [lindex [$block getObstructions] 10]
 foreach term [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
     $term disconnect
 }
+
+# Move one leftover macro west of the context macros
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [[$block getCoreArea] xMin] [lindex [$inst getLocation] 1]
+        break
+    }
+}
