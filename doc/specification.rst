@@ -1234,7 +1234,12 @@ checker's sequence entries shrink with the cache. With placement adding
 about 18%, the placed counts come to about 52,200 at 6, 50,200 at 5 and
 48,200 at 4, so ``CACHE_ENTRIES`` is set to 4, nearest the plan's 48,000.
 At 4 the flow synthesizes 40,779 cells and run R10 places 48,620 (see the
-table of runs). Full rate is then promised for up to 4 open bursts. The two
+table of runs). The enable multiplexers of the Pipeline section then add
+6,404 cells: synthesis gives 47,183 and R12 places 56,119. The clock trees,
+the 4,979 hold buffers and repair bring R13 to 65,656 cells at global
+route, 37% over the plan's estimate. The 48,000 is the plan's estimate, not
+a limit, and the entry count stays at the lowest value the architects
+accept. Full rate is then promised for up to 4 open bursts. The two
 shared write queues, with the drain slot and the extra sequence entry, take
 5 x 77 + 5 x 138, about 1,080 flops. One queue for each macro would have
 taken about 4,700.
@@ -1464,12 +1469,30 @@ asynchronous. In scan shift both run at 200 MHz.
 The ``clk_core`` tree starts at its pin on the south edge and is designed
 from the floorplan. Integrated clock gates (ICGx1_ASAP7_75t_R, behind the
 ``ubd_clock_gate`` wrapper) gate the register groups whose enable comes from
-a flop, with ``scan_mode`` on their test enable (see Pipeline). The macro clock pins join the register
-tree, but are clocked about 50 ps early by useful skew. The macros' hold time
-of 50 ps, derated by 10%, would otherwise need a hold buffer on most of their
-2,508 input pins. The 50 ps also moves the read paths, which are the tighter
-side, in their favour. A small ``clk_sched`` tree serves the configuration
-ports and the FIFO halves near the south edge.
+a flop, with ``scan_mode`` on their test enable (see Pipeline).
+
+The macro clock pins join the register tree, but are clocked ahead of the
+flops by useful skew. The macros' hold time of 50 ps, derated by 10%, would
+otherwise need a hold buffer on most of their 2,508 input pins, and the read
+paths gain the same time. The tree is built in this order:
+
+1. Each clock gets a BUFx12f at its pin, so that the wire to the root is not
+   driven by the port's BUFx4 alone.
+2. The clock gates are sized to ICGx4, since an ICGx1 cannot drive the root
+   buffer of its own subtree within the slew limit.
+3. The macro clock pins are taken off the root, and both trees are built
+   with level balancing.
+4. Each macro pin gets a BUFx12f at the tree net whose arrival, with the
+   buffer (45 ps) and 0.6 ps a micrometre of wire, lands 50 ps ahead of the
+   flops' mean at SS.
+5. Every clock wire over 40 um is split by a buffer.
+
+The macros sit along the core's edges, far from the flops, so the split
+wires add delay, and in R13 they arrive about 30 ps ahead of the flops (282
+to 356 ps against a mean of 357 ps at SS). The early clock costs the paths
+into the macros as much, and those are now the tighter side. A small
+``clk_sched`` tree serves the configuration ports and the FIFO halves near
+the south edge.
 
 .. list-table:: Clock tree targets
    :header-rows: 1
