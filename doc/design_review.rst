@@ -8,10 +8,10 @@ fault below was shown with a failing case, and the plan was corrected before
 the specification was written. Findings R1 to R13 come from that reading, and
 S1 to S5 from a second reading of the corrected plan.
 
-The design as built departs from the corrected plan in seven ways that change
+The design as built departs from the corrected plan in eight ways that change
 the architecture. Rows D1 to D4 give each departure with the case that it must
 still meet, rows D5 and D6 the two changes that placed timing called for, and
-row D7 the change that the clock tree called for. Rows M1 to M4 are faults
+rows D7 and D8 the changes that the clock tree and routing called for. Rows M1 to M4 are faults
 that the protocol models found in the plan, with what the design does about
 each. Qeshm-UBD specification, sections Pipeline, Burst rules, Grant write
 queue, Internal paths and Protocol models, gives the detail.
@@ -310,6 +310,19 @@ the Murphi runs of ``make model``, named as in its log.
        words, captured macro read data, H5). The bench gives the same
        results before and after, stall counts included.
      - the flow's clock tree stage (runs R11 and R12); every bench run
+   * - D8
+     - With the trees built (R13), the worst paths start at the X3
+       operation and pass the way decision and ``hold_x3`` into the
+       leftover macros' enables (-124 ps at global route) and, through
+       ``adv_g1``, into the ingress entries' load enables (-86 ps placed).
+     - serious
+     - G2 reads the leftover macro in every cycle that it holds a miss, and
+       an eviction waiting on the same macro drains first while X3 holds for
+       a cycle, which happens only beyond the cache's interleave. The
+       ingress buffer's two entries are written and read through pointers,
+       so a pop no longer reaches their load enables.
+     - bench ``interleave`` (evictions), ``review`` (R5 case) and every
+       other run; the flow's placed timing at SS (run R14)
    * - M1
      - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
        with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with

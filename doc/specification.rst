@@ -123,7 +123,8 @@ few gates, so that the large enable fan-out starts early in the cycle.
      - M4 holds a burst end that needs a second word
      - G1 to M4 hold, H5 takes the second word
    * - ``hold_x3``
-     - X3 needs a victim way while the eviction buffer is full
+     - X3 needs a victim way while the eviction buffer is full, or G2
+       holds a miss on the macro that the eviction buffer drains into
      - G1 to X3 hold, M4 takes a bubble
    * - ``hold_g1``
      - G1 holds a table writer and a write queue could overflow
@@ -150,7 +151,9 @@ data (``fill`` and ``held``) and the H5 register.
 
 The ingress buffer absorbs a hold of one cycle without lowering
 ``cw_tready``, because its ready flop looks at the count after the current
-cycle. Egress backpressure fills E6 first, then ``stall_all`` stops the
+cycle. Its two entries are written and read in turn through two pointer
+flops, so a pop moves only the read pointer, and ``adv_g1`` does not reach
+the entries' load enables. Egress backpressure fills E6 first, then ``stall_all`` stops the
 pipeline, and then I0 fills and ``cw_tready`` falls.
 
 Macro read data
@@ -489,7 +492,15 @@ operation does not hold. On a miss the way is filled at the X3 edge with the
 eviction buffer's word if the buffer holds the slot, else with the leftover
 macro word that G2 read. A victim's word enters the eviction buffer at the
 same edge. A first beat that takes its leftover from the eviction buffer
-empties the buffer, so the slot never sits in two places. A speculative way
+empties the buffer, so the slot never sits in two places.
+
+G2 reads the leftover macro in every cycle in which it holds a miss, whether
+the pipeline advances or not, so the macro's enable comes from G2's
+registers and not from ``hold_x3``. A read that the pipeline does not take
+is harmless. The eviction buffer drains as soon as it holds a word. When it
+drains into the macro that G2 must read, the read waits and X3 holds for
+that cycle. The buffer holds a word only after an eviction, which happens
+only with more bursts open than ``CACHE_ENTRIES``. A speculative way
 can be filled for a codeword 0 that X3 then drops. Its tag names a free
 slot and is harmless.
 
@@ -591,7 +602,8 @@ Memories
      - fakeram7_64x256
      - 4
      - macro slot[7:6], address slot[5:0], 32 bytes a word
-     - fill read issued by G2 on a cache miss, eviction buffer write
+     - fill read issued by G2 in every cycle that it holds a miss,
+       eviction buffer write, which goes first on the same macro
    * - burst context
      - fakeregfile_128x64
      - 2

@@ -24,11 +24,11 @@ module ubd_ingress (
   logic                  ready_q;
   logic                  expect_first;
   logic                  push;
-  logic                  load_head;
-  logic                  load_tail;
+  logic                  write_slot;
+  logic                  read_slot;
   logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] slot_q [2];
   logic [ENTRY_BITS-1:0] head_q;
-  logic [ENTRY_BITS-1:0] tail_q;
 
   assign push = cw_tvalid & ready_q;
   assign incoming = {expect_first, cw_tlast, cw_tuser, cw_tdata};
@@ -48,33 +48,32 @@ module ubd_ingress (
       count <= 2'd0;
       ready_q <= 1'b0;
       expect_first <= 1'b1;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
       count <= count_next;
       ready_q <= !init_busy && count_next != 2'd2;
       if (push) begin
         expect_first <= cw_tlast;
+        write_slot <= !write_slot;
+      end
+      if (pop) begin
+        read_slot <= !read_slot;
       end
     end
   end
 
-  // Fill the head first, the tail only behind a waiting head
-  assign load_head = (push && (count == 2'd0 || pop)) || (pop && count == 2'd2);
-  assign load_tail = push && count == 2'd1 && !pop;
-
-
-
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      head_q <= (count == 2'd2) ? tail_q : incoming;
+  // Two slots written in turn and read in turn. A pop only moves the read pointer, so the pipeline's
+  // advance reaches one flop instead of the load enables of both entries.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (push && write_slot == s[0]) begin
+        slot_q[s] <= incoming;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_tail) begin
-      tail_q <= incoming;
-    end
-  end
-
+  assign head_q = read_slot ? slot_q[1] : slot_q[0];
   assign cw_tready = ready_q & rst_n;
   assign head_valid = count != 2'd0;
   assign head_data = head_q[255:0];

@@ -39,6 +39,7 @@ module ubd_leftover_cache #(
 
   logic                 g2_hit;
   logic                 read_request;
+  logic                 read_conflict;
   logic [3:0][255:0]    read_data;
   logic                 x3_first;
   logic                 x3_read;
@@ -73,12 +74,14 @@ module ubd_leftover_cache #(
     end
   end
 
-  // Read on a miss when G2 advances. This is adv_x3 taken apart, so that the macro pins see hold_x3
-  // directly instead of through the enable's fan-out tree.
-  assign read_request = g2_lookup && !g2_hit && adv_m4 && !hold_x3;
+  // Read on every cycle that G2 holds a miss, whether the pipeline advances or not, so that the macro pins
+  // see only G2's registers. A read that the pipeline does not take is harmless. The read yields to an
+  // eviction waiting for the same macro, and X3 holds for that cycle instead.
+  assign read_conflict = evict_valid && g2_slot[7:6] == evict_slot[7:6];
+  assign read_request = g2_lookup && !g2_hit && !read_conflict;
 
-  // Drain the eviction buffer when its macro is not being read
-  assign evict_drain = evict_valid && !(read_request && g2_slot[7:6] == evict_slot[7:6]);
+  // Drain the eviction buffer as soon as it holds a word
+  assign evict_drain = evict_valid;
 
   // Leftover macros, slot[7:6] picks the macro
   for (genvar k = 0; k < 4; k++) begin : g_bank
@@ -215,8 +218,9 @@ module ubd_leftover_cache #(
   assign evict = !hit && !any_free;
   assign chosen_way = hit ? hit_way : (any_free ? first_free : victim);
 
-  // Wait while the eviction buffer still holds the previous victim
-  assign hold_x3 = x3_may_want_way && evict && evict_valid;
+  // Wait while the eviction buffer still holds the previous victim, or while it drains into the macro that
+  // G2 must read
+  assign hold_x3 = (x3_may_want_way && evict && evict_valid) || (g2_lookup && !g2_hit && read_conflict);
   assign fire = adv_x3 && x3_wants_way;
   assign allocate = fire && !hit;
 

@@ -1,0 +1,52 @@
+R14: the X3 paths into the leftover macros and the ingress buffer
+=================================================================
+
+R13's global route left the worst setup paths at the leftover macros'
+enables, from the X3 operation through the way decision, ``hold_x3`` and the
+read request (-124 ps), and R12's placement left them at the ingress
+entries' load enables, from the same decision through ``adv_g1`` (-86 ps).
+R14 changes both (row D8 of the design review) and places the result with
+R13's flow. It ran in a build folder of its own while R13 routed, and was
+not taken past detailed placement.
+
+- G2 reads the leftover macro in every cycle that it holds a miss, and an
+  eviction waiting on the same macro drains first while X3 holds for that
+  cycle. The macro enable then comes from G2's registers.
+- The ingress buffer's two entries are written and read in turn through
+  pointer flops, so a pop moves only the read pointer.
+
+::
+
+    timing: 6_repair clk_core worst setup slack -75.9 ps
+    timing: 7_place clk_core worst setup slack -73.8 ps
+    timing: 7_place clk_sched worst setup slack 197.6 ps
+    figure: 7_place cells 57186
+    figure: 7_place utilization_pct 47.1
+    figure: 7_place overflow 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12
+     - R14
+   * - placed WNS clk_core (ps)
+     - -86.2
+     - -73.8
+   * - worst path
+     - X3 operation to the ingress entries' enables
+     - G2 key compare through the X3 write-back patch to ``g2_entry``
+   * - placed cells
+     - 56,119
+     - 57,186
+
+The new worst path starts at ``g2_key``, compares it with the key of the
+operation leaving X3, and patches the G2 grant word with X3's write-back,
+about 30 cells. Placement still misses the -50 ps bar by 24 ps.
+
+The bench passes every run with the same figures. Mutants pass their bars,
+with a new survivor: ``!g2_op.command`` stuck at 1 in ``g2_lookup`` lets a
+command in G2 issue a leftover read and, after an eviction, a hold of one
+cycle. Neither changes an output; the hold shows only as a stall beyond the
+cache's interleave, where the interface allows stalls, so no test can catch
+it. The cache pipeline's Murphi model still states the old read rule.
