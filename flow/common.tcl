@@ -252,6 +252,10 @@ proc report_figures {stage} {
         set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
         set all_area [expr {$all_area + $area}]
         if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master getType] eq "CORE_SPACER"} {
+            set all_area [expr {$all_area - $area}]
+            continue
+        }
         incr cells
         set cell_area [expr {$cell_area + $area}]
     }
