@@ -80,3 +80,36 @@ input_ns = [0.0, 1.000]
 output_ns = [0.0, 1.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Inputs and outputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cw_tkeep"]
+reason = "the byte enables are not used; the codeword's length comes from its tag (interface, Ingress)"
+
+[[allow]]
+what = "unread_input"
+names = ["cw_tuser[45]", "cw_tuser[47]"]
+reason = "bit 47 of the tag is reserved, and bit 45 only tells a corrected codeword from a clean one, which the design treats alike; status 2 and 3 both have bit 46 set"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_m_tdata[60]", "cfg_m_tdata[61]", "cfg_m_tdata[62]"]
+reason = "bits 62:60 of every response type code (0x83, 0x84, 0x8F) are zero (interface, Response beats)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request_fifo.read_binary[4]", "u_request_fifo.read_gray", "u_request_fifo.u_write_gray_sync.async_in", "u_response_fifo.read_binary[4]", "u_response_fifo.read_gray", "u_response_fifo.u_write_gray_sync.async_in"]
+reason = "Gray pointers of the two asynchronous FIFOs, each into a two-stage synchronizer; synthesis merges each pointer's top Gray bit with its binary top bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sched_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_word[*].word", "u_response_fifo.g_word[*].word"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
