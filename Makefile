@@ -58,6 +58,11 @@ signoff: check-tools
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The project's own checks, each with its bad case; a miss must be listed in signoff/pending by the check's name
+# The project's own checks, each with its bad case, on the parasitics of the last sign-off run; a miss must be
+# listed in signoff/pending by the check's name
 own-checks:
-	scripts/own_checks.sh
+	@mkdir -p $(BUILD)/checks/spef
+	@for corner in slow:SS typ:TT fast:FF; do \
+	  ln -sfn $(abspath $(BUILD))/signoff/$(TOP)/parasitics/$${corner#*:}.spef $(BUILD)/checks/spef/$${corner%%:*}.spef; \
+	done
+	CLOCK_SPEF_DIR=$(BUILD)/checks/spef scripts/own_checks.sh

@@ -146,9 +146,10 @@ proc check_wire {net} {
                 set last [list $x $y]
             } \
             $odb::dbWireDecoder_RECT {
+                # The decoder's patch offsets cannot be read from Tcl, so check a square of twice the wire's
+                # width around the point that the patch is drawn from.
                 lassign $last x y
-                lassign [$decoder getRect] x1 y1 x2 y2
-                check_shape "$what patch" $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+                check_shape "$what patch" $layer [expr {$x - $width}] [expr {$y - $width}] [expr {$x + $width}] [expr {$y + $width}]
             }
     }
     odb::delete_dbWireDecoder $decoder
