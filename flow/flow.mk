@@ -96,7 +96,7 @@ check-floorplan-bad:
 	fi
 
 layout-picture:
-	@printf 'read_db %s\nwrite_def %s\n' $(CHECK_DB) $(FLOW_OUT)/picture.def > $(FLOW_OUT)/picture.tcl
+	@printf 'read_db %s\nremove_fillers\nwrite_def %s\n' $(CHECK_DB) $(FLOW_OUT)/picture.def > $(FLOW_OUT)/picture.tcl
 	@openroad -exit -no_init $(FLOW_OUT)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_OUT)/picture.def $(FLOW_OUT)/layout.png $(PICTURE_LEFS)
 

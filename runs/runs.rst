@@ -131,14 +131,14 @@ once the design is routed.
      - 8,634
      - 56,119
    * - R13
-     - global route (R12's placement, second tree)
-     - -123.6 / +144.5
-     - -119,939 before repair
-     - +9.9 / +10.1
+     - routed, GDS, whole sign-off run (R12's placement, second tree)
+     - -90.2 at SS, both clocks
+     - -85,880
+     - +0.7 at FF
      - 0
-     - not run
-     - 9,648
-     - 65,656
+     - 0
+     - 9,622
+     - 65,063
    * - R14
      - detailed placement, X3 paths changed
      - -73.8 / +197.6
