@@ -2,48 +2,58 @@
 
 Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, which carries two instances of it, each serving 48 upstream channels. It takes the decoded LDPC codewords of its channels on a 256-bit AXI4-Stream, checks each codeword against its grant, joins the codewords of each burst into one byte stream without the 8-byte segment header, checks that header's HCS and sequence number, and sends the bursts to the MAC's reassembly on a second 256-bit AXI4-Stream. MAP loads, register writes and register reads arrive on a 64-bit AXI4-Stream pair in the scheduler's clock domain. The block is one flat level, `qeshm_ubd`, in ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Placed layout, run R12](runs/r12-placement.png)
+![Routed layout of run R13, cells and macros](runs/r13-final.png)
 
 ## Status
 
-Revision A is **not signed off**, and RTL freeze is **not declared**: placed and routed timing still misses at SS on the X3 way decision (see Open). The full design has been synthesized, scan-replaced, placed, given its clock trees, repaired for hold and globally routed on the final floorplan. Detailed routing, the GDS and the whole sign-off run are not complete yet.
+Revision A is **not signed off**, and RTL freeze is **not declared**. The first full pass, run R13, took the full design through clock trees, hold repair, routing (no router violations), fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL with 21 checks passing, DRC and LVS among them; its misses are listed in `signoff/pending` and recorded in `runs/r13-first-route.rst`.
 
-The figures come from the runs named in the last column (`runs/runs.rst`). Runs R12 and R13 were built from the RTL of commit `056a925`. Commit `0cd3f72` since rewrote one part select of the header checker as a loop (the same logic, see its message), and the bench figures come from the current commit.
+R12 and R13 were built from the RTL of commit `056a925`, and the sign-off run used a checkout of `a89d127`, which differs from it only by the header checker's lane insert written as a loop (the same logic; the run's `rtl` proof passed). The current RTL also carries R14's changes to the X3 paths, which have been placed (R14) but not routed. The bench figures come from the current commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns; placed WNS within -50 ps | placed -86.2 ps; after the tree and repair -82.7 ps; at global route -123.6 ps | R12, R13 |
-| clock, clk_sched at SS | 1.25 ns; placed WNS within -62 ps | placed +197.6 ps; at global route +144.5 ps | R12, R13 |
-| hold | met at FF and SS, repaired to 10 ps beyond the 5 ps uncertainty | +9.9 ps at global route, 4,979 hold buffers | R13 |
-| throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 (workload run) | bench |
+| clock, clk_core at SS | 1.0 ns | setup slack -90.2 ps routed (3,518 endpoints); placed -73.8 ps in R14 | R13 sign-off, R14 |
+| clock, clk_sched at SS | 1.25 ns | met (placed +197.6 ps) | R12, R14 |
+| setup at TT and FF, shift mode | met | +75.1 ps (TT), +144.7 ps (FF); shift +189.9 ps at SS | R13 sign-off |
+| hold | met in both modes at every corner | +0.7 ps worst (FF); 4.0% of cell area in hold cells | R13 sign-off, own check |
+| throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants | 26 of 30 and 14 of 20 caught | passing; survivors only in the top bits of two misfit counters | bench |
-| coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | bench |
-| size | about 48,000 cells | 47,183 synthesized, 56,119 placed, 65,656 at global route | R12, R13 |
-| outline | near-square, 48% utilization | 244.1 x 233.3 um core, aspect 1.05; 47.2% placed, 49.0% at global route | R12, R13 |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 73.8 ps worst at SS, register pins 55.4 ps at TT (placement parasitics) | R13 |
-| SLVT share | at most 35% of cells | 3.8% | R13 |
-| global-route overflow | 0 | 0 | R13 |
-| DRC, LVS, antennas, IR drop, power | clean; 2% per rail | not yet run on a routed layout | |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | passing; 100% of lines, 99.6% of branches | bench |
+| size | about 48,000 cells | 47,163 synthesized, 65,063 placed and routed | R13 sign-off |
+| outline, utilization | near-square, 48% | 244.1 x 233.3 um core, aspect 1.05; 48.9% | R13 |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 71.0 ps at SS, 55.5 ps at TT | R13, own check |
+| port skew | registers on port paths within 50 ps of the mean | one FIFO word register 78.6 ps late | R13 sign-off |
+| max transition | 150 ps data | 7 pins up to 160.3 ps (FF) | R13 sign-off |
+| IR drop | 2% per rail | 13.9% | R13 sign-off |
+| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | R13 sign-off |
+| SLVT share | at most 35% of cells | 3.8% | R13, own check |
+| free M7 tracks | every third track unused | 1,283 of 1,283 free | R13, own check |
+| power | | 139.0 mW at TT on the workload, 111.8 mW of it in the macros | R13 sign-off |
 | revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not started | |
 
 ## Closed and open
 
 Closed:
-- The specification (`doc/specification.rst`), the port and register contract (`doc/interface.rst`), the integration notes and the design review table (`doc/design_review.rst`), with a row for every finding of both plan reviews and for each later change to the architecture (D1 to D7).
+- The first full pass (R13): layout to GDS and a whole sign-off run in both modes, with the project's own checks on the same layout.
+- The specification (`doc/specification.rst`), the port and register contract (`doc/interface.rst`), the integration notes and the design review table (`doc/design_review.rst`), with a row for every finding of both plan reviews and for each later change to the architecture (D1 to D8).
 - A Python reference model and two Murphi models (`make model`).
 - The full RTL at `CACHE_ENTRIES` = 4, the entry count whose placed size comes nearest 48,000 cells (R10).
 - The self-checking testbench of 12 runs, which passes every run, with mutants and coverage in CI.
 - The flow from synthesis to the final database (`flow/`), with scan chains, fan-out trees, clock trees whose macro clocks are taken from the register tree, repair to revision B's hold and slew margins, global and detailed routing and fill. `make gds`, `make abstract` and `make views` write the GDS, the LEF abstract with the reserved M7 tracks open, and one Liberty view a corner.
-- The project's own checks, each shown failing on a broken input: the four-state reset check (passes on the RTL), the scan shift simulation (passed on the placed netlist: seven core chains of 1,304 flops and one `clk_sched` chain of 1,154), and the layout checks for clock-tree slew, SLVT share, hold-cell area, utilization and the free M7 tracks.
+- The project's own checks, each shown failing on a broken input: the four-state reset check (passes on the RTL), the scan shift simulation (passes on R13's final netlist: seven core chains of 1,304 flops and one `clk_sched` chain of 1,154), and the layout checks for clock-tree slew, SLVT share, hold-cell area, utilization and the free M7 tracks.
 
-Open:
-- Timing at SS misses on clk_core. The worst paths start at the X3 operation and pass the cache's way decision and `hold_x3`, into the leftover macros' enables and, through `adv_g1`, into the ingress registers' load enables. Placement misses the -50 ps bar by 36 ps (R12). The gates were moved to enable multiplexers in R12 because a clock gate's enable lost about 120 ps to the tree (R11), and no repair closes the rest. An RTL change in X3 is needed before freeze.
-- The bounded paths from `rst_core_n` through the scan reset bypass to the handshake outputs miss in the flow's own SDC by up to 78 ps. Sign-off's functional mode holds `scan_mode` at 0 and never sees them; its shift mode does, and they need a written exception there.
-- Utilization is 49.0% at global route against the 48% of the outline, which the floorplan derives with an allowance of 1.25 for layout growth.
+Open, and listed in `signoff/pending`:
+- Setup at SS misses by 90.2 ps on the paths from the X3 operation through the cache's way decision into the leftover macros' enables and through `adv_g1` into the ingress load enables. The RTL has since taken both off those enables (row D8 of the design review); R14 places at -73.8 ps, with a new worst path from the G2 key compare through X3's write-back patch. More RTL work in X3 and G2 is needed before freeze.
+- IR drop is 13.9% against 2%. The M7 straps that carry the via stacks from M8 to M6 are 32 nm wide at a 25 um pitch between the reserved tracks, and the grid must be redesigned.
+- Seven data pins are up to 10 ps over the 150 ps slew limit, and one FIFO word register is 78.6 ps from the clock's mean arrival.
+- Utilization is 48.9% against 48% (own check, listed as `utilization`); layout added 30% to the scan netlist's cell area, more than the floorplan's allowance of 25%.
+
+Open, not listed:
+- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO.
 - The route stage moves the macros 24 nm onto the M4 tracks; the floorplan should place them so.
-- Two mutant survivors, stuck bits at the top of the misfit counters of channels 12 and 38, show only after 16,384 misfits on one channel, which no run of the bench's length reaches.
-- Not done yet: the whole sign-off run in both modes, revision B, and RTL freeze. Flat timing across a hierarchy does not apply while the design stays one flat level.
+- Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup (R14) changes no output. The cache pipeline's Murphi model still states the read rule from before R14.
+- The four-state reset check ran on the RTL only. The Liberty views rest on estimated parasitics until they are written from the sign-off SPEF.
+- Revision B and RTL freeze are not started. Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
 
