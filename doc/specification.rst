@@ -1329,7 +1329,9 @@ Macro placement
 The datapath runs west to east through a central band, from ingress through
 the resolver, context, cache and rotator and header checker to egress. The
 macros sit flush with the north and south core edges, mirrored about the
-middle, so each edge carries half of them.
+middle, so each edge carries half of them. Each macro then moves 24 nm away from
+its edge, so that its pins, which sit on a 48 nm grid from its origin, lie on
+the M4 tracks instead of exactly between two of them.
 
 .. list-table:: Macros along each of the north and south edges, west to east
    :header-rows: 1
@@ -1452,9 +1454,13 @@ Power grid
 ~~~~~~~~~~
 
 Rails run on M1 and M2. Straps on M5 and M6 cover the core and reach the
-macros' M4 supply pins. M7 carries only short straps for the via stacks,
-placed off the reserved tracks. A mesh on M8 and M9 spreads the current from
-the bumps.
+macros' M4 supply pins. M7 carries straps only on the two free tracks
+between reserved ones, a VDD and a VSS strap of 32 nm, every fifth reserved
+track (0.96 um), to carry the via stacks from M8 down to M6. A mesh on M8
+and M9 spreads the current from the bumps. In R13 the M7 straps stood 25 um
+apart, and the whole grid dropped 13.9%; even the best-fed cell lost 24 to
+35 mV, so the via stacks through M7 were the limit. The denser straps have
+not been measured yet.
 
 The chip feeds each rail from bumps 50 um apart, with the VDD and VSS grids
 offset by 25 um. Each bump lands a 16 um pad on the M9 straps. The M9 straps

@@ -100,7 +100,60 @@ proc macro_instances {} {
     return $found
 }
 
-# Stop on a macro that overlaps another, lies off the placement grid or leaves the core
+# Move each macro by half a track where needed, so that its pins lie on the M4 tracks, with any supply
+# vias on its pins
+proc snap_macros_to_tracks {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set m4 [$tech findLayer M4]
+    set grid [$block findTrackGrid $m4]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    set offset [lindex [$grid getGridPatternY 0] 0]
+    set core [$block getCoreArea]
+    set moved 0
+    set vias 0
+    foreach inst [macro_instances] {
+        set pin ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set pin $iterm; break }
+        }
+        set box [$pin getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set off [expr {($centre - $offset) % $pitch}]
+        if {$off == 0} continue
+        set dy [expr {$off <= $pitch / 2 ? -$off : $pitch - $off}]
+        set ibox [$inst getBBox]
+        if {[$ibox yMin] + $dy < [$core yMin]} { incr dy $pitch }
+        if {[$ibox yMax] + $dy > [$core yMax]} { incr dy -$pitch }
+        set x0 [$ibox xMin]; set y0 [$ibox yMin]; set x1 [$ibox xMax]; set y1 [$ibox yMax]
+        foreach name {VDD VSS} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia]} continue
+                    set via [$wire getTechVia]
+                    if {$via eq "NULL"} { set via [$wire getBlockVia] }
+                    if {[[$via getBottomLayer] getName] ne "M4"} continue
+                    lassign [$wire getViaXY] vx vy
+                    if {$vx < $x0 || $vx > $x1 || $vy < $y0 || $vy > $y1} continue
+                    odb::dbSBox_create $swire $via $vx [expr {$vy + $dy}] [$wire getWireShapeType]
+                    odb::dbSBox_destroy $wire
+                    incr vias
+                }
+            }
+        }
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] lx ly
+        $inst setLocation $lx [expr {$ly + $dy}]
+        $inst setPlacementStatus FIRM
+        incr moved
+    }
+    puts "macros: $moved moved onto the M4 tracks (pitch $pitch, offset $offset), $vias supply vias moved with them"
+}
+
+# Stop on a macro that overlaps another, lies off the site grid or leaves the core
 proc check_macros {} {
     global site_width row_height
     set block [ord::get_db_block]
@@ -119,8 +172,8 @@ proc check_macros {} {
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name leaves the core"
         }
-        if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row} {
-            lappend faults "$name is off the placement grid at ([$box xMin], [$box yMin])"
+        if {([$box xMin] - [$core xMin]) % $site} {
+            lappend faults "$name is off the site grid at ([$box xMin], [$box yMin])"
         }
         foreach other $macros {
             if {$other eq $inst || [$other getName] < $name} continue

@@ -146,6 +146,11 @@ foreach {edge offset} {north 0 south 2} {
     put_macro [lindex $bank(leftover) [expr {$offset + 1}]] [expr {$right + $leftover_channel}] $edge R0
 }
 
+# Move the macros onto the M4 tracks
+# Flush with the core's edge, every fakeram pin lies exactly between two M4 tracks, and the router then
+# finds no path into some of them (DRT-0255). The move is 24 nm, inside the keep-out.
+snap_macros_to_tracks
+
 # Hold the pin channels for repair and hold buffers; a channel shared by a pair is half each macro's
 foreach inst $macros {
     set box [$inst getBBox]

@@ -39,7 +39,8 @@ set scan_sched_chains 1
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.032 spacing 12.448 pitch 24.96 offset 2.0}
+# M7 straps take both free tracks between two reserved ones, VDD and VSS, at every fifth reserved track
+set m7_strap {width 0.032 spacing 0.032 pitch 0.96 offset 2.0}
 set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 4.0}
 # Each net repeats on M9 within 16 um less a strap width, so that every bump pad covers a strap of its own net
 set m9_strap {width 1.6 spacing 4.4 pitch 12.0 offset 4.0}

@@ -44,13 +44,13 @@ Closed:
 
 Open, and listed in `signoff/pending`:
 - Setup at SS misses by 90.2 ps on the paths from the X3 operation through the cache's way decision into the leftover macros' enables and through `adv_g1` into the ingress load enables. The RTL has since taken both off those enables (row D8 of the design review); R14 places at -73.8 ps, with a new worst path from the G2 key compare through X3's write-back patch. More RTL work in X3 and G2 is needed before freeze.
-- IR drop is 13.9% against 2%. The M7 straps that carry the via stacks from M8 to M6 are 32 nm wide at a 25 um pitch between the reserved tracks, and the grid must be redesigned.
+- IR drop is 13.9% against 2%. In R13 the M7 straps that carry the via stacks from M8 to M6 stood 25 um apart between the reserved tracks. The grid now has a VDD and a VSS strap on the free tracks every 0.96 um, which has been built but not yet measured.
 - Seven data pins are up to 10 ps over the 150 ps slew limit, and one FIFO word register is 78.6 ps from the clock's mean arrival.
 - Utilization is 48.9% against 48% (own check, listed as `utilization`); layout added 30% to the scan netlist's cell area, more than the floorplan's allowance of 25%.
 
 Open, not listed:
-- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO.
-- The route stage moves the macros 24 nm onto the M4 tracks; the floorplan should place them so.
+- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO. The flow now repairs hold with 20 ps of margin instead of 10, not yet routed.
+- The floorplan now places the macros with their pins on the M4 tracks; R13's route stage had to move them.
 - Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup (R14) changes no output. The cache pipeline's Murphi model still states the read rule from before R14.
 - The four-state reset check ran on the RTL only. The Liberty views rest on estimated parasitics until they are written from the sign-off SPEF.
 - Revision B and RTL freeze are not started. Flat timing across a hierarchy does not apply while the design stays one flat level.
