@@ -50,3 +50,26 @@ command in G2 issue a leftover read and, after an eviction, a hold of one
 cycle. Neither changes an output; the hold shows only as a stall beyond the
 cache's interleave, where the interface allows stalls, so no test can catch
 it. The cache pipeline's Murphi model still states the old read rule.
+
+R15: the same RTL with the denser grid
+--------------------------------------
+
+R15 runs the flow of commit ``f262ed0``: R14's RTL, macros moved onto the M4
+tracks in the floorplan, M7 straps every 0.96 um and 20 ps of hold margin.
+The grid passed its connectivity checks. At the time of this record R15 had
+reached repair after the clock tree::
+
+    timing: 7_place clk_core worst setup slack -64.9 ps
+    timing: 7_place clk_sched worst setup slack 193.3 ps
+    figure: 7_place cells 57117
+    figure: 7_place utilization_pct 47.1
+    figure: 7_place overflow 0
+    clock: 8_cts clk_core flops at slow, 9134 pins, 313.8 to 405.0 ps, mean 345.5 ps
+    clock: 8_cts clk_core macros at slow, 20 pins, 268.9 to 333.7 ps, mean 308.9 ps
+    timing: 8_cts clk_core worst setup slack -117.9 ps
+
+The worst placed path runs from the X3 first-beat flag of the context
+engine into the M4 data register's enable; after the tree it runs from the
+grant write-back key to the ingress ready flop. The placed WNS differs from
+R14's by the placer's spread, not by the RTL. Not run yet: routing, the IR
+analysis of the new grid and sign-off.

@@ -148,10 +148,19 @@ once the design is routed.
      - not run
      - 8,668
      - 57,186
+   * - R15
+     - clock tree, denser grid, macros on the M4 tracks
+     - -64.9 / +193.3 placed; -117.9 after the tree
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 8,655
+     - 57,117
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
-and R13 in ``r13-first-route.rst``, and R14 in ``r14-x3-paths.rst``. R5 and R7 ran while the RTL's timing fixes
+and R13 in ``r13-first-route.rst``, and R14 and R15 in ``r14-x3-paths.rst``. R5 and R7 ran while the RTL's timing fixes
 were still landing. R1 to R9 used a macro row 254.1 um wide, for an aspect of
 1.23 to 1.24; from R10 on the row is 244.1 um and the aspect 1.09 (R10, R11)
-and 1.05 (R12 to R14). Hold is given for clk_core and clk_sched.
+1.05 (R12 to R14) and 1.04 (R15). Hold is given for clk_core and clk_sched.

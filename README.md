@@ -12,7 +12,7 @@ R12 and R13 were built from the RTL of commit `056a925`, and the sign-off run us
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | setup slack -90.2 ps routed (3,518 endpoints); placed -73.8 ps in R14 | R13 sign-off, R14 |
+| clock, clk_core at SS | 1.0 ns | setup slack -90.2 ps routed (3,518 endpoints); placed -73.8 ps (R14) and -64.9 ps (R15, current commit's flow) | R13 sign-off, R14, R15 |
 | clock, clk_sched at SS | 1.25 ns | met (placed +197.6 ps) | R12, R14 |
 | setup at TT and FF, shift mode | met | +75.1 ps (TT), +144.7 ps (FF); shift +189.9 ps at SS | R13 sign-off |
 | hold | met in both modes at every corner | +0.7 ps worst (FF); 4.0% of cell area in hold cells | R13 sign-off, own check |
