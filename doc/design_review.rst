@@ -133,7 +133,7 @@ the Murphi runs of ``make model``, named as in its log.
      - Register clock pins at most 60 ps at the typical corner, and every pin
        of the tree at most 100 ps at every corner and mode.
      - sign-off ``clocks`` check, clock-tree slew script at each corner and
-       mode
+       mode (R13: 71.0 ps at SS, register pins 55.5 ps at TT)
    * - R11
      - With ``scan_mode`` held at 1 on the clock gates, the timer passes no
        edge through them, so the flow never times or repairs shift paths. A
@@ -141,7 +141,8 @@ the Murphi runs of ``make model``, named as in its log.
      - serious
      - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free. Only the
        sign-off shift mode holds them.
-     - sign-off ``slack`` in shift mode (hold), scan shift simulation
+     - sign-off ``slack`` in shift mode (hold), scan shift simulation (R13:
+       shift hold met at every corner, every chain flushed)
    * - R12
      - A crossing bound of one ``clk_core`` period, with clock latency
        ignored, lets two Gray bits launched a period apart arrive together.
@@ -164,7 +165,9 @@ the Murphi runs of ``make model``, named as in its log.
        and slew to 110 ps, at both corners. A is signed off at its own
        limits.
      - hold and slew margins in the flow's repair settings, B's change count
-       against its allowance
+       against its allowance. In R13 routing took 9 of the 10 ps of hold
+       margin (worst hold +0.7 ps at FF), so the margin is now 20 ps, not yet
+       routed.
    * - S2
      - Six bursts on one grant macro start with one-beat codewords in
        consecutive cycles. Reads win every cycle, so the one-entry write
@@ -185,7 +188,8 @@ the Murphi runs of ``make model``, named as in its log.
      - The obstruction is used only while the block is routed. The abstract
        leaves the reserved tracks open and obstructs the M7 that the block
        uses.
-     - the project's own LEF abstract check
+     - the project's own LEF abstract check (``make abstract``), which
+       passed on R13's layout and fails on a LEF that covers a track
    * - S4
      - A core reset while ``cfg_s`` is idle makes the block discard the next
        whole MAP load. A response cut between beats is never ended, or is
