@@ -57,7 +57,7 @@ R15: the same RTL with the denser grid
 R15 runs the flow of commit ``f262ed0``: R14's RTL, macros moved onto the M4
 tracks in the floorplan, M7 straps every 0.96 um and 20 ps of hold margin.
 The grid passed its connectivity checks. At the time of this record R15 had
-reached repair after the clock tree::
+reached global routing::
 
     timing: 7_place clk_core worst setup slack -64.9 ps
     timing: 7_place clk_sched worst setup slack 193.3 ps
@@ -67,6 +67,19 @@ reached repair after the clock tree::
     clock: 8_cts clk_core flops at slow, 9134 pins, 313.8 to 405.0 ps, mean 345.5 ps
     clock: 8_cts clk_core macros at slow, 20 pins, 268.9 to 333.7 ps, mean 308.9 ps
     timing: 8_cts clk_core worst setup slack -117.9 ps
+
+Repair after the tree, with 20 ps of hold margin, doubled the hold buffers
+against R13's 10 ps and took utilization past the outline's 48%::
+
+    [INFO RSZ-0046] Found 6094 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9788 hold buffers.
+    timing: 9_cts_repair clk_core worst setup slack -90.7 ps
+    timing: 9_cts_repair clk_core worst hold slack 19.8 ps
+    figure: 9_cts_repair cells 70057
+    figure: 9_cts_repair utilization_pct 49.3
+
+The margin that revision B needs thus costs about 4,800 more hold buffers
+(about 380 um2, 4% of the cell area) and 0.6 points of utilization.
 
 The worst placed path runs from the X3 first-beat flag of the context
 engine into the M4 data register's enable; after the tree it runs from the

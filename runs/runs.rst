@@ -149,14 +149,14 @@ once the design is routed.
      - 8,668
      - 57,186
    * - R15
-     - clock tree, denser grid, macros on the M4 tracks
-     - -64.9 / +193.3 placed; -117.9 after the tree
+     - repair after the tree, denser grid, macros on the M4 tracks
+     - -64.9 / +193.3 placed; -90.7 / +106.8 after repair
      - not recorded
+     - +19.8 / +19.7
+     - 0 at placement
      - not run
-     - 0
-     - not run
-     - 8,655
-     - 57,117
+     - 9,891
+     - 70,057
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12

@@ -49,7 +49,7 @@ Open, and listed in `signoff/pending`:
 - Utilization is 48.9% against 48% (own check, listed as `utilization`); layout added 30% to the scan netlist's cell area, more than the floorplan's allowance of 25%.
 
 Open, not listed:
-- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO. The flow now repairs hold with 20 ps of margin instead of 10, not yet routed.
+- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO. The flow now repairs hold with 20 ps of margin instead of 10; in R15 that took 9,788 hold buffers instead of 4,979 and utilization to 49.3% after the tree, not yet routed.
 - The floorplan now places the macros with their pins on the M4 tracks; R13's route stage had to move them.
 - Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup (R14) changes no output. The cache pipeline's Murphi model still states the read rule from before R14.
 - The four-state reset check ran on the RTL only. The Liberty views rest on estimated parasitics until they are written from the sign-off SPEF.
