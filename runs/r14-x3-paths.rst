@@ -78,6 +78,13 @@ against R13's 10 ps and took utilization past the outline's 48%::
     figure: 9_cts_repair cells 70057
     figure: 9_cts_repair utilization_pct 49.3
 
+Global routing then found no overflow, and before its repair the estimate
+stood at -176.7 ps on clk_core and +95.8 ps on clk_sched; the repair had not
+finished when this record was written::
+
+    figure: 10_global_route overflow 0
+    timing: 10_global_route_before_repair clk_core worst setup slack -176.7 ps
+
 The margin that revision B needs thus costs about 4,800 more hold buffers
 (about 380 um2, 4% of the cell area) and 0.6 points of utilization.
 

@@ -150,10 +150,11 @@ once the design is routed.
      - 57,186
    * - R15
      - repair after the tree, denser grid, macros on the M4 tracks
-     - -64.9 / +193.3 placed; -90.7 / +106.8 after repair
+     - -64.9 / +193.3 placed; -90.7 / +106.8 after the tree's repair;
+       -176.7 at global route before its repair
      - not recorded
      - +19.8 / +19.7
-     - 0 at placement
+     - 0
      - not run
      - 9,891
      - 70,057
