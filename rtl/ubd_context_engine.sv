@@ -17,7 +17,7 @@ module ubd_context_engine
   logic        pending_valid;
   logic [7:0]  pending_slot;
   context_t    pending_data;
-  logic        x3_first;
+  logic [3:0]  x3_first;
   logic        x3_read;
   logic [7:0]  x3_slot;
   logic        forward_valid;
@@ -58,14 +58,25 @@ module ubd_context_engine
   // Capture the update that the read of the same slot cannot see
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x3_first <= 1'b0;
       x3_read <= 1'b0;
-    end else begin
-      x3_first <= adv_x3;
-      if (adv_x3) begin
-        x3_read <= read_valid;
+    end else if (adv_x3) begin
+      x3_read <= read_valid;
+    end
+  end
+
+  // Flag the first X3 cycle once for each 16 bits of the word. The copies are kept apart, because one flop
+  // would drive every select and hold enable, and the cache's equal flag with them (R15: 430 ps of buffering).
+  for (genvar c = 0; c < 4; c++) begin : g_first
+    logic first_q;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_q <= 1'b0;
+      end else begin
+        first_q <= adv_x3;
       end
     end
+    assign x3_first[c] = first_q;
   end
 
 
@@ -99,11 +110,17 @@ module ubd_context_engine
 
   // Hold the word while the operation waits in X3
   always_ff @(posedge clk) begin
-    if (x3_first) begin
-      held_data <= live_data;
+    for (int i = 0; i < 64; i++) begin
+      if (x3_first[i / 16]) begin
+        held_data[i] <= live_data[i];
+      end
     end
   end
 
-  assign x3_context = x3_first ? live_data : held_data;
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      x3_context[i] = x3_first[i / 16] ? live_data[i] : held_data[i];
+    end
+  end
 
 endmodule

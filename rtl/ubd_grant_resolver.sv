@@ -495,6 +495,10 @@ module ubd_grant_resolver
   logic [11:0]  x3_key;
   logic [4:0]   x3_bytes_low;
   logic         x3_uncorrectable;
+  logic         x3_channel_ok;
+  logic         x3_g2_same;
+  logic         x3_c2_same;
+  logic         writeback_request;
 
   // Grant key {grant, list, channel}, as in the codeword tag
   assign g2_key = {g2_op.tag.grant, g2_op.tag.list, g2_op.tag.channel};
@@ -521,7 +525,7 @@ module ubd_grant_resolver
     if (adv_x3) begin
       g2_op <= c2_op;
       g2_data <= c2_data;
-      g2_entry <= (writeback_valid && writeback_key == c2_key) ? writeback_data : c2_entry;
+      g2_entry <= (writeback_request && x3_c2_same) ? writeback_data : c2_entry;
     end
   end
 
@@ -533,9 +537,6 @@ module ubd_grant_resolver
   assign x3_key = {x3_op.tag.grant, x3_op.tag.list, x3_op.tag.channel};
   assign x3_bytes_low = x3_op.tag.bytes[4:0];
   assign x3_uncorrectable = x3_op.tag.status[1];
-  assign x3_first_beat = x3_valid && !x3_op.command && x3_op.first;
-  assign x3_map_entry = x3_valid && x3_op.command && x3_op.code == CMD_MAP_ENTRY;
-  assign x3_cw0 = x3_op.tag.index == 10'd0;
   assign x3_list_update = x3_valid && x3_op.command && (x3_op.code == CMD_MAP_BEGIN || x3_op.code == CMD_MAP_END) &&
                           {x3_op.tag.channel, x3_op.tag.list} == g2_list;
 
@@ -552,7 +553,7 @@ module ubd_grant_resolver
   // Slot of the grant, forwarded from X3 when X3 holds the same grant
   assign x3_forward_slot = (x3_first_beat && x3_cw0 && !x3_entry.used) ? x3_new_slot : x3_entry.slot;
   assign x3_forward_used = x3_map_entry ? 1'b0 : ((x3_first_beat && x3_cw0) || x3_entry.used);
-  assign g2_forward = (x3_first_beat || x3_map_entry) && x3_key == g2_key;
+  assign g2_forward = (x3_first_beat || x3_map_entry) && x3_g2_same;
   assign g2_slot_pick = g2_forward ? x3_forward_slot : g2_entry.slot;
   assign g2_used_pick = g2_forward ? x3_forward_used : g2_entry.used;
 
@@ -588,10 +589,31 @@ module ubd_grant_resolver
   always_ff @(posedge clk) begin
     if (adv_x3) begin
       x3_op <= g2_op;
-      x3_entry <= (writeback_valid && writeback_key == g2_key) ? writeback_data : g2_entry;
+      x3_entry <= (writeback_request && x3_g2_same) ? writeback_data : g2_entry;
       x3_range_ok <= g2_range_ok;
       x3_header_ok <= g2_header_ok;
       x3_data <= g2_data;
+    end
+  end
+
+  // Decode the operation and compare the keys of neighbouring stages as they load X3, so that the X3 hold
+  // and the write-back patches start from flops. C2 loads only with G1, which advances only with X3.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x3_first_beat <= 1'b0;
+      x3_map_entry <= 1'b0;
+    end else if (adv_x3) begin
+      x3_first_beat <= g2_valid && !g2_op.command && g2_op.first;
+      x3_map_entry <= g2_valid && g2_op.command && g2_op.code == CMD_MAP_ENTRY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv_x3) begin
+      x3_cw0 <= g2_op.tag.index == 10'd0;
+      x3_channel_ok <= g2_channel_ok;
+      x3_g2_same <= c2_key == g2_key;
+      x3_c2_same <= adv_g1 ? g1_key == g2_key : c2_key == g2_key;
     end
   end
 
@@ -638,7 +660,7 @@ module ubd_grant_resolver
   logic         first_header_error;
 
   assign fire = adv_x3 && x3_valid;
-  assign channel_ok = x3_op.tag.channel < CHANNELS;
+  assign channel_ok = x3_channel_ok;
   assign bytes_ok = x3_op.tag.bytes != 11'd0 && x3_op.tag.bytes <= MAX_CODEWORD_BYTES;
   assign base_ok = channel_ok && bytes_ok && x3_loaded && x3_entry.valid && x3_range_ok;
 
@@ -717,7 +739,8 @@ module ubd_grant_resolver
     end
   end
 
-  assign writeback_valid = fire && (accept0 || (x3_map_entry && channel_ok));
+  assign writeback_request = accept0 || (x3_map_entry && channel_ok);
+  assign writeback_valid = fire && writeback_request;
 
   // Take the allocator's candidate when codeword 0 is accepted; the next candidate is already another slot
   assign slot_take = fire && accept0;

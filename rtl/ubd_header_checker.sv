@@ -58,6 +58,8 @@ module ubd_header_checker
   logic [127:0]     base_word;
   logic [127:0]     new_word;
   logic [15:0]      lane;
+  logic [15:0]      lane_match;
+  logic [15:0]      lane_live;
   logic [15:0]      new_lane;
   logic             fire;
   logic             update;
@@ -176,7 +178,17 @@ module ubd_header_checker
   end
 
   assign base_word = m4_first ? live_word : held_word;
-  assign lane = base_word[16 * m4_flow[2:0] +: 16];
+
+  // Pick the flow's lane from each source ahead of the match and first-cycle selects, which come late
+  always_comb begin
+    lane_match = '0;
+    for (int e = 0; e < N; e++) begin
+      lane_match = lane_match | (match[e] ? queue_data[e][16 * m4_flow[2:0] +: 16] : 16'd0);
+    end
+    lane_live = (|match) ? lane_match : read_data[m4_flow[11]][16 * m4_flow[2:0] +: 16];
+  end
+
+  assign lane = m4_first ? lane_live : held_word[16 * m4_flow[2:0] +: 16];
 
   // Check and update the flow's lane
   assign sequence_error = m4_valid && m4_kind == SEQ_CHECK && m4_header_ok && lane[15] && lane[12:0] != m4_number;

@@ -42,6 +42,7 @@ module ubd_leftover_cache #(
   logic                 read_conflict;
   logic [3:0][255:0]    read_data;
   logic                 x3_first;
+  logic [7:0]           fill_first;
   logic                 x3_read;
   logic [1:0]           x3_read_bank;
   logic [WORD_BITS-1:0] fill_live;
@@ -111,6 +112,21 @@ module ubd_leftover_cache #(
     end
   end
 
+  // Flag the first X3 cycle again for each 32 bits of the fill select, kept apart for the same reason as
+  // the slot copies below
+  for (genvar c = 0; c < 8; c++) begin : g_first
+    logic first_q;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_q <= 1'b0;
+      end else begin
+        first_q <= adv_x3;
+      end
+    end
+    assign fill_first[c] = first_q;
+  end
+
 
   // Register the X3 slot once per way and once for the eviction buffer. The copies are kept apart, because
   // synthesis would otherwise merge them with the other X3 slot registers into one net of several hundred loads.
@@ -168,7 +184,11 @@ module ubd_leftover_cache #(
     fill_held <= fill_live;
   end
 
-  assign fill = x3_first ? fill_live : fill_held;
+  always_comb begin
+    for (int i = 0; i < WORD_BITS; i++) begin
+      fill[i] = fill_first[i / 32] ? fill_live[i] : fill_held[i];
+    end
+  end
 
   // Match, free and victim ways for the X3 slot
   always_comb begin
