@@ -18,9 +18,8 @@ orientation R0, or MX where the south pins must face north. MX keeps the M7
 tracks in place. MY and rotations move the ingress and egress sides and the
 reserved tracks, and are not supported.
 
-The outline is near-square. The current core is 244.1 x 233.3 um inside a
-die of 246.2 x 235.4 um. The exact size is fixed at RTL freeze and given by
-the LEF abstract.
+The outline is square. The core is 244.6 x 244.6 um inside a die of
+246.7 x 246.8 um. The exact size is given by the LEF abstract.
 
 Clocks and resets
 -----------------

@@ -1316,12 +1316,14 @@ placement inside the 9,000 um2, so the outline stands.
 
 The flow derives the outline from its own synthesis in the same way. It
 takes the synthesized cell area, adds the growth of each flop into its scan
-twin, and multiplies by 1.25 for the buffers, clock trees and hold cells
-that layout adds. Placement alone added 14% in R9, and the closing notes of
-the kit's flows give 8 to 24% from the scan netlist to routing. For R12
-that is (6,697 + 750) x 1.25 + 18,022 = 27,331 um2 of cells and macros, a
-core of 56,939 um2 at 48%. The macro row sets the width at 244.1 um (see
-Macro placement), so the core is 244.1 x 233.3 um, an aspect of 1.05.
+twin, and multiplies by 1.42 for the buffers, clock trees and hold cells
+that layout adds. R13 grew by 1.29 from the scan netlist to the routed
+design, with hold repaired to 10 ps of margin. R15 grew by 1.35 by the end
+of the repair after the clock tree, with 20 ps, and routing repair adds to
+that. For R16 that is (6,774 + 751) x 1.42 + 18,022 = 28,708 um2 of cells
+and macros, a core of 59,808 um2 at 48%. Its side, 244.6 um, is just over
+the 244.1 um that the macro row needs (see Macro placement), so the core is
+244.6 x 244.6 um, an aspect of 1.00.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1377,10 +1379,10 @@ track counts below then follow the new sides. With 8 um channels, which the
 M5 strap pitch sets (each channel's rows must hold a VDD and VSS strap pair),
 and 12 um at the leftover pair, the row is 244.1 um.
 
-With the core 233.3 um high, the band between the macro rows is 233.3 - 2 x
-46.8 = 139.7 um high at the leftover pairs and 233.3 - 2 x 42 = 149.3 um at
-the west end. At the east end the sequence macros leave 233.3 - 2 x 84 =
-65.3 um of the east edge for the egress pins.
+With the core 244.6 um high, the band between the macro rows is 244.6 - 2 x
+46.8 = 151.0 um high at the leftover pairs and 244.6 - 2 x 42 = 160.6 um at
+the west end. At the east end the sequence macros leave 244.6 - 2 x 84 =
+76.6 um of the east edge for the egress pins.
 
 Pins
 ~~~~
@@ -1466,8 +1468,9 @@ The chip feeds each rail from bumps 50 um apart, with the VDD and VSS grids
 offset by 25 um. Each bump lands a 16 um pad on the M9 straps. The M9 straps
 of each net therefore repeat at a pitch no larger than 16 um less one strap
 width, so that a pad covers a strap of its own net wherever the chip's bump
-grid falls. The grid's feed points in the sign-off configuration are the
-strap points under the pads.
+grid falls. The grid's feed points in the sign-off configuration cover the
+straps under each pad, one point for each strap-width square of strap inside
+the pad, because the pad lands on the whole 16 um of strap beneath it.
 
 Static IR drop must stay within 2% of the supply on each rail, which is
 14 mV at the typical corner's 0.7 V. That share is the block's own. The

@@ -16,8 +16,9 @@ set clock_period_ps 1000
 
 # Floorplan
 set target_utilization 0.48
-# Cell area growth from the scan netlist to the routed design (repair, clock trees, hold cells)
-set layout_growth 1.25
+# Cell area growth from the scan netlist to the routed design (repair, clock trees, hold cells). R15 grew by
+# 1.35 through the repair after the tree, with 20 ps of hold margin, and routing repair adds to that.
+set layout_growth 1.42
 set max_aspect 1.25
 set site_width 0.054
 set row_height 0.270
