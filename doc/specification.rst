@@ -175,8 +175,8 @@ the pipeline enables' buffer trees nor the accept decision reach them:
        low, whether or not it advances
      - the read of the cycle in which G1 advances
    * - leftover
-     - by G2 on a cache miss, enabled by ``adv_m4 && !hold_x3``, which is
-       ``adv_x3`` taken apart
+     - by G2 in every cycle in which it holds a lookup that misses the cache
+       tags, unless the eviction buffer drains into the same macro
      - the read of the cycle in which G2 advances
    * - context
      - by G2 on its own read port in every cycle in which it holds a lookup
@@ -686,16 +686,18 @@ and needs no read.
 Leftover macros
 ~~~~~~~~~~~~~~~
 
-G2 issues the fill read of a slot that misses the cache tags. The eviction
-buffer drains into its macro in any cycle in which G2 does not read that
-macro. X3 holds when it needs a victim while the buffer is still full, and
-the buffer drains in the next cycle because G2 reads nothing while X3 holds.
-A victim entering the buffer is written to the macro in a later cycle, never
-in its own.
+G2 reads the leftover macro of a slot that misses the cache tags in every
+cycle in which it holds the lookup, whether or not the pipeline advances, so
+that the macro pins see only G2's registers. The eviction buffer drains into
+its macro in the cycle after it is loaded. A G2 read of the same macro
+yields to the drain, and X3 holds for that cycle. X3 also holds when it
+needs a victim while the buffer is still full. A victim entering the buffer
+is written to the macro in a later cycle, never in its own.
 
-A stale macro word is never used. The fill is chosen in X3's capture cycle,
-from the buffer if it holds the slot, and then held. An eviction that drains
-while X3 is held therefore leaves the held fill correct.
+A stale macro word is never used. The fill is chosen in X3's first cycle,
+from the buffer if it holds the slot, else from the read of the cycle in
+which the operation entered X3, and then held. An eviction that drains while
+X3 is held therefore leaves the held fill correct.
 
 While no more than ``CACHE_ENTRIES`` bursts are open, every open burst keeps
 its leftover in a way, and the leftover macros and the eviction buffer are
@@ -958,8 +960,8 @@ the models with each rule switched off, and each such run must end in its
 counterexample, so every property is seen to fail once. The whole target
 takes about 3 minutes on one core, compilation included.
 
-Both models were written from the plan before the RTL, and they check the
-plan's rules. Each checks its invariants in every state, its assertions at
+The burst model was written from the plan before the RTL and checks the
+plan's rules. The cache model states the design's own rules. Each checks its invariants in every state, its assertions at
 every step, and a liveness property: from every state an idle, empty state
 can be reached.
 
@@ -979,10 +981,12 @@ can be reached.
      - one burst to a slot, every codeword accepted or dropped as the
        interface says, codeword order, no queue overflow, liveness
    * - ``cache_pipeline``
-     - cycle by cycle: the ways in LRU order, the rule that an entry in
-       flight is never the victim, the eviction buffer, a leftover macro with
-       one cycle of read latency, the fill read at G2, captured read data,
-       the merge at M4, the context read at G2 and its write at M4
+     - cycle by cycle: way allocation and LRU eviction at X3, never of the
+       way that M4 holds, the eviction buffer and its drain in the next
+       cycle, a leftover macro with one cycle of read latency, the fill read
+       in every G2 cycle of a miss and its yield to the drain, the fill held
+       in X3, the carry written at M4, misfits that look up a slot, the
+       context read at G2 and its write after X3
      - every leftover in exactly one place, no stale read data used, no
        unknown context used, liveness
 
@@ -1009,8 +1013,8 @@ can be reached.
      - 24 s
    * - ``cache_three_entries``
      - 3 ways, 5 slots, codewords of 1 or 2 beats
-     - 72,000
-     - 16 s
+     - 30,467
+     - 10 s
 
 The sizes are cut down to stay within the 300 s limit, and the models leave
 out the following:
@@ -1029,10 +1033,11 @@ out the following:
   cycle are not modelled.
 - The cache model keeps no grant or slot allocation. It takes the slot at G2
   as given, and it models one leftover macro for all slots, the worst case
-  for port conflicts.
+  for port conflicts. A close is modelled as a codeword that ends its burst,
+  and the second cycle of a burst end as an egress stall.
 
-The design as built departs from three of the modelled rules, and the models
-were not rewritten for it. The slot is taken at X3 from a registered
+The design as built departs from three rules of the burst model, which was
+not rewritten for it. The slot is taken at X3 from a registered
 candidate instead of being reserved at G2. ``MAP_ENTRY`` is an operation in
 the pipeline instead of a requester that waits at the grant macro. An
 operation in G2 is no longer protected from eviction, and finds its slot in
@@ -1091,23 +1096,26 @@ testbench carries these cases too.
    * - ``stall_without_slot``
      - codeword 0 without a slot is a misfit (MAP loads off)
      - liveness property violated
-   * - ``without_capture_update``
-     - eviction updates captured fill data
-     - first beat took stale read data
-   * - ``without_protection``
-     - entry in flight never the victim
+   * - ``without_drain_hold``
+     - G2 read yields to the drain and X3 holds
      - first beat found no leftover
+   * - ``without_fill_held``
+     - fill held while X3 waits
+     - first beat found no leftover
+   * - ``without_protection``
+     - M4's way never the victim (1 way, 2 slots)
+     - beat in M4 found no way for its leftover
    * - ``without_buffer_lookup``
      - fill looks in the eviction buffer
-     - first beat took stale read data
+     - first beat found no leftover
    * - ``without_context_bypass_m4``
      - context bypass from M4 (M3)
      - context read before the update of the codeword ahead was used
    * - ``without_context_bypass_write``
      - context bypass of the write in the read cycle (M3)
      - context read in the cycle of its write was used
-   * - ``two_entries``
-     - at least 3 ways (M4), with 4 slots
+   * - ``one_entry``
+     - at least 2 ways (M4), with 2 slots
      - no entry can be evicted
 
 Findings
@@ -1141,8 +1149,15 @@ bypass takes both sources (see Context macros).
 
 M4. An entry with a codeword between G2 and M4 is never the victim, and G2
 and X3 can hold two other slots, so ``CACHE_ENTRIES`` must be at least 3.
-The range 4 to 7 meets the bound. The design protects only the ways of X3
-and M4, which needs 2, and no elaboration check enforces the bound.
+The range 4 to 7 meets the bound. The design protects only the way of M4,
+which needs 2, and no elaboration check enforces the bound. The cache model
+of the design passes at 2 ways, because the way that M4 holds is always the
+most recently used one and is never the victim anyway.
+
+The cache model of the design also passes with the first cause of the X3
+hold removed (a victim needed while the eviction buffer is full), because
+the buffer drains its old word at the same edge as it takes the new one. The
+hold stays in the design, and the bench and the model keep it.
 
 The models also showed that the owner check at X3 is needed without any
 reset (see Burst rules), and that under the plan's macro priority a MAP write

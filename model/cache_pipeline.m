@@ -4,16 +4,13 @@ const
   SLOT_COUNT: 5;
   CACHE_ENTRIES: 3;
 
-  -- Rules of the plan, each of which can be switched off to show its case
-  CAPTURE_UPDATE: true;
-  PROTECT_IN_FLIGHT: true;
+  -- Rules of the design, each of which can be switched off to show its case
+  HOLD_ON_DRAIN: true;
+  FILL_HELD: true;
   BUFFER_LOOKUP: true;
+  PROTECT_IN_FLIGHT: true;
   CONTEXT_BYPASS_M4: true;
   CONTEXT_BYPASS_WRITE: true;
-
-  -- A store that finds every entry protected goes straight to the eviction
-  -- buffer. Only sizes below three entries need it.
-  NO_VICTIM_TO_BUFFER: false;
 
 type
   Slot: scalarset(SLOT_COUNT);
@@ -27,7 +24,7 @@ type
     current: boolean;
   end;
 
-  ContextCopy: enum { CONTEXT_CURRENT, CONTEXT_STALE, CONTEXT_UNKNOWN };
+  FillWord: enum { FILL_NONE, FILL_CURRENT, FILL_STALE };
 
   Beat: record
     valid: boolean;
@@ -36,27 +33,31 @@ type
     last: boolean;
     opens: boolean;
     ends: boolean;
+    misfit: boolean;
     read: boolean;
-    data: boolean;
-    context: ContextCopy;
+    fill: FillWord;
   end;
 
   BurstState: enum { BURST_IDLE, BURST_OPEN, BURST_CLOSING };
 
 var
-  -- design state
+  -- pipeline stages
   g2: Beat;
   x3: Beat;
   m4: Beat;
+
+  -- ways, oldest first
   cache: array[Position] of Line;
   cache_count: Fill;
+
+  -- eviction buffer and leftover macro
   evicted_valid: boolean;
   evicted: Line;
   leftover: array[Slot] of boolean;
-  carry_valid: boolean;
-  carry: Line;
-  written_valid: boolean;
-  written_slot: Slot;
+
+  -- context update written in this cycle
+  context_write_valid: boolean;
+  context_write_slot: Slot;
 
   -- ingress framing
   ingress_busy: boolean;
@@ -66,9 +67,9 @@ var
 
   -- reference state
   burst: array[Slot] of BurstState;
-  pending: array[Slot] of boolean;
+  stored: array[Slot] of boolean;
 
--- Cache lookup
+-- Ways
 
 function CachedAt(s: Slot): 0..CACHE_ENTRIES;
 begin
@@ -80,14 +81,6 @@ begin
   return CACHE_ENTRIES;
 end;
 
-function InPipeline(s: Slot): boolean;
-begin
-  if g2.valid then if g2.slot = s then return true; end; end;
-  if x3.valid then if x3.slot = s then return true; end; end;
-  if m4.valid then if m4.slot = s then return true; end; end;
-  return false;
-end;
-
 procedure RemoveLine(position: Position);
 begin
   for p: Position do
@@ -97,253 +90,236 @@ begin
   undefine cache[cache_count];
 end;
 
-procedure AppendLine(s: Slot);
+procedure AppendLine(line: Line);
 begin
-  cache[cache_count].slot := s;
-  cache[cache_count].current := true;
+  cache[cache_count] := line;
   cache_count := cache_count + 1;
 end;
 
--- Mark every copy of a slot stale once a newer leftover exists
+function Copy(current: boolean): FillWord;
+begin
+  if current then return FILL_CURRENT; end;
+  return FILL_STALE;
+end;
+
+-- Mark every other copy of a slot stale once M4 writes a newer leftover
 procedure Supersede(s: Slot);
 begin
-  for p: Position do
-    if p < cache_count then
-      if cache[p].slot = s then cache[p].current := false; end;
-    end;
-  end;
   if evicted_valid then
     if evicted.slot = s then evicted.current := false; end;
   end;
   leftover[s] := false;
-  if carry_valid then
-    if carry.slot = s then carry.current := false; end;
-  end;
-  if g2.valid then
-    if g2.slot = s & g2.read then g2.data := false; end;
-  end;
   if x3.valid then
-    if x3.slot = s & x3.read then x3.data := false; end;
+    if x3.slot = s & x3.fill = FILL_CURRENT then x3.fill := FILL_STALE; end;
   end;
-end;
-
--- Eviction buffer and leftover macro
-
-procedure WriteMacro();
-begin
-  leftover[evicted.slot] := evicted.current;
-
-  -- An eviction written while a fill read of its slot is in flight replaces
-  -- the captured read data, which would otherwise be older than the macro
-  if CAPTURE_UPDATE then
-    if x3.valid then
-      if x3.slot = evicted.slot & x3.read then x3.data := evicted.current; end;
-    end;
-    if m4.valid then
-      if m4.slot = evicted.slot & m4.read then m4.data := evicted.current; end;
-    end;
-  end;
-
-  evicted_valid := false;
-  undefine evicted;
-end;
-
-function NeedsFill(): boolean;
-begin
-  if g2.valid then
-    if g2.first & !g2.opens then return CachedAt(g2.slot) = CACHE_ENTRIES; end;
-  end;
-  return false;
-end;
-
-function NeedsEviction(): boolean;
-begin
-  if m4.valid then
-    if m4.last & !m4.ends then
-      return CachedAt(m4.slot) = CACHE_ENTRIES & cache_count = CACHE_ENTRIES;
-    end;
-  end;
-  return false;
-end;
-
--- The stall that the plan leaves open: an eviction into a full buffer in a
--- cycle whose macro access is a fill read holds the pipeline for one cycle
-function DrainStall(): boolean;
-begin
-  return NeedsEviction() & evicted_valid & NeedsFill();
-end;
-
--- Stages
-
-procedure TakeLeftover(var beat: Beat);
-var position: 0..CACHE_ENTRIES;
-begin
-  position := CachedAt(beat.slot);
-  if carry_valid & carry.slot = beat.slot then
-    if !carry.current then error "first beat took a stale carry"; end;
-  elsif position < CACHE_ENTRIES then
-    if !cache[position].current then error "first beat took a stale cache entry"; end;
-  elsif BUFFER_LOOKUP & evicted_valid & evicted.slot = beat.slot then
-    if !evicted.current then error "first beat took a stale eviction buffer"; end;
-    -- the leftover moves into M4, so the buffer is free again
-    evicted_valid := false;
-    undefine evicted;
-  elsif beat.read then
-    if !beat.data then error "first beat took stale read data"; end;
-  else
-    error "first beat found no leftover";
-  end;
-  pending[beat.slot] := false;
-end;
-
-procedure Store(s: Slot);
-var position: 0..CACHE_ENTRIES;
-var victim: 0..CACHE_ENTRIES;
-begin
-  Supersede(s);
-  carry_valid := true;
-  carry.slot := s;
-  carry.current := true;
-  pending[s] := true;
-
-  position := CachedAt(s);
-  if position < CACHE_ENTRIES then
-    RemoveLine(position);
-    AppendLine(s);
-    return;
-  end;
-  if cache_count < CACHE_ENTRIES then
-    AppendLine(s);
-    return;
-  end;
-
-  -- pick the least recently used entry whose slot has no beat in flight
-  victim := CACHE_ENTRIES;
-  for p: Position do
-    if victim = CACHE_ENTRIES then
-      if !PROTECT_IN_FLIGHT | !InPipeline(cache[p].slot) then victim := p; end;
-    end;
-  end;
-
-  if evicted_valid then WriteMacro(); end;
-  if victim = CACHE_ENTRIES then
-    if !NO_VICTIM_TO_BUFFER then error "no entry can be evicted"; end;
-    evicted_valid := true;
-    evicted.slot := s;
-    evicted.current := true;
-  else
-    evicted_valid := true;
-    evicted := cache[victim];
-    RemoveLine(victim);
-    AppendLine(s);
-  end;
-end;
-
-procedure Close(s: Slot);
-var position: 0..CACHE_ENTRIES;
-begin
-  Supersede(s);
-  position := CachedAt(s);
-  if position < CACHE_ENTRIES then RemoveLine(position); end;
-  burst[s] := BURST_IDLE;
-end;
-
-procedure Advance(input: Beat);
-var
-  fill: boolean;
-  port_busy: boolean;
-  buffered: boolean;
-  context_written: boolean;
-  written_next: Slot;
-begin
-  -- tag lookup and fill read at G2
-  port_busy := false;
-  buffered := evicted_valid;
-  fill := NeedsFill();
-  if fill then
-    g2.read := true;
-    g2.data := leftover[g2.slot];
-    port_busy := true;
-  end;
-
-  -- context read at G2, unknown when M4 writes the same word this cycle
-  if g2.valid then
-    if g2.first & !g2.opens then
-      g2.context := CONTEXT_CURRENT;
-      if x3.valid then
-        if x3.slot = g2.slot then g2.context := CONTEXT_STALE; end;
-      end;
-      if m4.valid then
-        if m4.slot = g2.slot then
-          if m4.last then
-            g2.context := CONTEXT_UNKNOWN;
-          else
-            g2.context := CONTEXT_STALE;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- context select at X3
-  if x3.valid then
-    if x3.first & !x3.opens then
-      if CONTEXT_BYPASS_M4 & m4.valid & m4.slot = x3.slot then
-        -- the update of the codeword ahead, still in M4
-      elsif CONTEXT_BYPASS_WRITE & written_valid & written_slot = x3.slot then
-        -- the update written in the cycle of the read
-      elsif x3.context = CONTEXT_UNKNOWN then
-        error "context read in the cycle of its write was used";
-      elsif x3.context = CONTEXT_STALE then
-        error "context read before the update of the codeword ahead was used";
-      end;
-    end;
-  end;
-
-  -- merge and store at M4
-  context_written := false;
-  if m4.valid then
-    if m4.first & !m4.opens then TakeLeftover(m4); end;
-  end;
-  carry_valid := false;
-  undefine carry;
-  if m4.valid then
-    if m4.last then
-      context_written := true;
-      written_next := m4.slot;
-      if m4.ends then
-        Close(m4.slot);
-      else
-        if NeedsEviction() then
-          if evicted_valid then port_busy := true; end;
-          buffered := false;
-        end;
-        Store(m4.slot);
-      end;
-    end;
-  end;
-  written_valid := context_written;
-  if context_written then written_slot := written_next; else undefine written_slot; end;
-
-  -- advance the stages
-  m4 := x3;
-  x3 := g2;
-  g2 := input;
-
-  -- write the eviction buffer to the macro when the port is idle, but
-  -- never a victim that entered the buffer in this cycle
-  if !port_busy & buffered & evicted_valid then WriteMacro(); end;
-end;
-
-procedure StallCycle();
-begin
-  if evicted_valid & !NeedsFill() then WriteMacro(); end;
 end;
 
 procedure ClearBeat(var beat: Beat);
 begin
   undefine beat;
   beat.valid := false;
+end;
+
+-- One clock cycle
+
+-- The model has one leftover macro for every slot, so a drain always claims
+-- the port that G2 wants. What X3 captures in its first cycle comes only from
+-- registers loaded at the edge and from the read of the cycle before, so the
+-- capture is done at the edge.
+procedure Cycle(input: Beat; stall: boolean; var taken: boolean);
+var
+  lookup: boolean;
+  miss: boolean;
+  read: boolean;
+  read_current: boolean;
+  may_want_way: boolean;
+  wants_way: boolean;
+  hit: boolean;
+  release: boolean;
+  evict: boolean;
+  hold: boolean;
+  advance: boolean;
+  context_ahead: boolean;
+  context_same_cycle: boolean;
+  context_written: boolean;
+  written_slot: Slot;
+  position: 0..CACHE_ENTRIES;
+  victim: 0..CACHE_ENTRIES;
+  line: Line;
+  leaving: Beat;
+begin
+  -- look up the G2 slot
+  lookup := false;
+  miss := false;
+  if g2.valid then
+    if g2.first & !g2.opens then
+      lookup := true;
+      miss := CachedAt(g2.slot) = CACHE_ENTRIES;
+    end;
+  end;
+
+  -- read the macro on a miss unless the eviction buffer drains this cycle
+  read := lookup & miss & !evicted_valid;
+  read_current := false;
+  if read then read_current := leftover[g2.slot]; end;
+
+  -- decide the X3 way, counting a way that M4 frees as free
+  may_want_way := false;
+  hit := false;
+  if x3.valid then
+    if x3.first then
+      may_want_way := true;
+      hit := CachedAt(x3.slot) < CACHE_ENTRIES;
+    end;
+  end;
+  wants_way := false;
+  if may_want_way then wants_way := !x3.misfit; end;
+  release := false;
+  if m4.valid & !stall then release := m4.last & m4.ends; end;
+  evict := may_want_way & !hit & cache_count = CACHE_ENTRIES & !release;
+
+  -- hold X3 for a full eviction buffer or for a drain that G2 waits on
+  hold := evict & evicted_valid;
+  if HOLD_ON_DRAIN & lookup & miss & evicted_valid then hold := true; end;
+  advance := !stall & !hold;
+  taken := advance;
+
+  -- find the context updates that the G2 read cannot see
+  context_ahead := false;
+  context_same_cycle := false;
+  if advance & lookup then
+    if x3.valid then
+      context_ahead := x3.first & !x3.misfit & x3.slot = g2.slot;
+    end;
+    if context_write_valid then
+      context_same_cycle := context_write_slot = g2.slot;
+    end;
+  end;
+  context_written := advance & wants_way;
+  undefine written_slot;
+  if context_written then written_slot := x3.slot; end;
+
+  -- drain the eviction buffer
+  if evicted_valid then
+    leftover[evicted.slot] := evicted.current;
+    evicted_valid := false;
+    undefine evicted;
+  end;
+
+  -- free the way at a burst end
+  if release then
+    position := CachedAt(m4.slot);
+    if position = CACHE_ENTRIES then error "beat in M4 found no way for its leftover"; end;
+    RemoveLine(position);
+    leftover[m4.slot] := false;
+    stored[m4.slot] := false;
+    burst[m4.slot] := BURST_IDLE;
+  end;
+
+  -- take or allocate the X3 way
+  if advance & wants_way then
+    position := CachedAt(x3.slot);
+    if position < CACHE_ENTRIES then
+      line := cache[position];
+      RemoveLine(position);
+      AppendLine(line);
+    else
+      if !x3.opens then
+        if x3.fill = FILL_NONE then error "first beat found no leftover"; end;
+        if x3.fill = FILL_STALE then
+          if x3.read then error "first beat took stale read data"; end;
+          error "first beat took a stale eviction buffer";
+        end;
+      end;
+      if cache_count = CACHE_ENTRIES then
+        victim := CACHE_ENTRIES;
+        for p: Position do
+          if victim = CACHE_ENTRIES then
+            if !PROTECT_IN_FLIGHT | !m4.valid then
+              victim := p;
+            elsif cache[p].slot != m4.slot then
+              victim := p;
+            end;
+          end;
+        end;
+        if victim = CACHE_ENTRIES then error "no entry can be evicted"; end;
+        evicted_valid := true;
+        evicted := cache[victim];
+        RemoveLine(victim);
+      end;
+      line.slot := x3.slot;
+      line.current := true;
+      AppendLine(line);
+    end;
+  end;
+
+  -- move the stages
+  leaving := m4;
+  if !stall then
+    if advance then
+      m4 := x3;
+      if m4.valid then
+        if m4.misfit then
+          ClearBeat(m4);
+        else
+          undefine m4.first;
+          undefine m4.opens;
+          undefine m4.misfit;
+          undefine m4.read;
+          undefine m4.fill;
+        end;
+      end;
+      x3 := g2;
+      g2 := input;
+    else
+      ClearBeat(m4);
+    end;
+  end;
+
+  -- capture the fill and check the context as the beat enters X3
+  if advance & x3.valid then
+    x3.read := read;
+    x3.fill := FILL_NONE;
+    if lookup then
+      if BUFFER_LOOKUP & evicted_valid & evicted.slot = x3.slot then
+        x3.fill := Copy(evicted.current);
+      elsif read then
+        x3.fill := Copy(read_current);
+      end;
+      if context_ahead then
+        if !CONTEXT_BYPASS_M4 then error "context read before the update of the codeword ahead was used"; end;
+      elsif context_same_cycle then
+        if !CONTEXT_BYPASS_WRITE then error "context read in the cycle of its write was used"; end;
+      end;
+    end;
+  end;
+
+  -- write the carry into the way of the M4 beat
+  if !stall & leaving.valid & !release then
+    position := CachedAt(leaving.slot);
+    if position = CACHE_ENTRIES then error "beat in M4 found no way for its leftover"; end;
+    Supersede(leaving.slot);
+    cache[position].current := true;
+    stored[leaving.slot] := true;
+  end;
+
+  -- write the context update of the beat that left X3
+  context_write_valid := context_written;
+  if context_written then context_write_slot := written_slot; else undefine context_write_slot; end;
+
+  -- Without the held word, a waiting X3 sees its sources as they are now,
+  -- and the macro no longer shows the read of its G2 cycle
+  if !FILL_HELD & !advance & x3.valid then
+    if x3.first & !x3.opens then
+      if BUFFER_LOOKUP & evicted_valid & evicted.slot = x3.slot then
+        x3.fill := Copy(evicted.current);
+      elsif x3.read then
+        x3.fill := FILL_STALE;
+      else
+        x3.fill := FILL_NONE;
+      end;
+    end;
+  end;
 end;
 
 startstate
@@ -355,10 +331,8 @@ begin
   cache_count := 0;
   evicted_valid := false;
   undefine evicted;
-  carry_valid := false;
-  undefine carry;
-  written_valid := false;
-  undefine written_slot;
+  context_write_valid := false;
+  undefine context_write_slot;
   ingress_busy := false;
   undefine ingress_slot;
   undefine ingress_opens;
@@ -366,14 +340,16 @@ begin
   for s: Slot do
     leftover[s] := false;
     burst[s] := BURST_IDLE;
-    pending[s] := false;
+    stored[s] := false;
   end;
 end;
 
 -- Ingress
 
-procedure Present(s: Slot; first: boolean; last: boolean; opens: boolean; ends: boolean);
-var beat: Beat;
+procedure Present(s: Slot; first: boolean; last: boolean; opens: boolean; ends: boolean; misfit: boolean);
+var
+  beat: Beat;
+  taken: boolean;
 begin
   undefine beat;
   beat.valid := true;
@@ -382,12 +358,10 @@ begin
   beat.last := last;
   beat.opens := opens;
   beat.ends := ends;
-  beat.read := false;
-  if DrainStall() then
-    WriteMacro();
-    return;
-  end;
-  Advance(beat);
+  beat.misfit := misfit;
+  Cycle(beat, false, taken);
+  if !taken | misfit then return; end;
+
   if first & !last then
     ingress_busy := true;
     ingress_slot := s;
@@ -403,12 +377,25 @@ begin
   if last & ends then burst[s] := BURST_CLOSING; end;
 end;
 
+-- A close (a misfit or a MAP entry on an open burst) takes the way and frees
+-- it at M4 like a one-beat codeword that ends its burst
 ruleset s: Slot; beats: 1..2; ends: boolean do
   rule "codeword first beat"
     !ingress_busy & burst[s] != BURST_CLOSING
   ==>
   begin
-    Present(s, true, beats = 1, burst[s] = BURST_IDLE, ends);
+    Present(s, true, beats = 1, burst[s] = BURST_IDLE, ends, false);
+  end;
+end;
+
+-- A misfit that names a slot, open or not, looks it up at G2 and may hold
+-- X3, but takes no way, writes no context and sends nothing to M4
+ruleset s: Slot do
+  rule "misfit with a lookup"
+    !ingress_busy
+  ==>
+  begin
+    Present(s, true, true, false, false, true);
   end;
 end;
 
@@ -416,27 +403,31 @@ rule "codeword last beat"
   ingress_busy
 ==>
 begin
-  Present(ingress_slot, false, true, ingress_opens, ingress_ends);
+  Present(ingress_slot, false, true, ingress_opens, ingress_ends, false);
 end;
 
 rule "no beat"
   true
 ==>
-var beat: Beat;
+var
+  beat: Beat;
+  taken: boolean;
 begin
-  if DrainStall() then
-    WriteMacro();
-  else
-    ClearBeat(beat);
-    Advance(beat);
-  end;
+  ClearBeat(beat);
+  Cycle(beat, false, taken);
 end;
 
+-- A burst end that sends two words holds G2 to M4 for one cycle while its
+-- carry is written, which the cache sees as this stall
 rule "egress stall"
   true
 ==>
+var
+  beat: Beat;
+  taken: boolean;
 begin
-  StallCycle();
+  ClearBeat(beat);
+  Cycle(beat, true, taken);
 end;
 
 -- Properties
@@ -456,15 +447,12 @@ begin
   return count;
 end;
 
--- The first place in lookup order that holds a waiting leftover holds the
+-- The first place in lookup order that holds a stored leftover holds the
 -- newest one
 function NewestFirst(s: Slot): boolean;
 var position: 0..CACHE_ENTRIES;
 begin
-  if !pending[s] then return true; end;
-  if carry_valid then
-    if carry.slot = s then return carry.current; end;
-  end;
+  if !stored[s] then return true; end;
   position := CachedAt(s);
   if position < CACHE_ENTRIES then return cache[position].current; end;
   if evicted_valid then
@@ -476,11 +464,11 @@ end;
 invariant "a leftover is held in one place"
   forall s: Slot do Holders(s) <= 1 end;
 
-invariant "a waiting leftover is found newest first"
+invariant "a stored leftover is found newest first"
   forall s: Slot do NewestFirst(s) end;
 
-invariant "a leftover waits only for an open burst"
-  forall s: Slot do pending[s] -> burst[s] != BURST_IDLE end;
+invariant "a leftover is stored only for an open burst"
+  forall s: Slot do stored[s] -> burst[s] != BURST_IDLE end;
 
 liveness "the pipeline can always drain"
   !g2.valid & !x3.valid & !m4.valid & !evicted_valid & !ingress_busy;
