@@ -286,6 +286,15 @@ task test_interleave();
   end
   eng_gap_pct = 0;
 
+  // Counterexamples of the cache model, one more burst than the cache holds
+  order = {};
+  for (int b = 0; b <= CACHE_ENTRIES; b++)
+    order.push_back(b);
+  order.push_back(0);
+  cache_case("cache case 1, A evicted while A1 is in G2", 24, order);
+  order.insert(CACHE_ENTRIES + 1, 1);
+  cache_case("cache case 2, A1's fill read waits for A's drain", 25, order);
+
   note("random interleave of up to 40 bursts");
   eng_on = 1;
   eng_max_open = 40;
@@ -295,6 +304,65 @@ task test_interleave();
   drain("interleave of 40");
   eng_finish_active();
   check_registers("interleave read-back");
+endtask
+
+// One-beat codewords back to back in the given order of bursts (0 is A), then the rest of every burst.
+// Every codeword but a burst's last leaves a leftover, so an evicted way always holds bytes.
+task cache_case(input string name, input int ch, input int order[$]);
+  int lens[$];
+  int ids[$];
+  int sent[int];
+  int burst_ids[$];
+  int key;
+  int n;
+  int payload;
+  int misfits_before;
+  note(name);
+  drain(name);
+
+  // Plan three one-beat codewords a burst
+  plan_list(ch, 0);
+  for (int b = 0; b <= CACHE_ENTRIES; b++) begin
+    lens = {};
+    payload = 0;
+    for (int k = 0; k < 3; k++) begin
+      n = (k == 0) ? $urandom_range(32, 9) : $urandom_range(32, 1);
+      while (k == 1 && (payload + n) % 32 == 0)
+        n = $urandom_range(32, 1);
+      lens.push_back(n);
+      payload = payload + ((k == 0) ? n - 8 : n);
+    end
+    set_plan(grant_key(ch, 0, b), 730 + b, lens);
+    sent[b] = 0;
+  end
+  load_planned(ch, 0);
+
+  // Send the case back to back
+  misfits_before = misfits_seen;
+  foreach (order[i]) begin
+    key = grant_key(ch, 0, order[i]);
+    ids.push_back(eng_push_planned(key, sent[order[i]]));
+    sent[order[i]] = sent[order[i]] + 1;
+  end
+  wait_accepted(ids[ids.size() - 1], 200, name);
+  for (int i = 1; i < ids.size(); i++)
+    if (cw_accept_cycle[ids[i]] != cw_accept_cycle[ids[i - 1]] + 1)
+      fail($sformatf("%s: codeword %0d accepted %0d cycles after the one before, so the case was not reached", name,
+                     i, cw_accept_cycle[ids[i]] - cw_accept_cycle[ids[i - 1]]));
+  for (int b = 0; b <= CACHE_ENTRIES; b++)
+    burst_ids.push_back(gtab[ch][0][b].last_burst);
+  wait_core(20);
+
+  // Finish every burst
+  for (int b = 0; b <= CACHE_ENTRIES; b++)
+    for (int k = sent[b]; k < 3; k++)
+      void'(eng_push_planned(grant_key(ch, 0, b), k));
+  drain(name);
+  if (misfits_seen != misfits_before)
+    fail($sformatf("%s: %0d codewords were misfits", name, misfits_seen - misfits_before));
+  foreach (burst_ids[b])
+    if (burst_ids[b] < 0 || bursts.exists(burst_ids[b]))
+      fail($sformatf("%s: burst %c did not leave whole", name, 8'h41 + b));
 endtask
 
 // Misfits and slot exhaustion
