@@ -11,7 +11,8 @@ S1 to S5 from a second reading of the corrected plan.
 The design as built departs from the corrected plan in eight ways that change
 the architecture. Rows D1 to D4 give each departure with the case that it must
 still meet, rows D5 and D6 the two changes that placed timing called for, and
-rows D7 and D8 the changes that the clock tree and routing called for. Rows M1 to M4 are faults
+rows D7 and D8 the changes that the clock tree and routing called for. Row D9
+is a timing change that keeps the behaviour. Rows M1 to M4 are faults
 that the protocol models found in the plan, with what the design does about
 each. Qeshm-UBD specification, sections Pipeline, Burst rules, Grant write
 queue, Internal paths and Protocol models, gives the detail.
@@ -325,8 +326,23 @@ the Murphi runs of ``make model``, named as in its log.
        a cycle, which happens only beyond the cache's interleave. The
        ingress buffer's two entries are written and read through pointers,
        so a pop no longer reaches their load enables.
-     - bench ``interleave`` (evictions), ``review`` (R5 case) and every
-       other run; the flow's placed timing at SS (run R14)
+     - bench ``interleave`` (evictions, and the R5 cases with two from the
+       cache model's counterexamples) and every other run; the flow's placed
+       timing at SS (run R14)
+   * - D9
+     - After D8 (R15), the worst placed paths still end on ``adv_x3``. They
+       start at the X3 key compare against G2, at the X3 opcode decode and
+       at one first-cycle flag that synthesis had merged for the context
+       engine and the cache, which reached 560 pins through 430 ps of
+       buffers (-64.9 ps placed).
+     - serious
+     - The X3 decode and the key compares of X3 against G2 and C2 are
+       registered as the stages load, and the write-back patches no longer
+       wait on ``adv_x3``. The first-cycle flag is kept as 4 copies in the
+       context engine and 8 in the cache. The header checker selects the
+       flow's lane before its late selects. The behaviour is unchanged.
+     - every bench run, mutants and coverage; the flow's placed timing at
+       SS (run R16, -3.1 ps)
    * - M1
      - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
        with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with

@@ -484,15 +484,18 @@ waits, because only later codewords free slots. With 255 bursts open, a
 dropped codeword 0 directly followed by a good one leaves the last slot to
 the good one.
 
-Leftover bytes. A burst's leftover bytes are in exactly one place: a cache
-way, the eviction buffer, or its leftover macro word. X3 decides the way for
+Leftover bytes. The current copy of a burst's leftover bytes is in exactly
+one place: a cache way, the eviction buffer, or its leftover macro word. X3 decides the way for
 a first beat or a close: the way whose tag matches, else a free way (one that
 M4 frees in this cycle counts), else the least recently used way that the M4
 operation does not hold. On a miss the way is filled at the X3 edge with the
 eviction buffer's word if the buffer holds the slot, else with the leftover
 macro word that G2 read. A victim's word enters the eviction buffer at the
-same edge. A first beat that takes its leftover from the eviction buffer
-empties the buffer, so the slot never sits in two places.
+same edge. The buffer drains into the macro in the next cycle even when a
+first beat has taken its word back into a way, so the macro can keep an old
+copy of that slot. The old copy is never read, because the macro is read
+only on a miss, and the slot misses again only after its way is evicted,
+which writes the macro word anew.
 
 G2 reads the leftover macro in every cycle in which it holds a miss, whether
 the pipeline advances or not, so the macro's enable comes from G2's
