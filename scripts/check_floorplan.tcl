@@ -44,7 +44,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     source $::env(CHECK_CASE)
 }
 
-# Check utilization against the target, allowing for taps and placement buffers
+# Check utilization against the target. Layout only adds cells after global placement, so the placed
+# design must lie under the target, and no more than the outline's growth allowance below it.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -52,9 +53,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
 set problems {}
-if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.12} {
+if {$utilization < $target_utilization - 0.06 || $utilization > $target_utilization} {
     lappend problems [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * ($target_utilization - 0.02)}] [expr {100 * ($target_utilization + 0.12)}]]
+        [expr {100 * ($target_utilization - 0.06)}] [expr {100 * $target_utilization}]]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$aspect > $max_aspect || $aspect < 1.0 / $max_aspect} {
