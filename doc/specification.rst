@@ -1267,7 +1267,10 @@ At 4 the flow synthesizes 40,779 cells and run R10 places 48,620 (see the
 table of runs). The enable multiplexers of the Pipeline section then add
 6,404 cells: synthesis gives 47,183 and R12 places 56,119. The clock trees,
 the 4,979 hold buffers and repair bring R13 to 65,656 cells at global
-route, 37% over the plan's estimate. The 48,000 is the plan's estimate, not
+route, 37% over the plan's estimate. The registered X3 decode and the
+split first-cycle flags of row D9 in the design review bring synthesis to
+48,479 cells (6,765 um2, 10,301 flops), and R16 places 57,146 and has
+69,540 after global routing's repair. The 48,000 is the plan's estimate, not
 a limit, and the entry count stays at the lowest value the architects
 accept. Full rate is then promised for up to 4 open bursts. The two
 shared write queues, with the drain slot and the extra sequence entry, take
@@ -1281,6 +1284,16 @@ macro outputs were shorter in cells. The longest, from grant read data
 through the 12:1 multiplexer, the queue merge, the slot forward and the tag
 match to the leftover macro's address and enable, was about 14 cells, and C2
 now cuts it (see Internal paths).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``3cfe102``, with ``CACHE_ENTRIES`` = 4,
+48,479 synthesized cells and 10,301 flops. The outline derived from it at
+48% utilization is a square core of 244.6 x 244.6 um (see Outline). After
+the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and the reason goes into its commit message and the design
+review.
 
 Floorplan
 ---------
