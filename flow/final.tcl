@@ -1,8 +1,9 @@
 # Qeshm-UBD final database
 source [file dirname [info script]]/layout.tcl
+source [file dirname [info script]]/extract.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 11_route
+load_checkpoint 12_eco
 
 # Fill the rows
 # Only fillers go in after routing, since decap cells can break spacing to the wires.
@@ -17,8 +18,7 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}]
 
 # Time on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_and_read final
 report_clock_slack final
 report_hold_slack final
 report_figures final

@@ -18,7 +18,7 @@ PICTURE_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef \
 	fakeram7_64x256.lef fakeregfile_128x64.lef fakeram_256x128.lef)
 
-.PHONY: synth floorplan scan pdn global-place repair place cts cts-repair global-route route final power-sources ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
+.PHONY: synth floorplan scan pdn global-place repair place cts cts-repair global-route route eco final power-sources ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
 
 synth:
 	@mkdir -p $(FLOW_OUT)
@@ -67,8 +67,12 @@ route: global-route
 	@$(STAGE) route $(FLOW_OUT)/11_route.odb flow/route.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/global_route.sha256 -- \
 	  $(OPENROAD) flow/route.tcl
 
-final: route
-	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/route.sha256 -- \
+eco: route
+	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/route.sha256 -- \
+	  $(OPENROAD) flow/eco.tcl
+
+final: eco
+	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/eco.sha256 -- \
 	  $(OPENROAD) flow/final.tcl
 	@$(MAKE) --no-print-directory layout-picture CHECK_DB=$(FLOW_OUT)/final.odb
 
