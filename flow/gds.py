@@ -54,17 +54,27 @@ def def_contents(path):
             if word in ("RECT", "POLYGON") and at + 1 < len(words) and words[at + 1] != "(":
                 via_layers[name].add(words[at + 1])
 
-    # Count the vias in the routing, the name that follows a point
+    # Count the vias in the routing: every name that follows a point, where a stack is written as several
+    # names in a row (VIA12 VIA23), and an array as a name with DO x BY y STEP dx dy
     vias = collections.Counter()
     for name in ("NETS", "SPECIALNETS"):
         words = " ".join(parts[name]).split()
-        for at in range(len(words) - 1):
-            if words[at] != ")" or words[at + 1] in ROUTING_WORDS:
+        at = 0
+        while at < len(words):
+            if words[at] != ")":
+                at += 1
                 continue
-            count = 1
-            if at + 6 < len(words) and words[at + 2] == "DO" and words[at + 4] == "BY":
-                count = int(words[at + 3]) * int(words[at + 5])
-            vias[words[at + 1]] += count
+            at += 1
+            while at < len(words) and words[at] not in ROUTING_WORDS:
+                via = words[at]
+                count = 1
+                if at + 4 < len(words) and words[at + 1] == "DO" and words[at + 3] == "BY":
+                    count = int(words[at + 2]) * int(words[at + 4])
+                    at += 4
+                    if at + 3 < len(words) and words[at + 1] == "STEP":
+                        at += 3
+                vias[via] += count
+                at += 1
     return masters, via_layers, vias
 
 
