@@ -4,61 +4,34 @@ source [file dirname [info script]]/extract.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 11_route
-set_repair_dont_use
 set block [ord::get_db_block]
 
-# Time on extracted parasitics
-extract_and_read 12_eco_before
-report_clock_slack 12_eco_before
-report_hold_slack 12_eco_before
-
-# Note each instance's master and place
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair setup by swapping cells for faster ones of the same footprint only, so that no wire moves.
-# A round with new buffers took R16 back through a whole detailed route (1.8 million violations in the
-# first pass, 41 GB), because the router takes up every net that the incremental global route guides.
-# A swap marks its nets for the global router, which must be set up for it (else a crash in addDirtyNet).
-# The guides that it writes are not used again.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-global_route -end_incremental
-
-# Stop on any change beyond a swap in place
+# Apply the swaps that eco_plan.tcl chose, each to a cell of the same footprint
+set stream [open $out_dir/12_eco.swaps]
 set swapped 0
-set faults 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr faults
-        continue
+while {[gets $stream line] >= 0} {
+    lassign $line name old_name new_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_name} {
+        utl::error FLW 81 "eco: $name is not a $old_name in the routed database"
     }
-    lassign [dict get $before $name] master x y
-    set new_master [$inst getMaster]
-    if {[list $x $y] ne [$inst getLocation]} {
-        incr faults
-    } elseif {$master ne [$new_master getName]} {
-        set old_master [[ord::get_db] findMaster $master]
-        if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
-            incr faults
-        }
-        incr swapped
+    set new_master [[ord::get_db] findMaster $new_name]
+    set old_master [$inst getMaster]
+    if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+        utl::error FLW 82 "eco: $new_name does not fit the footprint of $old_name"
     }
+    $inst swapMaster $new_master
+    incr swapped
 }
-if {$faults || [llength [$block getInsts]] != [dict size $before]} {
-    utl::error FLW 80 "eco: $faults cells added, moved or resized out of their footprint"
-}
+close $stream
 puts "eco: $swapped cells swapped in place, no cell added or moved"
 check_slvt_share
 
+# Write the database before extraction, which drops the router's patches
+write_checkpoint 12_eco
+
 # Time the result on the same wires
+extract_and_read 12_eco
 report_clock_slack 12_eco
 report_hold_slack 12_eco
 report_figures 12_eco
-write_checkpoint 12_eco

@@ -68,7 +68,10 @@ route: global-route
 	  $(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/route.sha256 -- \
+	@$(STAGE) eco_plan $(FLOW_OUT)/12_eco.swaps flow/eco_plan.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
+	  $(STAMPS)/route.sha256 -- $(OPENROAD) flow/eco_plan.tcl
+	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(FLOW_OUT)/12_eco.swaps \
+	  $(STAMPS)/eco_plan.sha256 -- \
 	  $(OPENROAD) flow/eco.tcl
 
 final: eco
