@@ -179,16 +179,21 @@ module ubd_header_checker
 
   assign base_word = m4_first ? live_word : held_word;
 
-  // Pick the flow's lane from each source ahead of the match and first-cycle selects, which come late
+  // Pick the flow's lane from each source ahead of the match and first-cycle selects, which come late.
+  // The select is a function, because Icarus refuses a part select of an array word in one expression.
+  function automatic logic [15:0] flow_lane(input logic [127:0] word, input logic [2:0] index);
+    return word[16 * index +: 16];
+  endfunction
+
   always_comb begin
     lane_match = '0;
     for (int e = 0; e < N; e++) begin
-      lane_match = lane_match | (match[e] ? queue_data[e][16 * m4_flow[2:0] +: 16] : 16'd0);
+      lane_match = lane_match | (match[e] ? flow_lane(queue_data[e], m4_flow[2:0]) : 16'd0);
     end
-    lane_live = (|match) ? lane_match : read_data[m4_flow[11]][16 * m4_flow[2:0] +: 16];
+    lane_live = (|match) ? lane_match : flow_lane(read_data[m4_flow[11]], m4_flow[2:0]);
   end
 
-  assign lane = m4_first ? lane_live : held_word[16 * m4_flow[2:0] +: 16];
+  assign lane = m4_first ? lane_live : flow_lane(held_word, m4_flow[2:0]);
 
   // Check and update the flow's lane
   assign sequence_error = m4_valid && m4_kind == SEQ_CHECK && m4_header_ok && lane[15] && lane[12:0] != m4_number;
