@@ -49,12 +49,14 @@ ci: function
 	$(MAKE) --no-print-directory early
 
 # The whole sign-off: layout to GDS, views, the sign-off command in every mode, then the project's own checks.
-# The own checks run even when the command fails, and the target fails if either does.
+# The own checks run even when the command fails, and the target fails if either does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: check-tools
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory gds abstract views
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -1292,8 +1292,12 @@ The RTL is frozen at commit ``3cfe102``, with ``CACHE_ENTRIES`` = 4,
 48,479 synthesized cells and 10,301 flops. The outline derived from it at
 48% utilization is a square core of 244.6 x 244.6 um (see Outline). After
 the freeze, an RTL change needs a reason from a report, a review or a
-failing test, and the reason goes into its commit message and the design
-review.
+failing test, and the reason goes into its commit message and this section.
+
+Since the freeze, the header checker's lane select has been written as a
+function, because Icarus refused the part select of an array word and the
+four-state reset check could not run. The logic is unchanged, and the
+sign-off run's proof of the RTL against R16's netlist passes.
 
 Floorplan
 ---------

@@ -159,9 +159,21 @@ once the design is routed.
      - 9,891
      - 70,057
 
+   * - R16
+     - routed, routed ECO, GDS, whole sign-off run (see its record)
+     - -3.1 / +163.5 placed; -0.5 after the tree's repair; +0.9 at global
+       route; -6.0 / +92.1 extracted after routing; +2.3 at SS after the
+       ECO (sign-off)
+     - -3.1 placed
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0
+     - 9,913
+     - 69,540
+
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
-and R13 in ``r13-first-route.rst``, and R14 and R15 in ``r14-x3-paths.rst``. R5 and R7 ran while the RTL's timing fixes
+and R13 in ``r13-first-route.rst``, R14 and R15 in ``r14-x3-paths.rst``, and R16 in ``r16-x3-flops.rst``. R5 and R7 ran while the RTL's timing fixes
 were still landing. R1 to R9 used a macro row 254.1 um wide, for an aspect of
 1.23 to 1.24; from R10 on the row is 244.1 um and the aspect 1.09 (R10, R11)
-1.05 (R12 to R14) and 1.04 (R15). Hold is given for clk_core and clk_sched.
+1.05 (R12 to R14) and 1.04 (R15). R16's core is 244.6 um square. Hold is given for clk_core and clk_sched.
