@@ -24,8 +24,8 @@ report_clock_slack 10_global_route_before_repair
 # Repair slew, setup and hold on the routed estimates, and route the changes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct
-# Buffer removal is left out: R15's first removal, of a buffer that repair_design had just added,
-# stopped the incremental router (GRT-0228, an edge usage of 65535)
+# Buffer removal is left out: R15's repair stopped the incremental router in its first move, which
+# removes buffers (GRT-0228, an edge usage of 65535)
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 detailed_placement

@@ -171,3 +171,22 @@ The worst hold path runs from the input ``cw_tdata[18]`` into the ingress
 buffer at FF, so revision B's 5 ps more uncertainty would miss there by
 about 1.3 ps. The first sign-off run of R16, on the database with the lost
 patches, gave the same IR drop.
+
+The project's own checks on the same layout, with sign-off's SPEF files
+(``make own-checks``, after the header checker's lane select was rewritten
+so that Icarus elaborates it; the first pass of the reset check had failed
+to elaborate)::
+
+    PASS clock_slew SS func: worst 61.6 ps over 14,837 pins, 0 above 100 ps
+    PASS clock_slew TT func: worst 55.0 ps over 14,837 pins, 0 above 100 ps, register clock pins worst 55.0 ps, 0 above 60 ps
+    PASS clock_slew FF func: worst 53.4 ps over 14,837 pins, 0 above 100 ps
+    PASS slvt_share: 1.6% of the standard cells are SLVT (1,129 of 69,540), limit 35%
+    PASS hold_cell_area: 8,667 hold cells (hold[0-9]*) take 632 um2, 6.37% of 9913 um2 of standard cells, limit 10%
+    PASS utilization: 47.07% of the 59826 um2 core (28161 um2 used), limit 48.0%
+    PASS m7_tracks: 1,285 of 1,285 reserved tracks obstructed over the die, 0 block shapes on them, 70,996 routed nets
+    check-scan-shift: PASS (7 clk_core chains of 1,306 to 1,307 flops, 1 clk_sched chain of 1,154)
+    check-reset: PASS (cw_tready rises 260 clk_core edges after release)
+    own checks: PASS
+
+Each bad case failed as it must. Not run: revision B, and a flow run from
+the rewritten header checker (the sign-off run's RTL proof covers it).

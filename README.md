@@ -2,58 +2,56 @@
 
 Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, which carries two instances of it, each serving 48 upstream channels. It takes the decoded LDPC codewords of its channels on a 256-bit AXI4-Stream, checks each codeword against its grant, joins the codewords of each burst into one byte stream without the 8-byte segment header, checks that header's HCS and sequence number, and sends the bursts to the MAC's reassembly on a second 256-bit AXI4-Stream. MAP loads, register writes and register reads arrive on a 64-bit AXI4-Stream pair in the scheduler's clock domain. The block is one flat level, `qeshm_ubd`, in ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout of run R13, cells and macros](runs/r13-final.png)
+![Routed layout of run R16, cells and macros](runs/r16-final.png)
 
 ## Status
 
-Revision A is **not signed off**, and RTL freeze is **not declared**. The first full pass, run R13, took the full design through clock trees, hold repair, routing (no router violations), fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL with 21 checks passing, DRC and LVS among them; its misses are listed in `signoff/pending` and recorded in `runs/r13-first-route.rst`.
-
-R12 and R13 were built from the RTL of commit `056a925`, and the sign-off run used a checkout of `a89d127`, which differs from it only by the header checker's lane insert written as a loop (the same logic; the run's `rtl` proof passed). The current RTL also carries R14's changes to the X3 paths, which have been placed (R14) but not routed. The bench figures come from the current commit.
+Revision A is **not signed off**. RTL freeze is declared at commit `3cfe102`, with `CACHE_ENTRIES` = 4, 48,479 synthesized cells and a core of 244.6 x 244.6 um derived from the cell area at 48% utilization; the header checker's lane select was later rewritten as a function so that Icarus can elaborate it (same logic, proved by the sign-off run's `rtl` check). Run R16, built from the frozen RTL, went through placement, clock trees, routing, a routed timing ECO, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It passes 24 checks, setup, hold, slew, port skew, DRC and LVS among them. The run ended SIGNOFF FAIL, because besides two new misses, IR drop and four unbuffered input ports, three pending rows from R13 had nothing left to cover. Those rows are removed and the two misses listed in `signoff/pending`; `signoff run --only slack,clocks,electrical,ir` on the same layout then gives slack and clocks PASS and electrical and ir OPEN. The figures below come from the sign-off run of R16 (record `runs/r16-x3-flops.rst`, figures in `runs/signoff.csv`) unless another run is named.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | setup slack -90.2 ps routed (3,518 endpoints); placed -73.8 ps (R14) and -64.9 ps (R15, current commit's flow) | R13 sign-off, R14, R15 |
-| clock, clk_sched at SS | 1.25 ns | met (placed +197.6 ps) | R12, R14 |
-| setup at TT and FF, shift mode | met | +75.1 ps (TT), +144.7 ps (FF); shift +189.9 ps at SS | R13 sign-off |
-| hold | met in both modes at every corner | +0.7 ps worst (FF); 4.0% of cell area in hold cells | R13 sign-off, own check |
+| clock, clk_core at SS | 1.0 ns | setup slack +2.3 ps routed; placed -3.1 ps | R16 sign-off, R16 |
+| clock, clk_sched at SS | 1.25 ns | met (placed +163.5 ps) | R16 |
+| setup at TT and FF, shift mode | met | +129.5 ps (TT), +185.5 ps (FF); shift +216.4 ps at SS | R16 sign-off |
+| hold | met in both modes at every corner | +3.7 ps worst (FF, an input port path); +14.2 ps at SS | R16 sign-off |
 | throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | passing; 100% of lines, 99.6% of branches | bench |
-| size | about 48,000 cells | 47,163 synthesized, 65,063 placed and routed | R13 sign-off |
-| outline, utilization | near-square, 48% | 244.1 x 233.3 um core, aspect 1.05; 48.9% | R13 |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 71.0 ps at SS, 55.5 ps at TT | R13, own check |
-| port skew | registers on port paths within 50 ps of the mean | one FIFO word register 78.6 ps late | R13 sign-off |
-| max transition | 150 ps data | 7 pins up to 160.3 ps (FF) | R13 sign-off |
-| IR drop | 2% per rail | 13.9% | R13 sign-off |
-| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | R13 sign-off |
-| SLVT share | at most 35% of cells | 3.8% | R13, own check |
-| free M7 tracks | every third track unused | 1,283 of 1,283 free | R13, own check |
-| power | | 139.0 mW at TT on the workload, 111.8 mW of it in the macros | R13 sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 18 of 20; 100% of lines, 99.6% of branches | bench |
+| size | about 48,000 cells | 48,459 synthesized, 69,540 placed and routed | R16 sign-off |
+| outline, utilization | near-square, 48% | 244.6 x 244.6 um core; 47.07% | R16 sign-off, own check |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 61.6 ps worst pin at SS, 55.0 ps at TT register pins | R16, own check |
+| port skew | registers on port paths within 50 ps of the mean | 31.4 ps at SS | R16 sign-off |
+| max transition | 150 ps data | 139.4 ps worst (SS) | R16 sign-off |
+| port buffers | a buffer between each port and logic | 4 input ports without one | R16 sign-off |
+| IR drop | 2% per rail | 5.59% on VSS, 2.06% on VDD (R13: 13.9%) | R16 sign-off |
+| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | R16 sign-off |
+| SLVT share | at most 35% of cells | 1.6% | R16, own check |
+| hold cells | at most 10% of cell area | 6.37% | R16, own check |
+| free M7 tracks | every third track unused | 1,285 of 1,285 free | R16, own check |
+| power | | 140.3 mW at TT on the workload, 111.8 mW of it in the macros | R16 sign-off |
 | revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not started | |
 
 ## Closed and open
 
 Closed:
-- The first full pass (R13): layout to GDS and a whole sign-off run in both modes, with the project's own checks on the same layout.
-- The specification (`doc/specification.rst`), the port and register contract (`doc/interface.rst`), the integration notes and the design review table (`doc/design_review.rst`), with a row for every finding of both plan reviews and for each later change to the architecture (D1 to D8).
-- A Python reference model and two Murphi models (`make model`).
-- The full RTL at `CACHE_ENTRIES` = 4, the entry count whose placed size comes nearest 48,000 cells (R10).
+- RTL freeze, with the outline derived from the frozen RTL's cell area (see the specification, section RTL freeze).
+- The trial netlist's timing bar: R16 places at -3.1 ps on clk_core at SS, within the -50 ps bar, after the X3 decode and key compares were registered and the first-cycle flags split (row D9 of the design review).
+- The first full pass and a second one (R13, R16): layout to GDS and a whole sign-off run in both modes, with the project's own checks on the same layout. R16 meets setup, hold, slew and port skew at every corner and mode.
+- The specification (`doc/specification.rst`), the port and register contract (`doc/interface.rst`), the integration notes and the design review table (`doc/design_review.rst`), with a row for every finding of both plan reviews and for each later change (D1 to D9).
+- A Python reference model and two Murphi models (`make model`); the cache model states the design's own read, fill and eviction rules, and its counterexamples are bench cases.
 - The self-checking testbench of 12 runs, which passes every run, with mutants and coverage in CI.
-- The flow from synthesis to the final database (`flow/`), with scan chains, fan-out trees, clock trees whose macro clocks are taken from the register tree, repair to revision B's hold and slew margins, global and detailed routing and fill. `make gds`, `make abstract` and `make views` write the GDS, the LEF abstract with the reserved M7 tracks open, and one Liberty view a corner.
-- The project's own checks, each shown failing on a broken input: the four-state reset check (passes on the RTL), the scan shift simulation (passes on R13's final netlist: seven core chains of 1,304 flops and one `clk_sched` chain of 1,154), and the layout checks for clock-tree slew, SLVT share, hold-cell area, utilization and the free M7 tracks.
+- The flow from synthesis to the final database (`flow/`): scan chains, fan-out trees, clock trees with the macro clocks taken from the register tree, repair to revision B's hold and slew margins, global and detailed routing, a routed timing ECO of same-footprint swaps on extracted parasitics, and fill. `make gds`, `make abstract` and `make views` write the GDS, the LEF abstract with the reserved M7 tracks open, and one Liberty view a corner.
+- The project's own checks, each shown failing on a broken input, all pass on R16: the four-state reset check, the scan shift simulation (7 x 1,307 and 1 x 1,154 flops), and the layout checks for clock-tree slew, SLVT share, hold-cell area, utilization and the free M7 tracks.
 
 Open, and listed in `signoff/pending`:
-- Setup at SS misses by 90.2 ps on the paths from the X3 operation through the cache's way decision into the leftover macros' enables and through `adv_g1` into the ingress load enables. The RTL has since taken both off those enables (row D8 of the design review); R14 places at -73.8 ps, with a new worst path from the G2 key compare through X3's write-back patch. More RTL work in X3 and G2 is needed before freeze.
-- IR drop is 13.9% against 2%. In R13 the M7 straps that carry the via stacks from M8 to M6 stood 25 um apart between the reserved tracks. The grid now has a VDD and a VSS strap on the free tracks every 0.96 um, which has been built but not yet measured.
-- Seven data pins are up to 10 ps over the 150 ps slew limit, and one FIFO word register is 78.6 ps from the clock's mean arrival.
-- Utilization is 48.9% against 48% (own check, listed as `utilization`); layout added 30% to the scan netlist's cell area, more than the floorplan's allowance of 25%.
+- IR drop is 5.59% on VSS and 2.06% on VDD against 2%. The M7 straps every 0.96 um cut R13's 13.9%. VSS's worst point is a grant macro in the south-west corner, 49 um from the nearest VSS bump of the bump model, whose VSS bumps start 50 um in from the corner. VDD's worst point has not been analysed yet.
+- Four input ports (`cfg_m_tready`, `cfg_s_tvalid`, `cw_tdata[30]`, `cw_tuser[9]`) drive logic without a buffer. The flow buffers only the outputs at their pins; R13 passed because repair had put a buffer on every input. The fix, buffering the inputs in the repair stage, needs the flow to run again from placement.
 
 Open, not listed:
-- Hold met by 0.7 ps at FF after routing, so revision B's 10 ps would fail without a further ECO. The flow now repairs hold with 20 ps of margin instead of 10; in R15 that took 9,788 hold buffers instead of 4,979 and utilization to 49.3% after the tree, not yet routed.
-- The floorplan now places the macros with their pins on the M4 tracks; R13's route stage had to move them.
-- Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup (R14) changes no output. The cache pipeline's Murphi model still states the read rule from before R14.
-- The four-state reset check ran on the RTL only. The Liberty views rest on estimated parasitics until they are written from the sign-off SPEF.
-- Revision B and RTL freeze are not started. Flat timing across a hierarchy does not apply while the design stays one flat level.
+- Hold is met by 3.7 ps at FF on an input port path, so revision B's extra 5 ps of uncertainty would miss there by about 1.3 ps; every other endpoint has the 10 ps margin that the flow repairs to.
+- The routed ECO can only swap cells within their footprint. A round with new buffers and the incremental router took the whole design back through detailed routing (R16) and was stopped, so revision B's ECO is still to be made.
+- Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup changes no output.
+- Revision B is not started. Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
 
@@ -72,9 +70,9 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, mutants and coverage |
 | `make place` | synthesis to detailed placement in `build/qeshm_ubd/` |
-| `make final` | clock trees, repair, global and detailed routing and fill, to `build/qeshm_ubd/final.odb` |
+| `make final` | clock trees, repair, global and detailed routing, the routed ECO and fill, to `build/qeshm_ubd/final.odb` |
 | `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
-| `make signoff` | all of the above, the whole `signoff run`, and `make own-checks` |
+| `make signoff` | all of the above, the whole `signoff run`, and `make own-checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks and their bad cases; a miss must be listed by name in `signoff/pending` |
 | `make model` | the Murphi models and the reference model's self-tests |
 
