@@ -1496,8 +1496,9 @@ between reserved ones, a VDD and a VSS strap of 32 nm, every fifth reserved
 track (0.96 um), to carry the via stacks from M8 down to M6. A mesh on M8
 and M9 spreads the current from the bumps. In R13 the M7 straps stood 25 um
 apart, and the whole grid dropped 13.9%; even the best-fed cell lost 24 to
-35 mV, so the via stacks through M7 were the limit. The denser straps have
-not been measured yet.
+35 mV, so the via stacks through M7 were the limit. With the denser straps,
+R16 drops 2.06% on VDD and 5.59% on VSS. The worst VSS point is a grant
+macro in the south-west corner, 49 um from the nearest VSS bump.
 
 The chip feeds each rail from bumps 50 um apart, with the VDD and VSS grids
 offset by 25 um. Each bump lands a 16 um pad on the M9 straps. The M9 straps

@@ -6,7 +6,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Revision A is **not signed off**. RTL freeze is declared at commit `3cfe102`, with `CACHE_ENTRIES` = 4, 48,479 synthesized cells and a core of 244.6 x 244.6 um derived from the cell area at 48% utilization; the header checker's lane select was later rewritten as a function so that Icarus can elaborate it (same logic, proved by the sign-off run's `rtl` check). Run R16, built from the frozen RTL, went through placement, clock trees, routing, a routed timing ECO, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It passes 24 checks, setup, hold, slew, port skew, DRC and LVS among them. The run ended SIGNOFF FAIL, because besides two new misses, IR drop and four unbuffered input ports, three pending rows from R13 had nothing left to cover. Those rows are removed and the two misses listed in `signoff/pending`; `signoff run --only slack,clocks,electrical,ir` on the same layout then gives slack and clocks PASS and electrical and ir OPEN. The figures below come from the sign-off run of R16 (record `runs/r16-x3-flops.rst`, figures in `runs/signoff.csv`) unless another run is named.
+Revision A is **not signed off**. RTL freeze is declared at commit `3cfe102`, with `CACHE_ENTRIES` = 4, 48,479 synthesized cells and a core of 244.6 x 244.6 um derived from the cell area at 48% utilization; the header checker's lane select was later rewritten as a function so that Icarus can elaborate it (same logic, proved by the sign-off run's `rtl` check). Run R16, built from the frozen RTL, went through placement, clock trees, routing, a routed timing ECO, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It passes 24 checks, setup, hold, slew, port skew, DRC and LVS among them. The run ended SIGNOFF FAIL, because besides two new misses, IR drop and four unbuffered input ports, three pending rows from R13 had nothing left to cover. Those rows are removed and the two misses listed in `signoff/pending`; `signoff run --only slack,clocks,electrical,ir` on the same layout then gives slack and clocks PASS and electrical and ir OPEN. The figures below come from run R16 (record `runs/r16-x3-flops.rst`, sign-off figures in `runs/signoff.csv`) unless another run is named. R16 was built from the RTL of `3cfe102` with the flow of `e9fdef7`, and its whole sign-off run used a checkout of `e9fdef7`; later commits change only documents, run records, the pending list, a flow comment and the header checker's lane select, whose RTL was proved against R16's netlist by `signoff run --only lock,design,bench,rtl,equiv`. The bench figures also hold for the current commit (CI).
 
 | target | limit | measured | from |
 |---|---|---|---|
