@@ -247,6 +247,76 @@ proc place_ports {} {
     place_pins -hor_layers $edge_pin_layers -ver_layers $south_pin_layer -exclude top:*
 }
 
+# Return the buffer that a port's net joins at the pin, or nothing
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return ""
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# Return the data ports that must have a buffer: every signal port with a load or a driver but the clocks,
+# whose buffers the tree stage adds
+proc buffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_sched}} continue
+        if {[llength [$net getITerms]]} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
+# Buffer every data port at its pin and keep the buffers through repair. buffer_ports leaves out inputs
+# under case analysis and outputs tied to a constant, which get a buffer of their own.
+proc buffer_ports_at_pins {buffer_cell} {
+    buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+    set added 0
+    foreach bterm [buffered_ports] {
+        if {[port_buffer $bterm] ne ""} continue
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer_cell \
+            -buffer_name port_buffer_$added -net_name port_net_$added
+        incr added
+    }
+    set count 0
+    foreach bterm [buffered_ports] {
+        if {[port_buffer $bterm] eq ""} {
+            utl::error FLW 41 "ports: [$bterm getName] still has no buffer"
+        }
+        [$bterm getNet] setDoNotTouch 1
+        incr count
+    }
+    puts "ports: $count ports buffered at their pins, $added of them by insert_buffer"
+}
+
+# Move each port buffer onto its pin, inside the core
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach bterm [buffered_ports] {
+        set buffer [port_buffer $bterm]
+        set master [$buffer getMaster]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Return the name of the net that a buffered input drives
+proc port_load_net {name} {
+    set buffer [port_buffer [[ord::get_db_block] findBTerm $name]]
+    return [[[$buffer findITerm Y] getNet] getName]
+}
+
 # Join every supply pin to its net
 proc connect_supplies {} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -73,9 +73,20 @@ set row_length [expr {6 * $width(grant) + 3 * $grant_channel \
     + 2 * $width(leftover) + $leftover_channel \
     + $grant_channel + $width(sequence)}]
 set core_area [expr {(($cell_area + $scan_growth) * $layout_growth + $macro_area) / $target_utilization}]
-set core_width [expr {max(sqrt($core_area), $row_length)}]
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set derived_width [snap [expr {max(sqrt($core_area), $row_length)}] $site_width]
+set derived_height [snap [expr {$core_area / $derived_width}] $row_height]
+puts [format "floorplan: this netlist would derive a core of %.3f x %.3f um (%.0f um2)" \
+    $derived_width $derived_height [expr {$derived_width * $derived_height}]]
+
+# Build the frozen outline
+lassign $core_size core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+        abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    utl::error FLW 15 "floorplan: the core $core_size is off the site grid"
+}
+if {$core_width < $row_length} {
+    utl::error FLW 16 "floorplan: the macro row needs $row_length um of the core's $core_width"
+}
 set aspect [expr {$core_width / $core_height}]
 puts [format "floorplan: core %.3f x %.3f um (%.0f um2), aspect %.2f, macro row needs %.1f um" \
     $core_width $core_height [expr {$core_width * $core_height}] $aspect $row_length]

@@ -6,10 +6,6 @@ set_repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Give each output its own buffer at the pin, since repair_design leaves the long wire to an output port
-# at its full slew (132 egress and configuration outputs over 150 ps)
-buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
-
 # Repair slew, capacitance and fanout
 repair_design
 

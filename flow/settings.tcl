@@ -15,9 +15,13 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* ICG* 
 set clock_period_ps 1000
 
 # Floorplan
+# The outline is frozen with the RTL: a core of 244.566 x 244.620 um inside a 1.08 um margin, derived once from
+# the frozen cell area at 48% with a growth allowance of 1.42 (specification, Size). The floorplan stage still
+# derives the size from the netlist and prints it, but builds the fixed outline.
+set core_size {244.566 244.620}
 set target_utilization 0.48
-# Cell area growth from the scan netlist to the routed design (repair, clock trees, hold cells). R15 grew by
-# 1.35 through the repair after the tree, with 20 ps of hold margin, and routing repair adds to that.
+# Cell area growth from the scan netlist to the routed design (repair, clock trees, hold cells), which sized
+# the frozen outline
 set layout_growth 1.42
 set max_aspect 1.25
 set site_width 0.054
@@ -42,11 +46,14 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # M7 straps take both free tracks between two reserved ones, VDD and VSS, at every fifth reserved track
 set m7_strap {width 0.032 spacing 0.032 pitch 0.96 offset 2.0}
-set m8_strap {width 1.6 spacing 10.9 pitch 25.0 offset 4.0}
+# M8 straps every 6.25 um, since the current from the M8 rows reaches the cells along the thin M7 and M5
+# straps, whose resistance set the drop with the rows 25 um apart
+set m8_strap {width 1.6 spacing 1.525 pitch 6.25 offset 4.0}
 # Each net repeats on M9 within 16 um less a strap width, so that every bump pad covers a strap of its own net
 set m9_strap {width 1.6 spacing 4.4 pitch 12.0 offset 4.0}
 
 # Placement
+set port_buffer_cell BUFx4f_ASAP7_75t_L
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -366,6 +366,30 @@ if {$stitched != [array size clock_of]} {
 }
 verdict "scan chains, $stitched flops in $chain_count chains" $problems
 
+# Check that every data port has a buffer at its pin; the clock ports get theirs with the tree
+set port_buffer_distance 10.0
+set problems {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_sched}} continue
+    set terms [$net getITerms]
+    if {![llength $terms]} continue
+    incr port_count
+    if {[llength $terms] != 1 || ![string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        lappend problems "[$bterm getName] joins [llength $terms] cell pins without a buffer"
+        continue
+    }
+    set cell [[[lindex $terms 0] getInst] getBBox]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set distance [expr {(abs(([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2.0) +
+        abs(([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / $dbu}]
+    if {$distance > $port_buffer_distance} {
+        lappend problems [format "%s has its buffer %.1f um from the pin" [$bterm getName] $distance]
+    }
+}
+verdict "port buffers, $port_count ports" $problems
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1

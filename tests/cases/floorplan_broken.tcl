@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
 odb::dbObstruction_destroy [lindex [$block getObstructions] 10]
 
 # Cut chain 0 after its scan input
+[[$block findBTerm "scan_in\[0\]"] getNet] setDoNotTouch 0
 foreach term [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
     $term disconnect
 }
@@ -26,3 +27,15 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Take the buffer off one ingress input
+set port_net [[$block findBTerm "cw_tdata\[30\]"] getNet]
+$port_net setDoNotTouch 0
+set buffer [[lindex [$port_net getITerms] 0] getInst]
+foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$term getInst] ne $buffer} {
+        $term disconnect
+        $term connect $port_net
+    }
+}
+odb::dbInst_destroy $buffer
