@@ -13,6 +13,7 @@ THREADS := 8
 -include model/model.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
+-include scripts/clock_gating.mk
 
 .PHONY: help check-tools bench function early ci model signoff own-checks
 

@@ -135,18 +135,23 @@ Power
 -----
 
 The block's grid ends in M8 and M9 straps, which carry power only. The chip
-must feed it as follows:
+must feed it from one regular bump array whose phase is fixed to the block's
+origin, the lower left corner of the die:
 
-- VDD bumps 50 um apart and VSS bumps 50 um apart, the VSS grid offset from
-  the VDD grid by 25 um,
+- a VDD bump at every point 50 um apart in both axes from the origin, the
+  first one on the origin itself,
+- a VSS bump 25 um on from each VDD bump in both axes, so also 50 um apart,
 - each bump landing a 16 um pad on the block's M9 straps of its own net.
 
-The M9 straps of each net are close enough that a pad lands on one wherever
-your bump grid falls. The block is built to hold its static IR drop within 2%
-of the supply on each rail, from the pads down. Drop in the bumps, package and
-chip-level distribution is yours and adds to it. Take each SRAM macro at 2.5
-mW at 1 GHz for your own budget, an estimate. Route nothing over the block on
-M8 or M9.
+The block's edges cut the array wherever they fall. A pad that straddles an
+edge feeds the straps under its part inside the die, and the block's IR
+figures count only that part. Place the instance so that this array lies on
+the chip's bump array. A bump array at another phase is not covered by the
+block's sign-off, and you must then analyse the drop again. The block is built
+to hold its static IR drop within 2% of the supply on each rail, from the pads
+down. Drop in the bumps, package and chip-level distribution is yours and adds
+to it. Take each SRAM macro at 2.5 mW at 1 GHz for your own budget, an
+estimate. Route nothing over the block on M8 or M9.
 
 M7 tracks
 ---------

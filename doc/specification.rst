@@ -1360,6 +1360,13 @@ and macros, a core of 59,808 um2 at 48%. Its side, 244.6 um, is just over
 the 244.1 um that the macro row needs (see Macro placement), so the core is
 244.6 x 244.6 um, an aspect of 1.00.
 
+This derivation fixed the outline at RTL freeze, and the flow's settings now
+hold it as fixed figures: a core of 244.566 x 244.620 um (4,529 sites by 906
+rows) in a die of 246.726 x 246.780 um, 60,887 um2, with a margin of four
+rows on each side. The floorplan stage still derives the size from its own
+synthesis and prints it, so that you can see how far a netlist has moved from
+the frozen figures, but it always builds the fixed outline.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -1464,6 +1471,15 @@ on M4 (48 nm pitch), 1 / 0.128 = 7.8 on M6 (64 nm) and 10.4 on M5 (48 nm).
 The west and east edges have at least three times the length their pins
 need, and the south edge six times.
 
+Every data port has a BUFx4f buffer at its pin, inserted before the
+timing-driven global placement and moved onto the pin after it. The net
+between pin and buffer is marked dont_touch, so that repair neither removes
+the buffer nor adds cells ahead of it. The clock ports get their BUFx12f with
+the clock tree (see Clocks). The floorplan check fails on a port whose net
+reaches anything other than one buffer within 10 um of the pin. In R16 only
+the outputs were buffered this way, and four inputs reached logic without a
+buffer.
+
 M7 reservation
 ~~~~~~~~~~~~~~
 
@@ -1493,27 +1509,37 @@ Power grid
 Rails run on M1 and M2. Straps on M5 and M6 cover the core and reach the
 macros' M4 supply pins. M7 carries straps only on the two free tracks
 between reserved ones, a VDD and a VSS strap of 32 nm, every fifth reserved
-track (0.96 um), to carry the via stacks from M8 down to M6. A mesh on M8
-and M9 spreads the current from the bumps. In R13 the M7 straps stood 25 um
-apart, and the whole grid dropped 13.9%; even the best-fed cell lost 24 to
-35 mV, so the via stacks through M7 were the limit. With the denser straps,
-R16 drops 2.06% on VDD and 5.59% on VSS. The worst VSS point is a grant
-macro in the south-west corner, 49 um from the nearest VSS bump.
+track (0.96 um), to carry the via stacks from M8 down to M6. M8 straps of
+1.6 um run every 6.25 um for each net, and M9 straps of 1.6 um every 12 um.
+M8 and M9 carry nothing else.
 
-The chip feeds each rail from bumps 50 um apart, with the VDD and VSS grids
-offset by 25 um. Each bump lands a 16 um pad on the M9 straps. The M9 straps
-of each net therefore repeat at a pitch no larger than 16 um less one strap
-width, so that a pad covers a strap of its own net wherever the chip's bump
-grid falls. The grid's feed points in the sign-off configuration cover the
-straps under each pad, one point for each strap-width square of strap inside
-the pad, because the pad lands on the whole 16 um of strap beneath it.
+The chip feeds the block from one regular bump array whose phase is fixed to
+the block's origin, the lower left corner of the die (see Qeshm-UBD
+integration notes, section Power). VDD bumps lie on every multiple of 50 um
+in both axes from the origin, and VSS bumps 25 um further on in both axes.
+Each bump lands a 16 um pad on the M9 straps. The block's edges cut the array
+wherever they fall, and a pad that straddles an edge feeds only the straps
+under its part inside the die. The M9 straps of each net repeat at a pitch no
+larger than 16 um less one strap width, so that every pad covers a strap of
+its own net. The sign-off configuration's feed points cover the straps under
+each pad, one point for each strap-width square of strap inside the pad.
+
+The current reaches the cells from the M8 rows along the M7 and M5 straps,
+which are thin (12.5 and 3.9 ohm a micrometre of strap). With the M8 rows
+25 um apart in R16 that path set the drop. On R16's layout under the bump
+array, the drop was 15.0 mV on VDD and 12.9 mV on VSS, worst at the macros,
+and with the M8 rows 6.25 um apart it was 9.2 and 6.0 mV. Those figures come
+from the same analysis on a rebuilt grid, with R16's instance powers (90.3
+mW, the macros at their Liberty power).
 
 Static IR drop must stay within 2% of the supply on each rail, which is
 14 mV at the typical corner's 0.7 V. That share is the block's own. The
 drop in the chip's bumps and package adds to it and is the chip's. No cell
 is more than 35 um (half the diagonal of the 50 um bump grid) from a bump of
-each rail. Each macro is taken at 2.5 mW at 1 GHz, 50 mW for all 20, which
-is an estimate. The cell power comes from the workload run's activity. The
+each rail. Each macro is taken at its Liberty power on the workload, about
+2.8 mW at 1 GHz, which is above the 2.5 mW estimate and is itself an
+estimate, because the SRAM views are typical only. The cell power comes from
+the workload run's activity. The
 plan's estimate of the drop is about 1.5%, which leaves 0.5% of margin. The
 sign-off run measures it.
 
@@ -1527,6 +1553,52 @@ The ``clk_core`` tree starts at its pin on the south edge and is designed
 from the floorplan. Integrated clock gates (ICGx1_ASAP7_75t_R, behind the
 ``ubd_clock_gate`` wrapper) gate the register groups whose enable comes from
 a flop, with ``scan_mode`` on their test enable (see Pipeline).
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates clock 2,674 of the design's 10,309 flops (25.9%). Each is an
+``ubd_clock_gate`` with ``scan_mode`` on its test enable, and none of the 20
+SRAM macros is behind one.
+
+.. list-table:: Flops behind a clock gate
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - behind a gate
+     - share
+   * - ``clk_core``
+     - 9,151
+     - 1,634
+     - 17.9%
+   * - ``clk_sched``
+     - 1,158
+     - 1,040
+     - 89.8%
+   * - both
+     - 10,309
+     - 2,674
+     - 25.9%
+
+On ``clk_core`` the gates serve the H5 output register, the captured macro
+read data (``fill`` and ``held``) and the words of the response FIFO. On
+``clk_sched`` they serve the words of the request FIFO. The synthesized and
+the routed netlist give the same counts, and you can measure them again with
+``make clock-gating-share``.
+
+The requirements ask for clock gating throughout, and this part of them is
+not met. The pipeline registers load through enable multiplexers instead,
+because their enables (``adv_g1``, ``adv_x3``, ``adv_m4`` and the cache's
+load decisions) are among the longest paths of the design. Once the clock
+tree is built, a gate's clock pin arrives one gate delay and one subtree
+ahead of the flops that launch its enable, and in run R11 the enable checks
+missed by 130 to 280 ps at SS. Clock gates are kept only where the enable
+comes straight from a flop. The RTL is frozen, so the share holds for both
+revisions, and the pipeline registers are clocked on every cycle.
+
+Clock trees
+~~~~~~~~~~~
 
 The macro clock pins join the register tree, but are clocked ahead of the
 flops by useful skew. The macros' hold time of 50 ps, derated by 10%, would
