@@ -14,16 +14,18 @@ THREADS := 8
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/clock_gating.mk
+-include formal/formal.mk
 
 .PHONY: help check-tools bench function early ci model signoff own-checks
 
 PLACED := $(BUILD)/$(TOP)/5_place_global.odb
 
 help:
-	@echo "make ci        what CI runs: bench, mutants and coverage, the flow through global placement, early sign-off, floorplan check"
+	@echo "make ci        what CI runs: bench, mutants and coverage, the formal proof, the flow through global placement, early sign-off, floorplan check"
 	@echo "make bench     the testbench on the RTL through signoff (lock, design, bench)"
 	@echo "make function  bench, mutants and coverage"
 	@echo "make model     the Murphi models and the reference model's self-tests"
+	@echo "make formal    the grant resolver's operation invariants (SBY) and a false claim that must fail"
 	@echo "make place     the flow through placement"
 	@echo "make final     the flow through detailed routing and fill"
 	@echo "make signoff   the layout to GDS and views, the whole sign-off run and the project's own checks"
@@ -46,6 +48,7 @@ early: check-tools
 	signoff run $(CONFIG) --early $(PLACED)
 
 ci: function
+	$(MAKE) --no-print-directory formal
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 

@@ -1187,6 +1187,27 @@ leaves to the design:
 ``model/test_ubd_model.py`` holds 14 hand-worked tests and replays the
 stored cases in ``tests/cases``.
 
+Formal proof
+~~~~~~~~~~~~
+
+No operation in the pipeline is both a command and a first beat. G1 loads
+either a command, which is built with ``first`` at 0, or an ingress beat,
+which has ``command`` at 0, and C2, G2 and X3 only take the operation of the
+stage ahead. ``g2_lookup`` tests ``!g2_op.command && g2_op.first`` for a
+first beat, so the ``!g2_op.command`` term never decides its value. A mutant
+that sticks this term at 1 therefore changes no output, and no test can
+catch it.
+
+``make formal`` proves this with SBY and abc pdr. The checker
+``ubd_op_invariant`` is bound into ``ubd_grant_resolver``. From the cycle
+after a reset, it asserts that the valid operation of G1, C2, G2 and X3 is
+never a command with ``first`` set, and that ``g2_lookup`` equals the same
+expression without the term. The resolver is proved alone, with
+``CACHE_ENTRIES`` at 4, every input free and the read words of the 12 grant
+macros cut to free values, so the result holds whatever the rest of the
+design does. The proof takes about 3 s. The target then adds a false claim,
+that no first beat reaches G2, and must see it fail with a counterexample.
+
 Size
 ----
 

@@ -290,11 +290,16 @@ module qeshm_ubd_tb;
     bench.run();
   end
 
-  // watchdog
+  // Watchdog. The misfit run gets 4 ms, because its counter floods alone take about 1.7 ms.
   initial begin
-    #(2_000_000.0);
+    string test;
+    real limit_ns;
+    limit_ns = 2_000_000.0;
+    if ($value$plusargs("test=%s", test) && test == "misfit")
+      limit_ns = 4_000_000.0;
+    #(limit_ns);
     if (bench != null)
-      bench.fail("watchdog: run exceeded 2 ms of simulated time");
+      bench.fail($sformatf("watchdog: run exceeded %0.0f ms of simulated time", limit_ns / 1_000_000.0));
     else
       $display("BENCH FAIL watchdog");
     $finish;

@@ -500,6 +500,105 @@ task test_misfit();
   quiet_begin("saturated counter");
   read_now(16'h0003, 1, tag);
   quiet_end();
+
+  counter_top_bits();
+endtask
+
+// Top bits of the channel counters. A counter only shows its bit 15 after 32,768 misfits, so two counters run
+// on to saturation and the others stop just past bit 15, which keeps the run near 1.6 million cycles.
+task counter_top_bits();
+  int saturating[$];
+  int others[$];
+  int tag;
+  saturating = '{12, 38};
+  for (int c = 0; c < 48; c++)
+    if (!(c inside {saturating}))
+      others.push_back(c);
+
+  note("clear every channel counter");
+  drain("before counter floods");
+  quiet_begin("counters cleared");
+  for (int c = 0; c < 48; c++)
+    push_write(16'h0100 + c, $urandom);
+  read_now(16'h0100, 32, tag);
+  read_now(16'h0120, 16, tag);
+  quiet_end();
+
+  note("channels 12 and 38 carry into bits 14 and 15, then saturate at 0xFFFF");
+  misfit_flood(saturating, 16385);
+  expect_counters(saturating, 16'h4001);
+  misfit_flood(saturating, 16385);
+  expect_counters(saturating, 16'h8002);
+  misfit_flood(saturating, 32770);
+  expect_counters(saturating, 16'hFFFF);
+
+  note("a write clears a saturated counter");
+  quiet_begin("clear of saturated counters");
+  foreach (saturating[i])
+    push_write(16'h0100 + saturating[i], $urandom);
+  read_now(16'h0100, 32, tag);
+  read_now(16'h0120, 16, tag);
+  quiet_end();
+  misfit_flood(saturating, 3);
+  expect_counters(saturating, 3);
+
+  note("every other channel counter carries into bits 14 and 15");
+  misfit_flood(others, 16385);
+  expect_counters(others, 16'h4001);
+  misfit_flood(others, 16385);
+  expect_counters(others, 16'h8002);
+endtask
+
+// One-beat misfits back to back on the unloaded list of each channel, the channels in turn
+task misfit_flood(input int channels[$], input int count);
+  int lists[$];
+  int ids[$];
+  int c;
+  longint start_cycle;
+  longint start_beats;
+  foreach (channels[i]) begin
+    c = channels[i];
+    if (list_loaded[c][0] && list_loaded[c][1])
+      fail($sformatf("bench error: channel %0d has no unloaded list for misfits", c));
+    lists.push_back(list_loaded[c][1] ? 0 : 1);
+  end
+  start_cycle = cyc_core;
+  start_beats = beats_accepted;
+  for (int i = 0; i < count * channels.size(); i++) begin
+    while (cw_q.size() > 16)
+      @(posedge vif.clk_core);
+    c = i % channels.size();
+    ids.push_back(push_cw_data(make_tag(channels[c], lists[c], i % 32, i % 4, i % 4096, 1 + i % 32, i % 4),
+                               rand_bytes(1 + i % 32), 0, KIND_NORMAL));
+
+    // Drop codewords that have left, to keep the tables small
+    while (ids.size() > 0 && cw_accept_cycle.exists(ids[0]) && ids[0] != in_cur) begin
+      cw_db.delete(ids[0]);
+      cw_accept_cycle.delete(ids[0]);
+      void'(ids.pop_front());
+    end
+  end
+  drain("misfit flood");
+  foreach (ids[i]) begin
+    cw_db.delete(ids[i]);
+    cw_accept_cycle.delete(ids[i]);
+  end
+  note($sformatf("%0d misfits on %0d channels accepted in %0d cycles", beats_accepted - start_beats, channels.size(),
+                 cyc_core - start_cycle));
+endtask
+
+// Quiet read of every channel counter, with the model's value of the given ones held to a figure
+task expect_counters(input int channels[$], input int value);
+  int tag;
+  quiet_begin("counter read");
+  foreach (channels[i])
+    if (!misfit_known[channels[i]] || misfit_count[channels[i]] != value)
+      fail($sformatf("bench error: model holds %0d misfits on channel %0d, expected %0d", misfit_count[channels[i]],
+                     channels[i], value));
+  read_now(16'h0100, 32, tag);
+  read_now(16'h0120, 16, tag);
+  quiet_end();
+  note($sformatf("counters of %0d channels read %h", channels.size(), 16'(value)));
 endtask
 
 // Header CRC, sequence and decode failures
