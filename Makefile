@@ -15,6 +15,7 @@ THREADS := 8
 -include scripts/layout_checks.mk
 -include scripts/clock_gating.mk
 -include formal/formal.mk
+-include scripts/ir_check/ir_check.mk
 
 .PHONY: help check-tools bench function early ci model signoff own-checks
 

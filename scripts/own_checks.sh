@@ -12,6 +12,7 @@ checks=(
     "hold_cell_area check-hold-cell-area"
     "utilization check-utilization"
     "m7_tracks check-m7-tracks"
+    "ir_check ir-check"
 )
 pending=${PENDING:-signoff/pending}
 log_dir=${CHECKS_LOG:-build/checks/logs}
