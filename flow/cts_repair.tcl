@@ -8,6 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
+# Read the SDC again, so that the input and output delays count from the mean clock arrival on these
+# parasitics; the arrival taken without them kept R16's input paths 8 ps off
+read_constraints
+
 # Repair data slew to revision B's limit, so that its ECO starts clean
 repair_design -slew_margin $slew_margin_pct
 

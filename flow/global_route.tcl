@@ -19,6 +19,7 @@ if {$overflow ne "0"} {
     utl::error FLW 60 "routing: global route overflow $overflow"
 }
 estimate_parasitics -global_routing
+read_constraints
 report_clock_slack 10_global_route_before_repair
 
 # Repair slew, setup and hold on the routed estimates, and route the changes

@@ -17,9 +17,10 @@ set macro_tap_distance_weight 0.1
 
 # Repair after the trees
 # Revision B raises hold uncertainty from 5 to 10 ps and lowers data slew to 110 ps, so A is repaired to
-# B's figures with 20 ps more hold for the change to routed, extracted parasitics, which took 16.3 ps in R16
-# (+20.0 ps after global route's repair, +3.7 ps at sign-off's FF corner).
-set hold_margin_ps 25
+# B's figures with 15 ps more hold for the change to routed parasitics. The routed ECO repairs what
+# extraction takes beyond that (16.3 ps on R16's worst input path). A margin of 25 ps took R17's first
+# repair to 10,355 hold buffers, over the hold-cell limit.
+set hold_margin_ps 20
 set hold_buffer_pct 20
 set slew_margin_pct 27
 
