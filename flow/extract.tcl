@@ -10,4 +10,8 @@ proc extract_and_read {stage} {
     foreach corner {slow fast} {
         read_spef -corner $corner $out_dir/$stage.spef
     }
+
+    # Read the SDC again, so that the port delays count from the mean clock arrival on the extracted
+    # wires, as in sign-off; kept from before, they put R16's worst input hold path 6 ps too high
+    read_constraints
 }

@@ -18,7 +18,7 @@ PICTURE_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef \
 	fakeram7_64x256.lef fakeregfile_128x64.lef fakeram_256x128.lef)
 
-.PHONY: synth floorplan scan pdn global-place repair place cts cts-repair global-route route eco final power-sources ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
+.PHONY: synth floorplan scan pdn global-place repair place cts cts-repair global-route route eco eco-cells final power-sources ci-flow check-floorplan check-floorplan-bad check-flow-guards layout-picture
 
 synth:
 	@mkdir -p $(FLOW_OUT)
@@ -73,6 +73,18 @@ eco: route
 	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(FLOW_OUT)/12_eco.swaps \
 	  $(STAMPS)/eco_plan.sha256 -- \
 	  $(OPENROAD) flow/eco.tcl
+
+# Routed ECO that adds and resizes cells, in a folder of its own from the routed database. It holds every
+# untouched net's wiring, but its router has not yet reached zero violations, so make final uses the
+# footprint swaps above.
+ECO_OUT ?= $(BUILD)/$(TOP)_eco
+eco-cells: route
+	@mkdir -p $(ECO_OUT)
+	cp $(FLOW_OUT)/11_route.odb $(ECO_OUT)/11_route.odb
+	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells_plan.tcl > $(ECO_OUT)/eco_plan.log 2>&1
+	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells.tcl > $(ECO_OUT)/eco.log 2>&1
+	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells_report.tcl > $(ECO_OUT)/eco_report.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(ECO_OUT)/eco.log $(ECO_OUT)/eco_report.log
 
 final: eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/eco.sha256 -- \

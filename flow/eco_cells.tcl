@@ -1,0 +1,205 @@
+# Qeshm-UBD routed ECO with new cells
+set flow_dir [file dirname [info script]]
+source $flow_dir/layout.tcl
+source $flow_dir/eco_common.tcl
+
+# Margins of the round
+# Hold is repaired to 8 ps over the SDC's 5 ps of uncertainty, so that revision B's 10 ps is met with
+# 3 ps to spare for the change from these parasitics to the final extraction.
+set eco_hold_margin_ps 8
+set eco_setup_margin_ps 0
+# 27% under the SDC's 150 ps gives revision B's data limit of 110 ps
+set eco_slew_margin_pct 27
+
+set ::clock_tree_built 1
+load_checkpoint 11_route
+set_repair_dont_use
+set block [ord::get_db_block]
+report_step_time load
+
+# Time both corners on the routed parasitics that eco_plan.tcl extracted
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/12_eco_before.spef
+}
+read_constraints
+
+# Estimate the nets that the repair changes from placement, keeping the SPEF on all others
+# Without a source the new nets got no wire at all (EST-0027), and a slew buffer sized so cost 24 ps of setup.
+est::set_parasitics_src placement
+report_corner_slack 12_eco_spef
+
+# Note every cell's master and place, and every net's pins
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+report_step_time spef
+
+# Set up the incremental global router, which every later edit reports its nets to
+# A swap without it crashed in addDirtyNet.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+# Repair slew, setup and hold on the routed parasitics
+# Buffer removal stays off, since it broke the incremental router's edge usage (GRT-0228).
+repair_design -slew_margin $eco_slew_margin_pct
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal -skip_gate_cloning
+check_slvt_share
+report_step_time repair
+
+# Legalize the new and resized cells around every other cell, locked in place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+connect_supplies
+report_step_time placement
+
+# Sort the cells into added, resized and moved
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+        continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend moved $name
+    }
+}
+set removed [expr {[dict size $cells_before] + [llength $added] - [llength [$block getInsts]]}]
+set changed_cells {}
+foreach name [concat $added $resized $moved] {
+    dict set changed_cells $name 1
+}
+
+# Find the nets whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set hit [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$hit} break
+        set hit [dict exists $changed_cells [[$iterm getInst] getName]]
+    }
+    if {$hit} {
+        dict set touched $name 1
+    }
+}
+
+# Destroy the wires of those nets
+set destroyed 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+set wired_before {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set wired_before [$net getName] 1
+    }
+}
+
+# Route the touched nets globally
+global_route -end_incremental
+set taken 0
+dict for {name flag} $wired_before {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        incr taken
+        puts "eco: global route took up the wires of untouched net $name"
+    }
+}
+report_step_time global_route
+
+# Write the placed database and the changes for the routing sessions
+write_db $out_dir/12_eco_placed.odb
+set stream [open $out_dir/12_eco.changes w]
+foreach name $added {
+    puts $stream [list added $name [[[$block findInst $name] getMaster] getName]]
+}
+foreach name $resized {
+    puts $stream [list resized $name [lindex [dict get $cells_before $name] 0] [[[$block findInst $name] getMaster] getName]]
+}
+foreach name $moved {
+    puts $stream [list moved $name]
+}
+foreach name [lsort [dict keys $touched]] {
+    puts $stream [list rerouted $name]
+}
+close $stream
+
+# Route the touched nets in sessions of their own, around the others held as special nets
+exec openroad -exit -no_init $flow_dir/eco_hold.tcl >@ stdout 2>@ stderr
+exec openroad -exit -no_init $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
+set spliced [read_net_routes $out_dir/12_eco.routes]
+puts "eco: wiring of $spliced nets spliced into the routed database"
+report_step_time routing
+
+# Write the database before any extraction, which drops the router's patches
+write_checkpoint 12_eco
+
+# Compare every other net's wiring with the routed database's
+write_wire_digests $out_dir/12_eco.wires
+set rewired [count_changed_wires $out_dir/12_eco_before.wires $out_dir/12_eco.wires $touched]
+foreach name [lrange $rewired 0 19] {
+    puts "eco: untouched net $name has new wiring"
+}
+set unrouted 0
+foreach name [dict keys $touched] {
+    if {[[$block findNet $name] getWire] eq "NULL" && [llength [[$block findNet $name] getITerms]] > 1} {
+        incr unrouted
+    }
+}
+
+# Print the round's figures
+set share [expr {100.0 * [dict size $changed_cells] / [dict size $cells_before]}]
+puts "figure: 12_eco cells_added [llength $added]"
+puts "figure: 12_eco cells_resized [llength $resized]"
+puts "figure: 12_eco cells_moved [llength $moved]"
+puts "figure: 12_eco cells_removed $removed"
+puts [format "figure: 12_eco cells_changed_pct %.2f" $share]
+puts "figure: 12_eco nets_destroyed $destroyed"
+puts "figure: 12_eco nets_rerouted [dict size $touched]"
+puts "figure: 12_eco untouched_nets_taken_by_global_route $taken"
+puts "figure: 12_eco touched_nets_unrouted $unrouted"
+puts "figure: 12_eco untouched_nets_rewired [llength $rewired]"
+report_figures 12_eco
+if {[llength $rewired]} {
+    utl::error FLW 92 "eco: [llength $rewired] nets that the ECO did not touch have new wiring"
+}

@@ -1,0 +1,32 @@
+# Qeshm-UBD routed ECO with new cells: report on the written database
+source [file dirname [info script]]/layout.tcl
+source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/eco_common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 12_eco
+
+# Compare the written wiring with the routed database's, leaving out the nets that the ECO rerouted
+set rerouted {}
+set stream [open $out_dir/12_eco.changes]
+while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "rerouted"} {
+        dict set rerouted [lindex $line 1] 1
+    }
+}
+close $stream
+write_wire_digests $out_dir/12_eco_written.wires
+set rewired [count_changed_wires $out_dir/12_eco_before.wires $out_dir/12_eco_written.wires $rerouted]
+foreach name [lrange $rewired 0 19] {
+    puts "eco: untouched net $name has new wiring in 12_eco.odb"
+}
+puts "figure: 12_eco_written untouched_nets_rewired [llength $rewired]"
+
+# Time both corners on the extracted wires
+extract_and_read 12_eco
+report_clock_slack 12_eco
+report_hold_slack 12_eco
+report_corner_slack 12_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/12_eco.drv.rpt
+check_slvt_share
+report_figures 12_eco

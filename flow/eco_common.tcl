@@ -1,0 +1,283 @@
+# Qeshm-UBD routed ECO procedures
+
+# Threads for every ECO session
+set eco_thread_count 6
+set_thread_count $eco_thread_count
+set eco_step_start [clock seconds]
+
+# Write one line per routed net: its name, two checksums of its wire shapes and the shape count.
+# The shapes are sorted first, so that the same wiring written in another order reads the same. The
+# decoder's patch rectangle is out of reach from Tcl, so patch sizes come from the raw wire data.
+proc write_wire_digests {file_name} {
+    set stream [open $file_name w]
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes {}
+        set layer ""
+        set x 0
+        set y 0
+        set patches 0
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $op {
+                0 - 1 - 2 - 3 {
+                    set layer [[$decoder getLayer] getName]
+                }
+                4 {
+                    lassign [$decoder getPoint] x y
+                    lappend shapes "$layer $x $y"
+                }
+                5 {
+                    lassign [$decoder getPoint_ext] x y extension
+                    lappend shapes "$layer $x $y $extension"
+                }
+                6 {
+                    lappend shapes "via [[$decoder getVia] getName] $x $y"
+                    set layer [[$decoder getLayer] getName]
+                }
+                7 {
+                    lappend shapes "via [[$decoder getTechVia] getName] $x $y"
+                    set layer [[$decoder getLayer] getName]
+                }
+                8 {
+                    lappend shapes "rect $layer $x $y"
+                    set patches 1
+                }
+            }
+        }
+        if {$patches} {
+            for {set index 0} {$index < [$wire length]} {incr index} {
+                if {([$wire getOpcode $index] & 31) == 14} {
+                    set size {}
+                    for {set k 0} {$k < 4} {incr k} {
+                        lappend size [$wire getData [expr {$index + $k}]]
+                    }
+                    lappend shapes "patch $size"
+                }
+            }
+        }
+        set text [join [lsort $shapes] \n]
+        puts $stream [list [$net getName] [format %08x [zlib crc32 $text]] [format %08x [zlib adler32 $text]] [llength $shapes]]
+    }
+    odb::delete_dbWireDecoder $decoder
+    close $stream
+}
+
+# Read a digest file into a dict of net name to digest
+proc read_wire_digests {file_name} {
+    set digests {}
+    set stream [open $file_name]
+    while {[gets $stream line] >= 0} {
+        dict set digests [lindex $line 0] [lrange $line 1 end]
+    }
+    close $stream
+    return $digests
+}
+
+# Report the worst setup and hold slack at each corner
+proc report_corner_slack {stage} {
+    foreach corner {slow fast} {
+        foreach {kind delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+            puts "timing: $stage $corner worst $kind slack $slack ps"
+        }
+    }
+}
+
+# Count the nets whose wiring differs between two digest files, leaving out the given nets
+proc count_changed_wires {before_file after_file skipped} {
+    set before [read_wire_digests $before_file]
+    set after [read_wire_digests $after_file]
+    set changed {}
+    dict for {name digest} $before {
+        if {[dict exists $skipped $name]} continue
+        if {![dict exists $after $name] || [dict get $after $name] ne $digest} {
+            lappend changed $name
+        }
+    }
+    dict for {name digest} $after {
+        if {![dict exists $skipped $name] && ![dict exists $before $name]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Print the time since the last step
+proc report_step_time {step} {
+    global eco_step_start
+    set now [clock seconds]
+    puts "eco: $step took [expr {$now - $eco_step_start}] s"
+    set eco_step_start $now
+}
+
+# Patch rectangles of a wire in decoding order, from the raw wire data
+proc wire_patches {wire} {
+    set patches {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            set size {}
+            for {set k 0} {$k < 4} {incr k} {
+                lappend size [$wire getData [expr {$index + $k}]]
+            }
+            lappend patches $size
+        }
+    }
+    return $patches
+}
+
+# Write the wiring of the named nets as plain steps that read_net_routes replays
+proc write_net_routes {file_name names} {
+    set block [ord::get_db_block]
+    set stream [open $file_name w]
+    set decoder [odb::dbWireDecoder]
+    foreach name $names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            utl::error FLW 90 "eco: net $name has no wire after routing"
+        }
+        puts $stream [list net $name]
+        set patches [wire_patches $wire]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $op {
+                0 { puts $stream "path [[$decoder getLayer] getName] [$decoder getWireType]" }
+                4 { puts $stream "point [$decoder getPoint]" }
+                5 { puts $stream "point [$decoder getPoint_ext]" }
+                7 { puts $stream "via [[$decoder getTechVia] getName]" }
+                8 {
+                    puts $stream "rect [lindex $patches 0]"
+                    set patches [lrange $patches 1 end]
+                }
+                9 - 10 {}
+                default { utl::error FLW 91 "eco: net $name has wire step $op, which the splice does not carry" }
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    close $stream
+}
+
+# Replace the wiring of each net in the file with the steps written by write_net_routes
+proc read_net_routes {file_name} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set encoder [odb::dbWireEncoder]
+    set stream [open $file_name]
+    set count 0
+    set open 0
+    while {[gets $stream line] >= 0} {
+        set values [lrange $line 1 end]
+        switch [lindex $line 0] {
+            net {
+                if {$open} { $encoder end }
+                set net [$block findNet [lindex $values 0]]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                $encoder begin [odb::dbWire_create $net]
+                set open 1
+                incr count
+            }
+            path { $encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1] }
+            point { $encoder addPoint {*}$values }
+            via { $encoder addTechVia [$tech findVia [lindex $values 0]] }
+            rect { $encoder addRect {*}$values }
+        }
+    }
+    if {$open} { $encoder end }
+    close $stream
+    odb::delete_dbWireEncoder $encoder
+    return $count
+}
+
+# Turn a routed net into a special net with the same shapes, so that the detailed router keeps them as
+# fixed shapes. Its own wire is destroyed, so this is done only in a session that writes the held DEF.
+proc hold_net {net decoder} {
+    set wire [$net getWire]
+    set patches [wire_patches $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set layer NULL
+    set rule NULL
+    set width 0
+    set started 0
+    set x 0
+    set y 0
+    set extension 0
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op {
+            0 - 1 - 2 - 3 {
+                set layer [$decoder getLayer]
+                set width [wire_width $layer $rule]
+                set started [expr {$op == 1 || $op == 2}]
+            }
+            11 {
+                set rule [[$decoder getRule] getNonDefaultRule]
+                set width [wire_width $layer $rule]
+            }
+            4 - 5 {
+                if {$op == 4} {
+                    lassign [$decoder getPoint] next_x next_y
+                    set next_extension [expr {$width / 2}]
+                } else {
+                    lassign [$decoder getPoint_ext] next_x next_y next_extension
+                }
+                if {$started} {
+                    add_segment_box $swire $layer $width $x $y $extension $next_x $next_y $next_extension
+                }
+                set x $next_x
+                set y $next_y
+                set extension $next_extension
+                set started 1
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                odb::dbSBox_create $swire $via $x $y NONE
+                set layer [$decoder getLayer]
+                set width [wire_width $layer $rule]
+                set extension [expr {$width / 2}]
+            }
+            8 {
+                lassign [lindex $patches 0] x1 y1 x2 y2
+                set patches [lrange $patches 1 end]
+                odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+            }
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+}
+
+# Width of a wire on a layer, under a non-default rule where it has one
+proc wire_width {layer rule} {
+    if {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getWidth]
+        }
+    }
+    return [$layer getWidth]
+}
+
+# Add the box of one wire segment, with each end extended by its own extension
+proc add_segment_box {swire layer width x1 y1 extension1 x2 y2 extension2} {
+    set half [expr {$width / 2}]
+    if {$y1 == $y2} {
+        if {$x1 > $x2} {
+            lassign [list $x2 $extension2 $x1 $extension1] x1 extension1 x2 extension2
+        }
+        odb::dbSBox_create $swire $layer [expr {$x1 - $extension1}] [expr {$y1 - $half}] \
+            [expr {$x2 + $extension2}] [expr {$y1 + $half}] NONE
+    } else {
+        if {$y1 > $y2} {
+            lassign [list $y2 $extension2 $y1 $extension1] y1 extension1 y2 extension2
+        }
+        odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $extension1}] \
+            [expr {$x1 + $half}] [expr {$y2 + $extension2}] NONE
+    }
+}
