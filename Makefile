@@ -16,6 +16,7 @@ THREADS := 8
 -include scripts/clock_gating.mk
 -include formal/formal.mk
 -include scripts/ir_check/ir_check.mk
+-include scripts/b_margins/b_margins.mk
 
 .PHONY: help check-tools bench function early ci model signoff own-checks
 
