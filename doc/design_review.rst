@@ -12,7 +12,8 @@ The design as built departs from the corrected plan in eight ways that change
 the architecture. Rows D1 to D4 give each departure with the case that it must
 still meet, rows D5 and D6 the two changes that placed timing called for, and
 rows D7 and D8 the changes that the clock tree and routing called for. Row D9
-is a timing change that keeps the behaviour. Rows M1 to M4 are faults
+is a timing change that keeps the behaviour, and row D10 a change of the power
+grid and of the chip's bump array. Rows M1 to M4 are faults
 that the protocol models found in the plan, with what the design does about
 each. Qeshm-UBD specification, sections Pipeline, Burst rules, Grant write
 queue, Internal paths and Protocol models, gives the detail.
@@ -343,6 +344,19 @@ the Murphi runs of ``make model``, named as in its log.
        flow's lane before its late selects. The behaviour is unchanged.
      - every bench run, mutants and coverage; the flow's placed timing at
        SS (run R16, -3.1 ps)
+   * - D10
+     - The plan put the static drop at about 1.5%. R16 dropped 2.14% on VDD
+       and 1.84% on VSS with each macro at its Liberty power and the chip's
+       bumps on one array fixed to the block's origin. The current reaches
+       the cells from M8 rows 25 um apart along thin M7 and M5 straps.
+     - serious
+     - The chip's bump array is fixed to the block's origin, VDD on every
+       multiple of 50 um and VSS 25 um on, and the integration notes require
+       it. The M8 straps repeat every 6.25 um. The grid is otherwise as
+       planned.
+     - the grid rebuilt on R16's cells (9.2 mV on VDD, 6.0 mV on VSS, run
+       R17's IR record); the whole sign-off run and ``make ir-check`` on
+       R17
    * - M1
      - One-beat codewords 0, 1 and 2 of one grant in consecutive cycles,
        with ``burst_tready`` low for one cycle. Codeword 1 is held at G2 with

@@ -1562,7 +1562,9 @@ each rail. Each macro is taken at its Liberty power on the workload, about
 estimate, because the SRAM views are typical only. The cell power comes from
 the workload run's activity. The
 plan's estimate of the drop is about 1.5%, which leaves 0.5% of margin. The
-sign-off run measures it.
+sign-off command measures it. While the command refuses the locked macro
+power of zero, ``make ir-check`` measures it in its place, with the same
+solver, resistances, instance powers and feed points.
 
 Clocks
 ------
