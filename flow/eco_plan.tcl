@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+# Only Vt swaps keep the footprint: the kit's drive strengths share a Liberty footprint, so a size-up
+# under -match_cell_footprint still widened 10 cells in R18.
+repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
 # Write the swaps, and stop on any change beyond a swap in place
 set faults 0

@@ -44,10 +44,30 @@ tree a little further (26.5 ps at placement). The flow's own reports read
 read once, before the parasitics, and kept a reference pin chosen on the
 estimates.
 
+R17: a larger margin
+--------------------
+
+R17 first raised the repair margin after the tree from 20 to 25 ps, for
+R16's 16.3 ps of loss. The repair then found 11,330 endpoints and inserted
+10,355 hold buffers (R16: 6,514), and it still gave up on 125 scan inputs of
+clock-gated flops, whose gated clocks arrive about 100 ps after the flop
+that feeds them::
+
+    [INFO RSZ-0046] Found 11330 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 10355 hold buffers.
+    timing: 9_cts_repair clk_core worst hold slack -28.0 ps
+
+The hold cells would have passed 10% of the cell area, so R17 was stopped
+in global route.
+
 Fix
 ---
 
-Hold is repaired again on the extracted parasitics in the routed ECO stage,
-to revision B's 10 ps of uncertainty plus a margin, with the SDC read again
-after the SPEF. The repair after the tree keeps a larger margin (25 ps for
-R16's 16.3 ps of loss), so that the ECO has few endpoints left.
+The margin after the tree is back to 20 ps, and the repair after the tree
+and global route's repair read the SDC again once their parasitics are
+estimated, as the diagnosis above did. The routed ECO reads it again after
+the SPEF (``extract_and_read``), so that its timing and any repair on the
+extracted wires see sign-off's figures. R18 repaired 6,716 endpoints with
+8,549 hold buffers after the tree (6.30% of the cell area) and left
++19.6 ps of hold.
