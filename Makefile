@@ -10,6 +10,7 @@ THREADS := 8
 
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/revision_b.mk
 -include model/model.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk

@@ -4,12 +4,19 @@ source $flow_dir/layout.tcl
 source $flow_dir/eco_common.tcl
 
 # Margins of the round
-# Hold is repaired to 8 ps over the SDC's 5 ps of uncertainty, so that revision B's 10 ps is met with
-# 3 ps to spare for the change from these parasitics to the final extraction.
-set eco_hold_margin_ps 8
+# On the flow's SDC, hold is repaired to 8 ps over its 5 ps of uncertainty, so that revision B's 10 ps is
+# met with 3 ps to spare for the change from these parasitics to the final extraction, and slew to 27%
+# under its 150 ps, which gives revision B's 110 ps. A round on revision B's own SDC sets smaller margins.
+proc eco_setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set eco_hold_margin_ps [eco_setting ECO_HOLD_MARGIN 8]
 set eco_setup_margin_ps 0
-# 27% under the SDC's 150 ps gives revision B's data limit of 110 ps
-set eco_slew_margin_pct 27
+set eco_slew_margin_pct [eco_setting ECO_SLEW_MARGIN 27]
+# Hold margin on the flow's SDC for a round on a mode's SDC, empty for none
+# A functional SDC holds scan_en low and so leaves the shift paths untimed. The flow's SDC leaves it free,
+# and its 5 ps of uncertainty plus this margin must cover the mode's uncertainty plus its own margin.
+set eco_scan_hold_margin_ps [eco_setting ECO_SCAN_HOLD_MARGIN ""]
 
 set ::clock_tree_built 1
 load_checkpoint 11_route
@@ -21,7 +28,8 @@ report_step_time load
 foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/12_eco_before.spef
 }
-read_constraints
+read_eco_constraints $eco_sdc
+puts "eco: timing on $eco_sdc, hold margin $eco_hold_margin_ps ps, slew margin $eco_slew_margin_pct%"
 
 # Estimate the nets that the repair changes from placement, keeping the SPEF on all others
 # Without a source the new nets got no wire at all (EST-0027), and a slew buffer sized so cost 24 ps of setup.
@@ -60,6 +68,14 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal -skip_gate_cloning
+
+# Repair the shift paths' hold on the flow's SDC
+if {$eco_scan_hold_margin_ps ne ""} {
+    read_eco_constraints constraints/qeshm_ubd_flow.sdc
+    repair_timing -hold -hold_margin $eco_scan_hold_margin_ps -skip_buffer_removal -skip_gate_cloning
+    read_eco_constraints $eco_sdc
+}
+report_corner_slack 12_eco_repaired
 check_slvt_share
 report_step_time repair
 
@@ -137,12 +153,15 @@ foreach net [$block getNets] {
 }
 
 # Route the touched nets globally
+# The incremental router can also take up the wires of nets next to them, which it reroutes in its own
+# guides. Those nets are routed again with the touched ones, since they have lost their wiring.
 global_route -end_incremental
 set taken 0
 dict for {name flag} $wired_before {
     if {[[$block findNet $name] getWire] eq "NULL"} {
         incr taken
-        puts "eco: global route took up the wires of untouched net $name"
+        dict set touched $name 1
+        puts "eco: global route took up the wires of untouched net $name, which is routed again"
     }
 }
 report_step_time global_route
@@ -164,31 +183,16 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $stream
 
-# Route the touched nets in sessions of their own, around the others held as special nets
-exec openroad -exit -no_init $flow_dir/eco_hold.tcl >@ stdout 2>@ stderr
-exec openroad -exit -no_init $flow_dir/eco_route.tcl >@ stdout 2>@ stderr
-set spliced [read_net_routes $out_dir/12_eco.routes]
-puts "eco: wiring of $spliced nets spliced into the routed database"
-report_step_time routing
-
-# Write the database before any extraction, which drops the router's patches
-write_checkpoint 12_eco
-
-# Compare every other net's wiring with the routed database's
-write_wire_digests $out_dir/12_eco.wires
-set rewired [count_changed_wires $out_dir/12_eco_before.wires $out_dir/12_eco.wires $touched]
-foreach name [lrange $rewired 0 19] {
-    puts "eco: untouched net $name has new wiring"
-}
-set unrouted 0
-foreach name [dict keys $touched] {
-    if {[[$block findNet $name] getWire] eq "NULL" && [llength [[$block findNet $name] getITerms]] > 1} {
-        incr unrouted
+# Print the round's cell and net figures
+# The share counts against the placed standard cells, which leaves out macros, fill, taps and decaps.
+set standard_cells 0
+dict for {name cell} $cells_before {
+    if {[lindex $cell 0] ni $macro_masters && ![regexp {^(FILLER|TAPCELL|DECAP)} [lindex $cell 0]]} {
+        incr standard_cells
     }
 }
-
-# Print the round's figures
-set share [expr {100.0 * [dict size $changed_cells] / [dict size $cells_before]}]
+set share [expr {100.0 * [dict size $changed_cells] / $standard_cells}]
+puts "figure: 12_eco standard_cells_before $standard_cells"
 puts "figure: 12_eco cells_added [llength $added]"
 puts "figure: 12_eco cells_resized [llength $resized]"
 puts "figure: 12_eco cells_moved [llength $moved]"
@@ -197,9 +201,10 @@ puts [format "figure: 12_eco cells_changed_pct %.2f" $share]
 puts "figure: 12_eco nets_destroyed $destroyed"
 puts "figure: 12_eco nets_rerouted [dict size $touched]"
 puts "figure: 12_eco untouched_nets_taken_by_global_route $taken"
-puts "figure: 12_eco touched_nets_unrouted $unrouted"
-puts "figure: 12_eco untouched_nets_rewired [llength $rewired]"
-report_figures 12_eco
-if {[llength $rewired]} {
-    utl::error FLW 92 "eco: [llength $rewired] nets that the ECO did not touch have new wiring"
+report_step_time figures
+
+# Route the touched nets in sessions of their own, around the others held as special nets, and splice
+# their wiring into the placed database
+foreach script {eco_hold.tcl eco_route.tcl eco_cells_splice.tcl} {
+    exec openroad -exit -no_init $flow_dir/$script >@ stdout 2>@ stderr
 }

@@ -5,6 +5,7 @@ source [file dirname [info script]]/eco_common.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 12_eco
+read_eco_constraints $eco_sdc
 
 # Compare the written wiring with the routed database's, leaving out the nets that the ECO rerouted
 set rerouted {}
@@ -24,6 +25,7 @@ puts "figure: 12_eco_written untouched_nets_rewired [llength $rewired]"
 
 # Time both corners on the extracted wires
 extract_and_read 12_eco
+read_eco_constraints $eco_sdc
 report_clock_slack 12_eco
 report_hold_slack 12_eco
 report_corner_slack 12_eco

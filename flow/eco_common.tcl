@@ -1,9 +1,20 @@
 # Qeshm-UBD routed ECO procedures
 
 # Threads for every ECO session
-set eco_thread_count 6
+set eco_thread_count 4
 set_thread_count $eco_thread_count
 set eco_step_start [clock seconds]
+
+# SDC of the ECO, which may differ from the flow's own (revision B reads its functional mode's)
+set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/qeshm_ubd_flow.sdc"}]
+
+# Read an SDC over the constraints already loaded
+# OpenSTA adds each SDC to what was read before, so the scan controls' case analysis, which only a mode's
+# SDC sets, is cleared first.
+proc read_eco_constraints {sdc} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    read_constraints $sdc
+}
 
 # Write one line per routed net: its name, two checksums of its wire shapes and the shape count.
 # The shapes are sorted first, so that the same wiring written in another order reads the same. The
@@ -197,10 +208,16 @@ proc read_net_routes {file_name} {
 
 # Turn a routed net into a special net with the same shapes, so that the detailed router keeps them as
 # fixed shapes. Its own wire is destroyed, so this is done only in a session that writes the held DEF.
-proc hold_net {net decoder} {
+# A special net carries no non-default rule, so a clock net's double spacing would be lost and touched
+# nets were routed at single spacing beside the clock trunks. Each of its segments on M3 and above is
+# therefore held a second time, widened on every side by the rule's spacing less the layer's own. M1 and
+# M2 are left as they are, since the clock pins there already sit at single spacing from their neighbours.
+# With a filter, only the boxes for which that command returns true are held.
+proc hold_net {net decoder {filter ""}} {
     set wire [$net getWire]
     set patches [wire_patches $wire]
     set swire [odb::dbSWire_create $net ROUTED]
+    set net_rule [$net getNonDefaultRule]
     set layer NULL
     set rule NULL
     set width 0
@@ -227,8 +244,13 @@ proc hold_net {net decoder} {
                 } else {
                     lassign [$decoder getPoint_ext] next_x next_y next_extension
                 }
-                if {$started} {
+                if {$started && ($filter eq "" || [{*}$filter $x $y $next_x $next_y])} {
                     add_segment_box $swire $layer $width $x $y $extension $next_x $next_y $next_extension
+                    set bloat [rule_spacing_excess $layer $net_rule]
+                    if {$bloat > 0} {
+                        add_segment_box $swire $layer [expr {$width + 2 * $bloat}] $x $y [expr {$extension + $bloat}] \
+                            $next_x $next_y [expr {$next_extension + $bloat}]
+                    }
                 }
                 set x $next_x
                 set y $next_y
@@ -237,7 +259,9 @@ proc hold_net {net decoder} {
             }
             6 - 7 {
                 set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-                odb::dbSBox_create $swire $via $x $y NONE
+                if {$filter eq "" || [{*}$filter $x $y $x $y]} {
+                    odb::dbSBox_create $swire $via $x $y NONE
+                }
                 set layer [$decoder getLayer]
                 set width [wire_width $layer $rule]
                 set extension [expr {$width / 2}]
@@ -245,12 +269,26 @@ proc hold_net {net decoder} {
             8 {
                 lassign [lindex $patches 0] x1 y1 x2 y2
                 set patches [lrange $patches 1 end]
-                odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                if {$filter eq "" || [{*}$filter $x $y $x $y]} {
+                    odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                }
             }
         }
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+}
+
+# Spacing that a non-default rule adds to a layer's own on M3 and above, zero without a rule
+proc rule_spacing_excess {layer rule} {
+    if {$rule eq "NULL" || [$layer getRoutingLevel] < 3} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
 }
 
 # Width of a wire on a layer, under a non-default rule where it has one

@@ -2,18 +2,54 @@
 source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/eco_common.tcl
 
+# Passes of the router
+# Its first three passes reroute every regular net in every window, and only the later ones work on the
+# markers with rising costs, so a run cut after two passes left R16's round with 375 violations.
+set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
+
 read_views
 read_def $out_dir/12_eco_held.def
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the touched nets' guides from the global route of the full database
+read_guides $out_dir/12_eco.guides
+report_step_time guides
 
 # Route the regular nets, which are the touched ones
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route
-report_step_time global_route
-detailed_route -output_drc $out_dir/12_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/12_eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 puts "figure: 12_eco router_violations [detailed_route_num_drvs]"
 report_step_time detailed_route
+
+# Sort the router's markers by the nets they lie between
+# A marker between held nets alone would come from the held copy, since the routed database had none.
+set kinds {}
+set stream [open $out_dir/12_eco.drc.rpt]
+while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set parts {}
+    foreach source [split [string trim $sources]] {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+            lappend parts [lindex [split $source :] 0]
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            lappend parts other
+        } elseif {[$net getSigType] in {POWER GROUND}} {
+            lappend parts supply
+        } elseif {[$net isSpecial]} {
+            lappend parts held
+        } else {
+            lappend parts touched
+        }
+    }
+    dict incr kinds [join [lsort $parts] +]
+}
+close $stream
+dict for {kind count} $kinds {
+    puts "eco: $count router markers between $kind"
+}
 
 # Write the new wiring for eco.tcl to splice into the routed database
 set names {}

@@ -74,8 +74,8 @@ eco: route
 	  $(STAMPS)/eco_plan.sha256 -- \
 	  $(OPENROAD) flow/eco.tcl
 
-# Routed ECO that adds and resizes cells, in a folder of its own from the routed database. It holds every
-# untouched net's wiring, but its router has not yet reached zero violations, so make final uses the
+# Routed ECO that adds and resizes cells, in a folder of its own from the routed database. It keeps every
+# untouched net's wiring, but its router left 29 violations on R16's round, so make final uses the
 # footprint swaps above.
 ECO_OUT ?= $(BUILD)/$(TOP)_eco
 eco-cells: route

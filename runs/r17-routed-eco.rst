@@ -169,3 +169,197 @@ Use in the flow
 The stage runs as ``make eco-cells`` in a build folder of its own, from
 ``11_route.odb``. Until its router reaches zero violations, ``make final``
 keeps R16's ECO of footprint swaps, which adds no cell and needs no routing.
+
+Router violations in the held session
+-------------------------------------
+
+R16's round left 375 markers after two passes. Each was sorted by the nets
+on its two sides, as touched (rerouted by the round), held (kept as a special
+net with its own shapes) or supply. Every marker has a touched net on at
+least one side, and none lies between held nets alone or on a held net by
+itself:
+
+.. list-table:: Markers of R16's round after two passes
+   :header-rows: 1
+
+   * - between
+     - markers
+     - types
+   * - a touched and a held net
+     - 233
+     - 109 shorts (76 on M3, 30 on M2), 93 end-of-line keep-outs (54 on M2,
+       30 on M3), 15 end-of-line spacings, 11 metal spacings, 5 cut shorts
+   * - a touched net and VDD or VSS
+     - 134
+     - 112 spacings and 19 shorts on M3, all beside the M3 landings of the
+       M2-to-M5 via stacks under the M5 straps, where a touched wire runs
+       along the column for several rows
+   * - two touched nets
+     - 7
+     - 3 end-of-line keep-outs and 1 end-of-line spacing on M4, 3 shorts
+   * - one touched net
+     - 1
+     - cut spacing on V5
+
+The held copy was then compared with the routed wires. Every one of the
+70,857 held nets was rebuilt as ``eco_hold.tcl`` does it, and its
+rectangles were compared layer by layer with the shapes that OpenDB's own
+wire path iterator gives for the routed wire. No held net lacks any part of
+its wire, and the only area that the copy adds lies within the router's
+patches. The DEF written and read back gives exactly the same rectangles,
+and VDD and VSS come back unchanged.
+
+One thing the copy does lose is the clock trees' non-default rule, which
+doubles the spacing (M3 36 nm, M4 and M5 48 nm). A special net carries no
+rule, so the router routed touched nets at single spacing beside the clock
+trunks: 198 shapes of 39 touched nets lie within the rule's spacing of one of
+17 clock nets, 188 of them on M3 to M5. In the routed database no net comes
+that close above M2 (75 shapes of 26 nets on M2, at the clock pins). This
+is no deck rule, so the router reported none of it.
+
+Cause
+-----
+
+The held copy is sound, so the markers come from the router itself. It was
+stopped after two passes, which were all that 17 minutes allowed, and its
+early passes reroute every regular net in each window with little cost on
+fixed shapes. R16's own full route shows the same curve (24,710, 3,479,
+2,525, 70, 4, 4, 0). Each of the first two passes builds every window of
+the die, whatever it has to route, so a pass of 286 nets took as long as a
+fifth of a full pass and 18 GB at 4 threads. Holding only the shapes near
+the touched nets does not change that: with 23% of the held shapes dropped,
+the first pass took 7 min 24 s and 17.7 GB against 7 min 53 s and 18.2 GB.
+
+The round's guides were a second cause. The held session routed the touched
+nets globally again, on a grid where every held net counts only as an
+obstruction, and the first pass then put 5,552 um of their 9,505 um on M3.
+On the guides of the full database's incremental global route, which saw
+every net, the first pass puts 2,509 um on M3 and ends with 677 violations
+in place of 2,698.
+
+Fix
+---
+
+``eco_hold.tcl`` writes the touched nets' guides from the full database, and
+``eco_route.tcl`` reads them in place of a global route of its own. The
+router runs up to 30 passes (``ECO_ROUTE_ITERATIONS``) and stops at zero.
+Only the held shapes within 5 um of a touched net's guide go into the DEF,
+which costs nothing and saves a little. A clock net with the non-default
+rule is held with a second copy of each M3 to M7 segment, widened by the
+rule's extra spacing, so that touched wires keep the double spacing.
+``eco_cells.tcl`` also routes again any untouched net whose wires the
+incremental global route takes up: on R18 it took 19, which would otherwise
+have been left without wires. ``eco_route.tcl`` sorts its markers by the
+nets on either side, so that a marker between held nets alone, which only
+the copy could cause, shows up at once.
+
+.. list-table:: R16's round of 286 touched nets, held DEF routed at 4 threads
+   :header-rows: 1
+
+   * - pass
+     - before: violations
+     - time
+     - after: violations
+     - time
+   * - 0
+     - 2,698
+     - 7 min 53 s
+     - 677
+     - 7 min 24 s
+   * - 1
+     - 375
+     - 9 min 13 s
+     - 83
+     - 8 min 29 s
+   * - 2
+     - 
+     - 
+     - 58
+     - 31 s
+   * - 3
+     - 
+     - 
+     - 29
+     - 27 s
+   * - 4
+     - 
+     - 
+     - 29
+     - 19 s
+   * - peak memory
+     - 19.1 GB
+     - 
+     - 18.3 GB
+     - 
+
+The run was stopped in its sixth pass, which again built every window, to
+free the memory for revision B. Its 29 markers (14 shorts, 9 end-of-line
+keep-outs, 3 spacings and an end-of-line spacing on M2, 3 shorts on M3) did
+not fall in passes 3 and 4.
+
+Revision B on R18
+-----------------
+
+``make revision-b`` (``flow/revision_b.mk``) builds revision B in
+``build/qeshm_ubd_b`` from revision A's ``final.odb``. ``b_start.tcl`` lists
+A's placed standard cells and removes the fill. The ECO scripts then run
+with ``ECO_SDC`` set to revision B's functional SDC, which every session
+reads again after its parasitics: hold is repaired to 5 ps over its 10 ps,
+slew to 5% under its 110 ps, and the shift paths' hold to 10 ps over the flow
+SDC's 5 ps, since the functional SDC leaves them untimed. ``final.tcl`` and
+the stream rule are A's own, run on the new folder, and ``b_count.tcl``
+counts the cells against A's list. ``make b-count-bad`` shows the count
+failing when a tenth of A's cells are left out of the list.
+
+On R18's ``final.odb`` the round repaired 222 slew misses and found no hold
+miss at either SDC::
+
+    timing: 12_eco_before slow worst setup slack -17.9 ps
+    timing: 12_eco_before fast worst hold slack 5.9 ps
+    [INFO RSZ-0034] Found 222 slew violations.
+    [INFO RSZ-0038] Inserted 277 buffers in 222 nets.
+    [INFO RSZ-0033] No hold violations found.
+    timing: 12_eco_repaired slow worst setup slack -7.2 ps
+
+.. list-table:: Revision B's round on R18
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - A's placed standard cells, allowance
+     - 70,533, 3,526
+   * - cells added / resized / moved
+     - 281 / 24 / 5 (310, 0.44%)
+   * - nets rerouted (of them taken up by the global route)
+     - 593 (19)
+   * - held nets, nets out of reach
+     - 66,414, 5,282
+   * - first routing pass
+     - 1,299 violations, 10 min 37 s, 23.4 GB peak
+   * - router markers between held nets alone
+     - 0
+   * - untouched nets with new wiring, touched nets unrouted
+     - 0, 0
+   * - setup slack at SS, hold slack at FF on B's SDC (ps)
+     - -20.6 (A: -17.9), +5.6 (A: +5.9)
+   * - pins over 110 ps
+     - 20 (A: 331), all on the scan enable tree
+
+What failed or went unchecked
+-----------------------------
+
+Neither run reached zero. R16's round stopped at 29 markers after five
+passes, mostly M2 shorts beside new cells, which two passes did not move,
+and it was stopped in its sixth pass. Whether later passes clear them, or
+whether the held M2 wires next to those cells must be released and routed
+again, is open. Revision B's route was stopped in its second pass when the
+machine ran short of memory, so its round was routed with one pass only, to
+try the splice, fill, stream and count on R18. That database has router
+violations and must be rebuilt with ``make revision-b`` before sign-off.
+
+The router never reports corner spacing. The router's own checker, run on
+R16's spliced ``12_eco.odb`` in one 10 um square, found 9 corner-spacing
+markers between touched and held wires, where ``11_route.odb`` has 2
+between untouched nets, so the deck must decide. The shapes dropped from the
+held DEF were not checked against the new wiring, and the widened clock
+segments were not measured on a routed result.

@@ -1,0 +1,63 @@
+# Qeshm-UBD revision B: reliability ECO on revision A's final database
+
+B_OUT ?= $(BUILD)/$(TOP)_b
+B_FROM ?= $(FLOW_OUT)/final.odb
+B_SDC ?= constraints/qeshm_ubd_b_func.sdc
+B_OPENROAD = env TOP=$(TOP) OUT_DIR=$(B_OUT) openroad -exit -no_init
+# Hold is repaired to 5 ps over the functional SDC's 10 ps, and to 10 ps over the flow SDC's 5 ps for the
+# shift paths, which the functional SDC leaves untimed. Slew is repaired to 5% under the SDC's 110 ps, since
+# the new nets are timed on placement estimates until the final extraction.
+B_ECO_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_MARGIN=10
+B_ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
+	eco_cells_splice.tcl eco_cells_report.tcl)
+
+.PHONY: revision-b b-stage b-gds b-count b-count-bad
+
+# Revision B from revision A's final database, which make builds first
+revision-b: final
+	@$(MAKE) --no-print-directory b-stage
+
+# Revision B from the database in B_FROM
+b-stage: b-gds b-count
+
+# Copy revision A's database without its fill
+$(B_OUT)/11_route.odb: $(B_FROM) flow/b_start.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(B_OUT)
+	env B_FROM=$(B_FROM) $(B_OPENROAD) flow/b_start.tcl > $(B_OUT)/b_start.log 2>&1
+	@grep -h "^b: " $(B_OUT)/b_start.log
+
+# Extract its parasitics and note its wiring
+$(B_OUT)/12_eco_before.spef: $(B_OUT)/11_route.odb $(B_SDC) flow/eco_common.tcl flow/eco_cells_plan.tcl flow/extract.tcl
+	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_plan.tcl > $(B_OUT)/eco_plan.log 2>&1
+	@grep -h "^timing: " $(B_OUT)/eco_plan.log
+
+# Repair, place and route the ECO, and time it on a fresh extraction
+$(B_OUT)/12_eco.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS)
+	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells.tcl > $(B_OUT)/eco.log 2>&1
+	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_report.tcl > $(B_OUT)/eco_report.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_report.log
+
+# Fill, and write the database, DEF and netlist as for revision A
+$(B_OUT)/final.odb: $(B_OUT)/12_eco.odb flow/final.tcl
+	$(B_OPENROAD) flow/final.tcl > $(B_OUT)/final.log 2>&1
+	@grep -h "^checkpoint: " $(B_OUT)/final.log
+
+$(B_OUT)/final.def: $(B_OUT)/final.odb
+
+# Stream the layout with revision A's rule
+b-gds: $(B_OUT)/final.def
+	@$(MAKE) --no-print-directory $(B_OUT)/final.gds FLOW_OUT=$(B_OUT) B_FROM=$(B_FROM)
+
+# Count the added, resized and moved cells against revision A's
+b-count: $(B_OUT)/final.odb
+	$(B_OPENROAD) flow/b_count.tcl > $(B_OUT)/b_count.log 2>&1 || { grep -h "ERROR" $(B_OUT)/b_count.log; exit 1; }
+	@grep -h "^figure: " $(B_OUT)/b_count.log
+
+# Show the count failing when a tenth of revision A's cells are left out of its list
+b-count-bad: $(B_OUT)/final.odb
+	@awk 'NR % 10' $(B_OUT)/a_cells.txt > $(B_OUT)/a_cells_bad.txt
+	@if env B_CELLS=$(B_OUT)/a_cells_bad.txt $(B_OPENROAD) flow/b_count.tcl > $(B_OUT)/b_count_bad.log 2>&1; then \
+	  echo "b-count-bad: the count passed with a tenth of the cells missing"; exit 1; \
+	fi
+	@grep -h "FLW-0093" $(B_OUT)/b_count_bad.log
+	@echo "b-count-bad: the count failed as it must"
