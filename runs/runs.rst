@@ -170,10 +170,32 @@ once the design is routed.
      - 0
      - 9,913
      - 69,540
+   * - R17
+     - repair after the tree at 25 ps of hold margin, stopped in global
+       route
+     - -18.0 / +172.6 placed; -5.4 after the tree's repair
+     - not recorded
+     - -28.0 / +12.9 after the tree's repair (125 scan inputs of gated
+       flops left)
+     - 0
+     - not run
+     - 10,022
+     - 71,563
+   * - R18
+     - routed, footprint-swap ECO, GDS, whole sign-off run (see its record)
+     - -18.0 / +172.6 placed; -5.4 after the tree's repair; -26.3 at
+       global route; -17.9 / +133.1 extracted after routing and after the
+       ECO
+     - -567.6 after the ECO
+     - +10.3 at FF, +23.5 at SS (sign-off)
+     - 0
+     - 1
+     - 9,999
+     - 70,533
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
-and R13 in ``r13-first-route.rst``, R14 and R15 in ``r14-x3-paths.rst``, and R16 in ``r16-x3-flops.rst``. R5 and R7 ran while the RTL's timing fixes
+and R13 in ``r13-first-route.rst``, R14 and R15 in ``r14-x3-paths.rst``, R16 in ``r16-x3-flops.rst``, R17 in ``r17-hold-margin.rst`` (with ``r17-ir-drop.rst`` and ``r17-routed-eco.rst``, on R16's layout, the latter also with revision B's first round on R18's), and R18 in ``r18-signoff.rst``. R5 and R7 ran while the RTL's timing fixes
 were still landing. R1 to R9 used a macro row 254.1 um wide, for an aspect of
 1.23 to 1.24; from R10 on the row is 244.1 um and the aspect 1.09 (R10, R11)
-1.05 (R12 to R14) and 1.04 (R15). R16's core is 244.6 um square. Hold is given for clk_core and clk_sched.
+1.05 (R12 to R14) and 1.04 (R15). R16's core is 244.6 um square, and from R17 on it is fixed at 244.566 x 244.620 um. Hold is given for clk_core and clk_sched.

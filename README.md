@@ -2,60 +2,74 @@
 
 Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, which carries two instances of it, each serving 48 upstream channels. It takes the decoded LDPC codewords of its channels on a 256-bit AXI4-Stream, checks each codeword against its grant, joins the codewords of each burst into one byte stream without the 8-byte segment header, checks that header's HCS and sequence number, and sends the bursts to the MAC's reassembly on a second 256-bit AXI4-Stream. MAP loads, register writes and register reads arrive on a 64-bit AXI4-Stream pair in the scheduler's clock domain. The block is one flat level, `qeshm_ubd`, in ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout of run R16, cells and macros](runs/r16-final.png)
+![Routed layout of run R18, cells and macros](runs/r18-final.png)
 
 ## Status
 
-Revision A is **not signed off**. RTL freeze is declared at commit `3cfe102`, with `CACHE_ENTRIES` = 4, 48,479 synthesized cells and a core of 244.6 x 244.6 um derived from the cell area at 48% utilization; the header checker's lane select was later rewritten as a function so that Icarus can elaborate it (same logic, proved by the sign-off run's `rtl` check). Run R16, built from the frozen RTL, went through placement, clock trees, routing, a routed timing ECO, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It passes 24 checks, setup, hold, slew, port skew, DRC and LVS among them. The run ended SIGNOFF FAIL, because besides two new misses, IR drop and four unbuffered input ports, three pending rows from R13 had nothing left to cover. Those rows are removed and the two misses listed in `signoff/pending`; `signoff run --only slack,clocks,electrical,ir` on the same layout then gives slack and clocks PASS and electrical and ir OPEN. The figures below come from run R16 (record `runs/r16-x3-flops.rst`, sign-off figures in `runs/signoff.csv`) unless another run is named. R16 was built from the RTL of `3cfe102` with the flow of `e9fdef7`, and its whole sign-off run used a checkout of `e9fdef7`; later commits change only documents, run records, the pending list, a flow comment and the header checker's lane select, whose RTL was proved against R16's netlist by `signoff run --only lock,design,bench,rtl,equiv`. The bench figures also hold for the current commit (CI).
+Revision A is **not signed off**, and revision B is not built. The RTL is frozen at `3cfe102` (the header checker's lane select later rewritten as a function, proved equal), and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R18 went from synthesis through routing, a routed ECO of Vt swaps, fill, GDS, the LEF abstract and timing views to a whole `signoff run` in both modes at SS, TT and FF, and `make own-checks`. It ended SIGNOFF OPEN: 24 checks pass, among them hold in every mode at every corner, electrical (every port now buffered), clocks, port skew, DRC and LVS, and every failure is listed in `signoff/pending`. What is left:
+
+- Setup at SS misses by 17.9 ps on the paths from `u_core.candidate_valid` to the grant resolver's drain registers, whose clock leaf is 54 ps early. Fixing it needs new or resized cells on the routed database.
+- The router left one metal-spacing marker, an M2 via 13 nm from a grant macro's obstruction.
+- One grant macro's clock pin reaches 73.4 ps of slew at TT against the 60 ps that the project's own check holds register clock pins to.
+- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows). `make ir-check`, the project's own static IR analysis, stands in for the drop: 1.33% on VDD and 0.98% on VSS against 2%.
+- The routed ECO that adds cells (`make eco-cells`) keeps every untouched net's wiring but has not yet routed its own nets to zero violations, so neither the misses above nor revision B's ECO can use it yet.
+
+The figures below come from R18 (record `runs/r18-signoff.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `a181362`, whose checkout also ran the whole sign-off run; later commits change the routed ECO that adds cells (not part of `make final`), revision B's stage, the pending list (the own clock-slew miss, added after the run) and documents. No clean-checkout `make signoff` has been run yet. A CI trial on a clean clone of `a181362` with an empty HOME ran `.ci/run` in 14.1 min, exit 0.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | setup slack +2.3 ps routed; placed -3.1 ps | R16 sign-off, R16 |
-| clock, clk_sched at SS | 1.25 ns | met (placed +163.5 ps) | R16 |
-| setup at TT and FF, shift mode | met | +129.5 ps (TT), +185.5 ps (FF); shift +216.4 ps at SS | R16 sign-off |
-| hold | met in both modes at every corner | +3.7 ps worst (FF, an input port path); +14.2 ps at SS | R16 sign-off |
+| clock, clk_core at SS | 1.0 ns | setup slack -17.9 ps (73 of 22,996 endpoints); placed -18.0 ps | R18 sign-off, R18 |
+| clock, clk_sched at SS | 1.25 ns | met (placed +172.6 ps, extracted +133.1 ps) | R18 |
+| setup at TT and FF, shift mode | met | +128.5 ps (TT), +187.0 ps (FF); shift +163.6 ps at SS | R18 sign-off |
+| hold | met in both modes at every corner | +10.3 ps worst (FF, an input port path); +23.5 ps at SS | R18 sign-off |
+| revision B's hold (10 ps uncertainty) on A's layout | met | 0 endpoints miss at SS and at FF | R18, `make b-margins` |
 | throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 29 of 30 and 18 of 20; 100% of lines, 99.6% of branches | bench |
-| size | about 48,000 cells | 48,459 synthesized, 69,540 placed and routed | R16 sign-off |
-| outline, utilization | near-square, 48% | 244.6 x 244.6 um core; 47.07% | R16 sign-off, own check |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 61.6 ps worst pin at SS, 55.0 ps at TT register pins | R16, own check |
-| port skew | registers on port paths within 50 ps of the mean | 31.4 ps at SS | R16 sign-off |
-| max transition | 150 ps data | 139.4 ps worst (SS) | R16 sign-off |
-| port buffers | a buffer between each port and logic | 4 input ports without one | R16 sign-off |
-| IR drop | 2% per rail | 5.59% on VSS, 2.06% on VDD (R13: 13.9%) | R16 sign-off |
-| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | R16 sign-off |
-| SLVT share | at most 35% of cells | 1.6% | R16, own check |
-| hold cells | at most 10% of cell area | 6.37% | R16, own check |
-| free M7 tracks | every third track unused | 1,285 of 1,285 free | R16, own check |
-| power | | 140.3 mW at TT on the workload, 111.8 mW of it in the macros | R16 sign-off |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not started | |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R18 sign-off |
+| size | about 48,000 cells | 48,678 synthesized, 70,533 placed and routed | R18 sign-off |
+| outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R18 sign-off |
+| utilization | 48% | 47.22% | R18 sign-off |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 76.3 ps worst pin at SS; at TT, 73.4 ps at grant macro `g_bank[5]`'s clock pin, every flop within 60 ps | R18, own check |
+| port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R18 sign-off |
+| max transition | 150 ps data | 143.3 ps worst (SS); 324 pins over revision B's 110 ps at SS, 55 at FF | R18 sign-off, `make b-margins` |
+| port buffers | a buffer between each port and logic | every port | R18 sign-off |
+| IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.98% on VSS (6.83 mV); the command refuses the locked macro power | R18, `make ir-check` |
+| DRC, LVS, antennas | clean | clean; the kit has no antenna rules | R18 sign-off |
+| routing | no router violation | 1 metal-spacing marker (M2 via next to grant macro `g_bank[9]`) | R18 sign-off |
+| SLVT share | at most 35% of cells | 3.0% | R18, own check |
+| hold cells | at most 10% of cell area | 6.41% (8,799 hold cells) | R18, own check |
+| free M7 tracks | every third track unused | 1,285 of 1,285 free | R18, own check |
+| clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
+| power | | 90.3 mW at TT on the workload, macros at their Liberty power | R18 (the command's instance powers) |
+| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not built | |
 
 ## Closed and open
 
 Closed:
-- RTL freeze, with the outline derived from the frozen RTL's cell area (see the specification, section RTL freeze).
-- The trial netlist's timing bar: R16 places at -3.1 ps on clk_core at SS, within the -50 ps bar, after the X3 decode and key compares were registered and the first-cycle flags split (row D9 of the design review).
-- The first full pass and a second one (R13, R16): layout to GDS and a whole sign-off run in both modes, with the project's own checks on the same layout. R16 meets setup, hold, slew and port skew at every corner and mode.
-- The specification (`doc/specification.rst`), the port and register contract (`doc/interface.rst`), the integration notes and the design review table (`doc/design_review.rst`), with a row for every finding of both plan reviews and for each later change (D1 to D9).
-- A Python reference model and two Murphi models (`make model`); the cache model states the design's own read, fill and eviction rules, and its counterexamples are bench cases.
-- The self-checking testbench of 12 runs, which passes every run, with mutants and coverage in CI.
-- The flow from synthesis to the final database (`flow/`): scan chains, fan-out trees, clock trees with the macro clocks taken from the register tree, repair to revision B's hold and slew margins, global and detailed routing, a routed timing ECO of same-footprint swaps on extracted parasitics, and fill. `make gds`, `make abstract` and `make views` write the GDS, the LEF abstract with the reserved M7 tracks open, and one Liberty view a corner.
-- The project's own checks, each shown failing on a broken input, all pass on R16: the four-state reset check, the scan shift simulation (7 x 1,307 and 1 x 1,154 flops), and the layout checks for clock-tree slew, SLVT share, hold-cell area, utilization and the free M7 tracks.
+- RTL freeze, and the outline fixed as figures in the flow's settings; the floorplan stage still prints what a netlist would derive (specification, sections RTL freeze and Outline).
+- Every data port has a buffer at its pin, inserted before the timing-driven global placement and kept through repair; the floorplan check fails on a port without one within 10 um of its pin. R18's `electrical` check passes its port-buffer item.
+- The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), which the integration notes require, and the M8 straps repeat every 6.25 um. The analysis that chose them is in `runs/r17-ir-drop.rst`.
+- The misfit run drives every channel counter through bits 14 and 15 and three counters to saturation, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
+- The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,309 (25.9%). This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
+- The input paths' lost hold margin is explained and fixed at its cause: the port delays now count from the mean clock arrival on each stage's own parasitics (`runs/r17-hold-margin.rst`).
+- Revision B's constraints and sign-off configuration (`constraints/qeshm_ubd_b_*.sdc`, `signoff/qeshm_ubd_b.toml`), and `make b-margins`, which counts B's misses on A's layout.
+- The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
-- IR drop is 5.59% on VSS and 2.06% on VDD against 2%. The M7 straps every 0.96 um cut R13's 13.9%. VSS's worst point is a grant macro in the south-west corner, 49 um from the nearest VSS bump of the bump model, whose VSS bumps start 50 um in from the corner. VDD's worst point has not been analysed yet.
-- Four input ports (`cfg_m_tready`, `cfg_s_tvalid`, `cw_tdata[30]`, `cw_tuser[9]`) drive logic without a buffer. The flow buffers only the outputs at their pins; R13 passed because repair had put a buffer on every input. The fix, buffering the inputs in the repair stage, needs the flow to run again from placement.
+- Setup at SS: -17.9 ps on 73 endpoints, the grant resolver's drain registers (R18).
+- Routing: one metal-spacing marker next to grant macro `g_bank[9]` (R18).
+- Power and IR: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in and passes.
+- The own clock-slew check: grant macro `g_bank[5]`'s clock pin reaches 73.4 ps at TT against 60 ps, because a repair buffer drives it from beyond the macro's far edge (R18).
 
 Open, not listed:
-- Hold is met by 3.7 ps at FF on an input port path, so revision B's extra 5 ps of uncertainty would miss there by about 1.3 ps; every other endpoint has the 10 ps margin that the flow repairs to.
-- The routed ECO can only swap cells within their footprint. A round with new buffers and the incremental router took the whole design back through detailed routing (R16) and was stopped, so revision B's ECO is still to be made.
-- Two mutant survivors in the misfit counters' top bits show only after 16,384 misfits on one channel, and one in the G2 lookup changes no output.
-- Revision B is not started. Flat timing across a hierarchy does not apply while the design stays one flat level.
+- Revision B's ECO, views and sign-off, and release 1.0. The ECO needs `make eco-cells` to route clean: on R16 its 147 slew buffers left 375 router markers after two passes (17 min, 19.1 GB), and the 286 nets it routed left every other net's wiring unchanged (`runs/r17-routed-eco.rst`).
+- B's expected ECO on R18 (`make b-margins`): no hold endpoint misses B's 10 ps of uncertainty at SS or FF, and 324 pins at SS and 55 at FF are over 110 ps. A first round of B's stage on R18 (`make revision-b`) changed 310 cells against 3,526 and left 20 pins over 110 ps, but its route was cut to one pass, so B is not built.
+- No clean-checkout `make signoff` has been run since R16's flow changed.
+- Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout's Python module (through `PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts. `make model` also needs Debian's `rumur`.
+The project needs these installed tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, SBY with ABC (`make formal`), KLayout's Python module (through `PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts. `make model` also needs Debian's `rumur`.
 
 ## Running it
 
@@ -63,20 +77,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its guards and the floorplan check (`make ci-flow`), and `signoff run --early` on the placed database. Other targets:
+It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,coverage`, `make formal`, the flow through global placement with its guards and the floorplan check (`make ci-flow`), and `signoff run --early` on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, mutants and coverage |
+| `make formal` | the grant resolver's operation invariants with SBY, and a false claim that must fail |
 | `make place` | synthesis to detailed placement in `build/qeshm_ubd/` |
-| `make final` | clock trees, repair, global and detailed routing, the routed ECO and fill, to `build/qeshm_ubd/final.odb` |
+| `make final` | clock trees, repair, global and detailed routing, the routed ECO of Vt swaps and fill, to `build/qeshm_ubd/final.odb` |
+| `make eco-cells` | the routed ECO that adds and resizes cells, in `build/qeshm_ubd_eco/` (not yet part of `make final`) |
 | `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
 | `make signoff` | all of the above, the whole `signoff run`, and `make own-checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | the project's own checks and their bad cases; a miss must be listed by name in `signoff/pending` |
+| `make own-checks` | the project's own checks and their bad cases, the IR check among them; a miss must be listed by name in `signoff/pending` |
+| `make power-sources` | the feed points of the bump array on the final grid, into `signoff/qeshm_ubd.power.toml` |
+| `make b-margins` | revision B's hold and transition misses on A's final layout, one corner a session |
+| `make clock-gating-share` | the share of flops behind a clock gate, on the synthesized and final netlists |
 | `make model` | the Murphi models and the reference model's self-tests |
 
-Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow runs at 8 threads.
+Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow runs at 8 threads, and the routed ECO's sessions at 6.
 
 ## Repository
 
@@ -86,10 +105,11 @@ Each flow stage writes a checkpoint and reruns only when the content of its inpu
 | `models/` | simulation models of the four SRAM macros |
 | `tb/` | the testbench |
 | `model/` | reference model and Murphi models |
-| `constraints/` | SDC for the functional and shift modes, the flow and the timing views |
+| `formal/` | the grant resolver's invariants for SBY |
+| `constraints/` | SDC for the functional and shift modes of revisions A and B, the flow and the timing views |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one for each stage, and their make rules |
-| `scripts/` | the project's own checks, the floorplan check, the layout picture and the supply feed points |
-| `signoff/` | sign-off configuration, locked limits, feed points and the list of open items |
+| `scripts/` | the project's own checks, the floorplan check, the IR check, the layout picture and the supply feed points |
+| `signoff/` | sign-off configurations of A and B, locked limits, feed points and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | stimulus for the reference model and bad inputs for the project's own checks |
