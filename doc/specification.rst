@@ -1975,3 +1975,11 @@ extra repair counts toward A's own hold-cell and SLVT limits. B's ECO then
 has only what routing moved. The channels keep room for the hold
 buffers of both revisions. The flow reports B's count of added, resized and
 moved instances against the 5% allowance.
+
+In R18 that holds for hold but not for slew. ``make b-margins`` times A's
+final layout under B's constraints, one corner a session, and finds no hold
+endpoint below B's 10 ps of uncertainty at SS or FF. It finds 324 pins over
+110 ps at SS and 55 at FF, because the repair after the tree and at global
+route works on estimates that the extracted wires exceed (143.3 ps worst).
+The allowance is 3,526 cells, 5% of R18's 70,533 placed standard cells with
+fill and taps left out, and a first round of B's stage changed 310.
