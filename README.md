@@ -12,7 +12,7 @@ Revision A is **not signed off**, and revision B is not built. The RTL is frozen
 - The router left one metal-spacing marker, an M2 via 13 nm from a grant macro's obstruction.
 - One grant macro's clock pin reaches 73.4 ps of slew at TT against the 60 ps that the project's own check holds register clock pins to.
 - The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows). `make ir-check`, the project's own static IR analysis, stands in for the drop: 1.33% on VDD and 0.98% on VSS against 2%.
-- The routed ECO that adds cells (`make eco-cells`) keeps every untouched net's wiring but has not yet routed its own nets to zero violations, so neither the misses above nor revision B's ECO can use it yet.
+- The routed ECO that adds cells (`make eco-cells`) keeps every untouched net's wiring but has not yet routed its own nets to zero violations (29 left on R16's round), so neither the misses above nor revision B's ECO can use it yet.
 
 The figures below come from R18 (record `runs/r18-signoff.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `a181362`, whose checkout also ran the whole sign-off run; later commits change the routed ECO that adds cells (not part of `make final`), revision B's stage, the pending list (the own clock-slew miss, added after the run) and documents. No clean-checkout `make signoff` has been run yet. A CI trial on a clean clone of `a181362` with an empty HOME ran `.ci/run` in 14.1 min, exit 0.
 
@@ -62,7 +62,7 @@ Open, and listed in `signoff/pending`:
 - The own clock-slew check: grant macro `g_bank[5]`'s clock pin reaches 73.4 ps at TT against 60 ps, because a repair buffer drives it from beyond the macro's far edge (R18).
 
 Open, not listed:
-- Revision B's ECO, views and sign-off, and release 1.0. The ECO needs `make eco-cells` to route clean: on R16 its 147 slew buffers left 375 router markers after two passes (17 min, 19.1 GB), and the 286 nets it routed left every other net's wiring unchanged (`runs/r17-routed-eco.rst`).
+- Revision B's ECO, views and sign-off, and release 1.0. The ECO needs `make eco-cells` to route clean: on R16's round of 147 slew buffers (286 nets) it left every other net's wiring unchanged, and its router markers fell from 375 after two passes to 29 after five (4 threads, 18.3 GB) once the touched nets took their guides from the full global route and the clock nets kept their spacing (`runs/r17-routed-eco.rst`).
 - B's expected ECO on R18 (`make b-margins`): no hold endpoint misses B's 10 ps of uncertainty at SS or FF, and 324 pins at SS and 55 at FF are over 110 ps. A first round of B's stage on R18 (`make revision-b`) changed 310 cells against 3,526 and left 20 pins over 110 ps, but its route was cut to one pass, so B is not built.
 - No clean-checkout `make signoff` has been run since R16's flow changed.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
