@@ -130,6 +130,10 @@ Own checks
     PASS m7_tracks: 1,285 of 1,285 reserved tracks obstructed over the die, 0 block shapes on them, 72,008 routed nets
     PASS ir_check: VDD 1.3293 %, VSS 0.9751 % (limit 2.0 % of 0.7 V)
 
+The clock-slew miss was not yet listed when the run ended, so ``make
+own-checks`` failed. Run again with the row in ``signoff/pending``, it ends
+``own checks: PASS``, the clock-slew check failing as listed.
+
 The clock-slew miss is one pin: grant macro ``g_bank[5]``'s clock, on the
 macro's west edge, is driven by the repair buffer ``wire21293`` (BUFx16f),
 placed 9.6 um east of the macro's east edge, so the wire runs around the

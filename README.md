@@ -14,7 +14,7 @@ Revision A is **not signed off**, and revision B is not built. The RTL is frozen
 - The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows). `make ir-check`, the project's own static IR analysis, stands in for the drop: 1.33% on VDD and 0.98% on VSS against 2%.
 - The routed ECO that adds cells (`make eco-cells`) keeps every untouched net's wiring but has not yet routed its own nets to zero violations (29 left on R16's round), so neither the misses above nor revision B's ECO can use it yet.
 
-The figures below come from R18 (record `runs/r18-signoff.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `a181362`, whose checkout also ran the whole sign-off run; later commits change the routed ECO that adds cells (not part of `make final`), revision B's stage, the pending list (the own clock-slew miss, added after the run) and documents. No clean-checkout `make signoff` has been run yet. A CI trial on a clean clone of `a181362` with an empty HOME ran `.ci/run` in 14.1 min, exit 0.
+The figures below come from R18 (record `runs/r18-signoff.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `a181362`, whose checkout also ran the whole sign-off run; later commits change the routed ECO that adds cells (not part of `make final`), revision B's stage, the pending list (the own clock-slew miss, added after the run) and documents. No clean-checkout `make signoff` has been run yet. `make own-checks` on R18, run again with the clock-slew miss listed, ends PASS. A CI trial on a clean clone of `041bebf` with an empty HOME ran `.ci/run` in 13.3 min, exit 0; later commits change only documents.
 
 | target | limit | measured | from |
 |---|---|---|---|
