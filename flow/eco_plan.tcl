@@ -31,6 +31,124 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -repair_tns 100 -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
+# Swap the flops and clock leaves of the paths still short
+# The data cells are SLVT by now, so R18's worst path kept -17.9 ps after them. An SLVT launching flop
+# has a faster clock-to-output and an SLVT capturing flop a shorter setup time, and a slower leaf buffer
+# at the capture side lends the path time. Each swap is kept only where the paths' shortfall against
+# eco_setup_target_ps falls and hold through the flops concerned stays above eco_hold_floor_ps (or its
+# figure before the swap, if lower). The floor leaves revision B's 5 ps of added uncertainty and 7 ps for
+# the final extraction.
+set eco_setup_target_ps 2
+set eco_hold_floor_ps 12
+
+proc setup_shortfall {} {
+    global eco_setup_target_ps
+    set shortfall 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $eco_setup_target_ps] {
+        set shortfall [expr {$shortfall + [get_property $path slack] - $eco_setup_target_ps}]
+    }
+    return $shortfall
+}
+
+proc hold_slack_at {pins} {
+    set paths [find_timing_paths -path_delay min -through $pins -group_path_count 1]
+    if {![llength $paths]} { return 1e6 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc flop_pins {insts} {
+    set pins {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                if {[[$iterm getMTerm] getName] ni {CLK SE}} {
+                    lappend pins [get_pins [$iterm getName]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc try_swap {inst new_name insts} {
+    global eco_hold_floor_ps
+    set old_name [[$inst getMaster] getName]
+    set new_master [[ord::get_db] findMaster $new_name]
+    if {$new_master eq "NULL"} { return 0 }
+    set pins [flop_pins $insts]
+    set shortfall_before [setup_shortfall]
+    set hold_before [hold_slack_at $pins]
+    replace_cell [$inst getName] $new_name
+    set shortfall_after [setup_shortfall]
+    set hold_after [hold_slack_at $pins]
+    if {$shortfall_after > $shortfall_before && $hold_after >= min($hold_before, $eco_hold_floor_ps)} {
+        puts [format "eco: %s %s to %s, setup shortfall %.1f to %.1f ps, hold %.1f to %.1f ps" [$inst getName] \
+            $old_name $new_name $shortfall_before $shortfall_after $hold_before $hold_after]
+        return 1
+    }
+    replace_cell [$inst getName] $old_name
+    puts [format "eco: %s kept as %s, setup shortfall %.1f ps with %s, hold %.1f to %.1f ps" [$inst getName] \
+        $old_name $shortfall_after $new_name $hold_before $hold_after]
+    return 0
+}
+
+proc flop_clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc leaf_sinks {leaf} {
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    return $sinks
+}
+
+# Repeat on the paths left, since each pass moves the worst ones
+set block [ord::get_db_block]
+set kept 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set tried {}
+    set pairs {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $eco_setup_target_ps] {
+        lappend pairs [list [[sta::sta_to_db_inst [[get_property $path startpoint] instance]] getName] \
+            [[sta::sta_to_db_inst [[get_property $path endpoint] instance]] getName]]
+    }
+    set kept_before $kept
+    foreach pair $pairs {
+        lassign $pair launch_name capture_name
+        foreach name [list $launch_name $capture_name] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [dict exists $tried $name]} continue
+            dict set tried $name 1
+            if {![regexp {^(S?DF\w*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+            incr kept [try_swap $inst ${stem}SL [list $inst]]
+        }
+
+        # Slow the capturing leaf, and speed up the launching one
+        foreach {name from to} [list $capture_name L R $launch_name L SL] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+            set leaf [flop_clock_driver $inst]
+            if {$leaf eq "NULL" || [dict exists $tried [$leaf getName]]} continue
+            if {![regexp "^(BUF\\w*_ASAP7_75t_)$from\$" [[$leaf getMaster] getName] -> stem]} continue
+            dict set tried [$leaf getName] 1
+            incr kept [try_swap $leaf $stem$to [leaf_sinks $leaf]]
+        }
+    }
+    puts "eco: flop and clock leaf pass $pass kept [expr {$kept - $kept_before}] swaps"
+    if {$kept == $kept_before} break
+}
+puts "eco: $kept flop and clock leaf swaps kept"
+report_tns -digits 1
+report_wns -digits 1
+
 # Write the swaps, and stop on any change beyond a swap in place
 set faults 0
 set swaps {}
