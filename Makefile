@@ -18,6 +18,7 @@ THREADS := 8
 -include formal/formal.mk
 -include scripts/ir_check/ir_check.mk
 -include scripts/b_margins/b_margins.mk
+-include scripts/b_checks.mk
 
 .PHONY: help check-tools bench function early ci model signoff own-checks
 
@@ -31,7 +32,7 @@ help:
 	@echo "make formal    the grant resolver's operation invariants (SBY) and a false claim that must fail"
 	@echo "make place     the flow through placement"
 	@echo "make final     the flow through detailed routing and fill"
-	@echo "make signoff   the layout to GDS and views, the whole sign-off run and the project's own checks"
+	@echo "make signoff   revisions A and B to GDS and views, the whole sign-off run of each and the project's own checks"
 
 # check the installed tools
 check-tools:
@@ -55,9 +56,10 @@ ci: function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early
 
-# The whole sign-off: layout to GDS, views, the sign-off command in every mode, then the project's own checks.
-# The own checks run even when the command fails, and the target fails if either does. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from the run.
+# The whole sign-off: revision A's layout to GDS and views, the sign-off command in every mode and the project's
+# own checks, then revision B's ECO on A's final database, its views, sign-off and own checks. The checks run
+# even when an earlier one fails, and the target fails if any does. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from each run.
 SIGNOFF_ARGS ?=
 signoff: check-tools
 	$(MAKE) --no-print-directory final
@@ -65,6 +67,7 @@ signoff: check-tools
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b-signoff || status=1; \
 	exit $$status
 
 # The project's own checks, each with its bad case, on the parasitics of the last sign-off run; a miss must be

@@ -3,7 +3,10 @@ source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/extract.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 11_route
+read_views
+read_db $::env(ECO_FROM)
+read_constraints
+set_parasitics_layers
 set block [ord::get_db_block]
 
 # Apply the swaps that eco_plan.tcl chose, each to a cell of the same footprint

@@ -79,11 +79,18 @@ report_corner_slack 12_eco_repaired
 check_slvt_share
 report_step_time repair
 
-# Legalize the new and resized cells around every other cell, locked in place
+# Apply the round's own edits, which may move cells and release nets to route again
+set eco_moved_cells {}
+set eco_released_nets {}
+if {[info exists ::env(ECO_EDITS)]} {
+    source $::env(ECO_EDITS)
+}
+
+# Legalize the new, resized and moved cells around every other cell, locked in place
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" && $name ni $eco_moved_cells
         && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -135,6 +142,9 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+foreach name $eco_released_nets {
+    dict set touched $name 1
+}
 
 # Destroy the wires of those nets
 set destroyed 0
@@ -156,11 +166,11 @@ foreach net [$block getNets] {
 # The incremental router can also take up the wires of nets next to them, which it reroutes in its own
 # guides. Those nets are routed again with the touched ones, since they have lost their wiring.
 global_route -end_incremental
-set taken 0
+set taken_nets {}
 dict for {name flag} $wired_before {
     if {[[$block findNet $name] getWire] eq "NULL"} {
-        incr taken
         dict set touched $name 1
+        dict set taken_nets $name 1
         puts "eco: global route took up the wires of untouched net $name, which is routed again"
     }
 }
@@ -177,6 +187,12 @@ foreach name $resized {
 }
 foreach name $moved {
     puts $stream [list moved $name]
+}
+foreach name $eco_released_nets {
+    puts $stream [list released $name edits]
+}
+dict for {name flag} $taken_nets {
+    puts $stream [list released $name global_route]
 }
 foreach name [lsort [dict keys $touched]] {
     puts $stream [list rerouted $name]
@@ -200,11 +216,41 @@ puts "figure: 12_eco cells_removed $removed"
 puts [format "figure: 12_eco cells_changed_pct %.2f" $share]
 puts "figure: 12_eco nets_destroyed $destroyed"
 puts "figure: 12_eco nets_rerouted [dict size $touched]"
-puts "figure: 12_eco untouched_nets_taken_by_global_route $taken"
+puts "figure: 12_eco untouched_nets_taken_by_global_route [dict size $taken_nets]"
 report_step_time figures
 
-# Route the touched nets in sessions of their own, around the others held as special nets, and splice
-# their wiring into the placed database
-foreach script {eco_hold.tcl eco_route.tcl eco_cells_splice.tcl} {
-    exec openroad -exit -no_init $flow_dir/$script >@ stdout 2>@ stderr
+# Route the touched nets in sessions of their own, around the others held as special nets
+# A held net cannot move, so a marker between it and a touched net can outlast every pass: R18's revision
+# B round kept 43 such markers after six passes, 36 of them on changed cells. Each held net on a marker is
+# released with its old wiring and guides, and the round is routed again. Releasing every net that crosses
+# a changed cell instead (634 nets) left more markers, since each was routed again along its whole length.
+set eco_route_rounds 3
+set outlines {}
+foreach name [dict keys $changed_cells] {
+    set box [[$block findInst $name] getBBox]
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
 }
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    foreach script {eco_hold.tcl eco_route.tcl} {
+        exec openroad -exit -no_init $flow_dir/$script >@ stdout 2>@ stderr
+    }
+    set stream [open $out_dir/12_eco.blocking]
+    set blocking [split [string trim [read $stream]] \n]
+    close $stream
+    if {![llength $blocking] || $round == $eco_route_rounds} break
+    file rename -force $out_dir/12_eco.drc.rpt $out_dir/12_eco_round$round.drc.rpt
+
+    # Release the held nets on the markers, noting those whose M1 or M2 wiring crosses a changed cell
+    set near [nets_over_boxes $blocking $outlines]
+    set stream [open $out_dir/12_eco.changes a]
+    foreach name $blocking {
+        puts $stream [list released $name [expr {[dict exists $near $name] ? "changed_cell" : "marker"}]]
+        puts $stream [list rerouted $name]
+    }
+    close $stream
+    puts "eco: round $round left markers on [llength $blocking] held nets, [dict size $near] of them across changed\
+        cells, which are released for round [expr {$round + 1}]"
+}
+
+# Splice their wiring into the placed database
+exec openroad -exit -no_init $flow_dir/eco_cells_splice.tcl >@ stdout 2>@ stderr

@@ -279,6 +279,98 @@ proc hold_net {net decoder {filter ""}} {
     $net setSpecial
 }
 
+# Named nets with M1 or M2 wiring or a V1 or V2 via over one of the boxes, each given as {x1 y1 x2 y2
+# label}. Returns a dict of net name to the label of the first box hit.
+proc nets_over_boxes {names boxes} {
+    set block [ord::get_db_block]
+    set bin [$block getDbUnitsPerMicron]
+    array set bins {}
+    foreach outline $boxes {
+        lassign $outline x1 y1 x2 y2
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                lappend bins($i,$j) $outline
+            }
+        }
+    }
+
+    # Test each M1 and M2 segment, patch and via of the nets against the boxes
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net_name $names {
+        set wire [[$block findNet $net_name] getWire]
+        if {$wire eq "NULL"} continue
+        set patches [wire_patches $wire]
+        set shapes {}
+        set level 0
+        set width 0
+        set started 0
+        set x 0
+        set y 0
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch $op {
+                0 - 1 - 2 - 3 {
+                    set level [[$decoder getLayer] getRoutingLevel]
+                    set width [[$decoder getLayer] getWidth]
+                    set started [expr {$op == 1 || $op == 2}]
+                }
+                4 - 5 {
+                    lassign [$decoder getPoint] next_x next_y
+                    if {$started && $level <= 2} {
+                        set half [expr {$width / 2}]
+                        lappend shapes [list [expr {min($x, $next_x) - $half}] [expr {min($y, $next_y) - $half}] \
+                            [expr {max($x, $next_x) + $half}] [expr {max($y, $next_y) + $half}]]
+                    }
+                    set x $next_x
+                    set y $next_y
+                    set started 1
+                }
+                6 - 7 {
+                    set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                    if {[[$via getBottomLayer] getRoutingLevel] <= 2} {
+                        set via_box [$via getBBox]
+                        lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+                    }
+                    set level [[$decoder getLayer] getRoutingLevel]
+                    set width [[$decoder getLayer] getWidth]
+                }
+                8 {
+                    lassign [lindex $patches 0] patch_x1 patch_y1 patch_x2 patch_y2
+                    set patches [lrange $patches 1 end]
+                    if {$level <= 2} {
+                        lappend shapes [list [expr {$x + $patch_x1}] [expr {$y + $patch_y1}] \
+                            [expr {$x + $patch_x2}] [expr {$y + $patch_y2}]]
+                    }
+                }
+            }
+        }
+        foreach box $shapes {
+            lassign $box x1 y1 x2 y2
+            set hit ""
+            for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && $hit eq ""} {incr i} {
+                for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && $hit eq ""} {incr j} {
+                    if {![info exists bins($i,$j)]} continue
+                    foreach outline $bins($i,$j) {
+                        lassign $outline a b c d label
+                        if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} {
+                            set hit $label
+                            break
+                        }
+                    }
+                }
+            }
+            if {$hit ne ""} {
+                dict set found $net_name $hit
+                break
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $found
+}
+
 # Spacing that a non-default rule adds to a layer's own on M3 and above, zero without a rule
 proc rule_spacing_excess {layer rule} {
     if {$rule eq "NULL" || [$layer getRoutingLevel] < 3} {

@@ -63,7 +63,8 @@ proc box_marked {x1 y1 x2 y2} {
 # Hold the shapes of every other routed net near the touched ones as a special net, and drop the rest
 # The detailed router rips up and reroutes every regular net in its first pass, whether guided or not,
 # and special nets in an .odb session crash it, so the held design goes to the router as DEF. A net held
-# without shapes stays special, so the router neither routes nor sees it.
+# without shapes stays special, so the router neither routes nor sees it. A net released after an earlier
+# round goes to the router with its old wiring, which the router takes as a starting route.
 set decoder [odb::dbWireDecoder]
 set held 0
 set dropped 0

@@ -3,7 +3,10 @@ source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/extract.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 11_route
+read_views
+read_db $::env(ECO_FROM)
+read_constraints
+set_parasitics_layers
 set_repair_dont_use
 set block [ord::get_db_block]
 
@@ -19,10 +22,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup by swapping cells for faster ones of the same footprint only, so that no wire moves.
-# A round with new buffers took R16 back through a whole detailed route (1.8 million violations in the
-# first pass, 41 GB), because the router takes up every net that the incremental global route guides.
-# A swap marks its nets for the global router, which must be set up for it (else a crash in addDirtyNet).
+# Repair setup by swapping cells for faster ones of the same footprint only, so that no wire moves after
+# the routed ECO that added cells. A swap marks its nets for the global router, which must be set up for it (else a crash in addDirtyNet).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental

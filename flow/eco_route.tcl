@@ -2,10 +2,11 @@
 source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/eco_common.tcl
 
-# Passes of the router
-# Its first three passes reroute every regular net in every window, and only the later ones work on the
-# markers with rising costs, so a run cut after two passes left R16's round with 375 violations.
-set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 30}]
+# Passes of the router in each round
+# The seventh pass, on stubborn tiles, came after six passes had stalled at 63 markers on revision B's
+# round with 634 released nets, and it was stopped after 8 minutes at 38.7 GB, against 27.2 GB for the
+# first six passes. Markers that outlast six passes are left to the next round of eco_cells.tcl.
+set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 5}]
 
 read_views
 read_def $out_dir/12_eco_held.def
@@ -24,6 +25,7 @@ report_step_time detailed_route
 # Sort the router's markers by the nets they lie between
 # A marker between held nets alone would come from the held copy, since the routed database had none.
 set kinds {}
+set blocking {}
 set stream [open $out_dir/12_eco.drc.rpt]
 while {[gets $stream line] >= 0} {
     if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
@@ -40,6 +42,7 @@ while {[gets $stream line] >= 0} {
             lappend parts supply
         } elseif {[$net isSpecial]} {
             lappend parts held
+            dict set blocking $name 1
         } else {
             lappend parts touched
         }
@@ -50,6 +53,14 @@ close $stream
 dict for {kind count} $kinds {
     puts "eco: $count router markers between $kind"
 }
+
+# List the held nets on the markers, which eco_cells.tcl may release for another round
+set stream [open $out_dir/12_eco.blocking w]
+foreach name [dict keys $blocking] {
+    puts $stream $name
+}
+close $stream
+puts "eco: [dict size $blocking] held nets lie on router markers"
 
 # Write the new wiring for eco.tcl to splice into the routed database
 set names {}

@@ -67,24 +67,31 @@ route: global-route
 	@$(STAGE) route $(FLOW_OUT)/11_route.odb flow/route.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/global_route.sha256 -- \
 	  $(OPENROAD) flow/route.tcl
 
-eco: route
-	@$(STAGE) eco_plan $(FLOW_OUT)/12_eco.swaps flow/eco_plan.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
-	  $(STAMPS)/route.sha256 -- $(OPENROAD) flow/eco_plan.tcl
-	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(FLOW_OUT)/12_eco.swaps \
-	  $(STAMPS)/eco_plan.sha256 -- \
-	  $(OPENROAD) flow/eco.tcl
-
-# Routed ECO that adds and resizes cells, in a folder of its own from the routed database. It keeps every
-# untouched net's wiring, but its router left 29 violations on R16's round, so make final uses the
-# footprint swaps above.
+# Routed ECO that adds, resizes and moves cells, in a folder of its own from the routed database. It reroutes
+# the nets at the full route's markers, moves the drivers of slow macro clock pins and repairs slew, setup
+# and hold on the extracted wires, and keeps every other net's wiring.
 ECO_OUT ?= $(BUILD)/$(TOP)_eco
+ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
+	eco_cells_splice.tcl eco_cells_report.tcl eco_edits_a.tcl extract.tcl)
+ECO_ENV = ECO_EDITS=flow/eco_edits_a.tcl ECO_MARKER_REPORT=$(FLOW_OUT)/11_route.drc.rpt
+ECO_OPENROAD = env TOP=$(TOP) OUT_DIR=$(ECO_OUT) $(ECO_ENV) openroad -exit -no_init
 eco-cells: route
 	@mkdir -p $(ECO_OUT)
-	cp $(FLOW_OUT)/11_route.odb $(ECO_OUT)/11_route.odb
-	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells_plan.tcl > $(ECO_OUT)/eco_plan.log 2>&1
-	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells.tcl > $(ECO_OUT)/eco.log 2>&1
-	env TOP=$(TOP) OUT_DIR=$(ECO_OUT) openroad -exit -no_init flow/eco_cells_report.tcl > $(ECO_OUT)/eco_report.log 2>&1
-	@grep -hE "^(figure|eco|timing): " $(ECO_OUT)/eco.log $(ECO_OUT)/eco_report.log
+	@$(STAGE) eco_cells_start $(ECO_OUT)/11_route.odb $(STAMPS)/route.sha256 -- \
+	  cp $(FLOW_OUT)/11_route.odb $(ECO_OUT)/11_route.odb
+	@$(STAGE) eco_cells_plan $(ECO_OUT)/12_eco_before.spef $(ECO_SCRIPTS) $(LAYOUT_COMMON) $(SDC_FILES) \
+	  $(ECO_OUT)/stamps/eco_cells_start.sha256 -- $(ECO_OPENROAD) flow/eco_cells_plan.tcl
+	@$(STAGE) eco_cells $(ECO_OUT)/12_eco.odb $(ECO_SCRIPTS) $(FLOW_OUT)/11_route.drc.rpt \
+	  $(ECO_OUT)/stamps/eco_cells_plan.sha256 -- $(ECO_OPENROAD) flow/eco_cells.tcl
+	@$(STAGE) eco_cells_report $(ECO_OUT)/12_eco.spef $(ECO_OUT)/stamps/eco_cells.sha256 -- \
+	  $(ECO_OPENROAD) flow/eco_cells_report.tcl
+
+# Timing ECO of cell swaps in place on the result, which moves no wire
+eco: eco-cells
+	@$(STAGE) eco_plan $(FLOW_OUT)/12_eco.swaps flow/eco_plan.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
+	  $(ECO_OUT)/stamps/eco_cells_report.sha256 -- env ECO_FROM=$(ECO_OUT)/12_eco.odb $(OPENROAD) flow/eco_plan.tcl
+	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(FLOW_OUT)/12_eco.swaps \
+	  $(STAMPS)/eco_plan.sha256 -- env ECO_FROM=$(ECO_OUT)/12_eco.odb $(OPENROAD) flow/eco.tcl
 
 final: eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/eco.sha256 -- \

@@ -11,7 +11,7 @@ B_ECO_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_M
 B_ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
 	eco_cells_splice.tcl eco_cells_report.tcl)
 
-.PHONY: revision-b b-stage b-gds b-count b-count-bad
+.PHONY: revision-b b-stage b-gds b-count b-count-bad b-views b-signoff
 
 # Revision B from revision A's final database, which make builds first
 revision-b: final
@@ -61,3 +61,14 @@ b-count-bad: $(B_OUT)/final.odb
 	fi
 	@grep -h "FLW-0093" $(B_OUT)/b_count_bad.log
 	@echo "b-count-bad: the count failed as it must"
+
+# Revision B's GDS check, abstract and timing views, as for revision A
+b-views: b-stage
+	@$(MAKE) --no-print-directory gds abstract views FLOW_OUT=$(B_OUT)
+
+# Revision B's whole sign-off run and own checks
+b-signoff: b-views
+	status=0; \
+	signoff run signoff/$(TOP)_b.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_b || status=1; \
+	$(MAKE) --no-print-directory own-checks-b || status=1; \
+	exit $$status

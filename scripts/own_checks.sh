@@ -18,23 +18,37 @@ pending=${PENDING:-signoff/pending}
 log_dir=${CHECKS_LOG:-build/checks/logs}
 mkdir -p "$log_dir"
 
+# Another revision's run adds checks as name:target pairs, takes its targets from its own makefile under a
+# prefix, and looks for its misses under a prefixed name
+for extra in ${EXTRA_CHECKS:-}; do
+    checks+=("${extra%%:*} ${extra#*:}")
+done
+make_command=(make --no-print-directory)
+if [[ -n ${CHECK_MAKEFILE:-} ]]; then
+    make_command+=(-f "$CHECK_MAKEFILE")
+fi
+target_prefix=${CHECK_TARGET_PREFIX:-}
+key_prefix=${CHECK_KEY_PREFIX:-}
+
 # Run each check and its bad case
 failed=0
 for entry in "${checks[@]}"; do
-    read -r name target <<< "$entry"
+    read -r check target <<< "$entry"
+    name=$key_prefix$check
+    target=$target_prefix$target
     echo "own checks: $name"
-    if make --no-print-directory "$target" > "$log_dir/$name.log" 2>&1; then
+    if "${make_command[@]}" "$target" > "$log_dir/$check.log" 2>&1; then
         result=pass
     else
         result=fail
     fi
-    if make --no-print-directory "$target-bad" > "$log_dir/$name-bad.log" 2>&1; then
+    if "${make_command[@]}" "$target-bad" > "$log_dir/$check-bad.log" 2>&1; then
         bad=fails-as-it-must
     else
         bad=passed-a-broken-input
     fi
 
-    # A miss counts only when signoff/pending lists the check by its own name
+    # A miss counts only when signoff/pending lists the check by its own name, with the revision's prefix
     listed=no
     if grep -q "^$name[[:space:]]" "$pending" 2>/dev/null; then
         listed=yes
