@@ -235,5 +235,9 @@ on macro paths in the Liberty views are estimates. The GDS keeps the 20
 macros as empty cells, since the kit has no layout for them; drop in the
 memory layouts at the chip's stream-out. ``make gds``, ``make abstract`` and
 ``make views`` write the GDS, the LEF (``qeshm_ubd.lef``) and the three
-Liberty files (``qeshm_ubd_slow.lib`` and so on) into ``build/qeshm_ubd``. A and B share the LEF
-abstract's outline and pins. Their GDS, netlist, SPEF and Liberty differ.
+Liberty files (``qeshm_ubd_slow.lib`` and so on) into ``build/qeshm_ubd``,
+and ``make b-views`` writes B's into ``build/qeshm_ubd_b``. The netlist is
+``final.v`` in each folder, and the SPEF of each corner is written by the
+sign-off run into ``build/signoff/qeshm_ubd/parasitics`` (B:
+``build/signoff/qeshm_ubd_b/parasitics``). A and B share the LEF abstract's
+outline and pins. Their GDS, netlist, SPEF and Liberty differ.
