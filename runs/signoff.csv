@@ -1,15 +1,15 @@
 name,figure,value
 qeshm_ubd,bench_excess_stall_cycles,0
 qeshm_ubd,bench_first_word_latency_cycles,9
-qeshm_ubd,cell_area_um2,9999.27
+qeshm_ubd,cell_area_um2,10019.1
 qeshm_ubd,core_area_um2,59825.7
 qeshm_ubd,die_area_um2,60887
 qeshm_ubd,excepted_endpoints,4290
 qeshm_ubd,exceptions,11
-qeshm_ubd,hold_slack_ns,0.010324
+qeshm_ubd,hold_slack_ns,0.010698
 qeshm_ubd,max_delays_ns,0.8
 qeshm_ubd,period_ns,1
-qeshm_ubd,setup_slack_ns,-0.0179
+qeshm_ubd,setup_slack_ns,0.002132
 qeshm_ubd,synth_cells,48678
 qeshm_ubd,timed_endpoints,46779
-qeshm_ubd,wire_length_um,780741
+qeshm_ubd,wire_length_um,780002

@@ -2,68 +2,65 @@
 
 Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, which carries two instances of it, each serving 48 upstream channels. It takes the decoded LDPC codewords of its channels on a 256-bit AXI4-Stream, checks each codeword against its grant, joins the codewords of each burst into one byte stream without the 8-byte segment header, checks that header's HCS and sequence number, and sends the bursts to the MAC's reassembly on a second 256-bit AXI4-Stream. MAP loads, register writes and register reads arrive on a 64-bit AXI4-Stream pair in the scheduler's clock domain. The block is one flat level, `qeshm_ubd`, in ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout of run R18, cells and macros](runs/r18-final.png)
+![Routed layout of run R19, cells and macros](runs/r19-final.png)
 
 ## Status
 
-Revision A is **not signed off**, and revision B is not built. The RTL is frozen at `3cfe102` (the header checker's lane select later rewritten as a function, proved equal), and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R18 went from synthesis through routing, a routed ECO of Vt swaps, fill, GDS, the LEF abstract and timing views to a whole `signoff run` in both modes at SS, TT and FF, and `make own-checks`. It ended SIGNOFF OPEN: 24 checks pass, among them hold in every mode at every corner, electrical (every port now buffered), clocks, port skew, DRC and LVS, and every failure is listed in `signoff/pending`. What is left:
+Revision A is **not signed off**, and revision B is not signed off. The RTL is frozen at `3cfe102` (the header checker's lane select later rewritten as a function, proved equal), and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R19 took R18's detailed route unchanged (the flow through global routing was rebuilt from an empty build folder on a clean clone and gave the same figures at every stage it reached), ran the new routed ECO that adds, resizes and moves cells, then Vt swaps of flops and clock leaves, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL with 23 checks passing. Setup, hold, clocks, electrical, port skew, equivalence and gate-level simulation pass, and the own clock-slew check passes too. What is left:
 
-- Setup at SS misses by 17.9 ps on the paths from `u_core.candidate_valid` to the grant resolver's drain registers, whose clock leaf is 54 ps early. Fixing it needs new or resized cells on the routed database.
-- The router left one metal-spacing marker, an M2 via 13 nm from a grant macro's obstruction.
-- One grant macro's clock pin reaches 73.4 ps of slew at TT against the 60 ps that the project's own check holds register clock pins to.
-- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows). `make ir-check`, the project's own static IR analysis, stands in for the drop: 1.33% on VDD and 0.98% on VSS against 2%.
-- The routed ECO that adds cells (`make eco-cells`) keeps every untouched net's wiring but has not yet routed its own nets to zero violations (29 left on R16's round), so neither the misses above nor revision B's ECO can use it yet.
+- The routed ECO leaves its own marks. Its three routing rounds ended with 3 router markers, one of them a short that the sign-off LVS reads between two nets, and the sign-off DRC finds 29 M2 and 65 M3 corner-to-corner spacings beside the rerouted nets, which the ECO's router runs never reported (the sign-off router check counts 158 violations in all). R18's full route had none of these. The DRC and LVS rows were added to `signoff/pending` while the run was going, so the verdict is FAIL rather than OPEN.
+- The net at R18's one router marker, routed again alone, took the same kind of via beside grant macro `g_bank[9]`'s edge, 27 um further north.
+- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d. `make ir-check`, the project's own static IR analysis, stands in for the drop.
 
-The figures below come from R18 (record `runs/r18-signoff.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `a181362`, whose checkout also ran the whole sign-off run; later commits change the routed ECO that adds cells (not part of `make final`), revision B's stage, the pending list (the own clock-slew miss, added after the run) and documents. No clean-checkout `make signoff` has been run yet. `make own-checks` on R18, run again with the clock-slew miss listed, ends PASS. A CI trial on a clean clone of `041bebf` with an empty HOME ran `.ci/run` in 13.3 min, exit 0; later commits change only documents.
+The figures below come from R19 (record `runs/r19-closure.rst`, the routed ECO's rounds in `runs/r19-routed-eco.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `33d16ef`, whose checkout ran `make final`; the sign-off run read the pending list of `5f3b09c`. `make own-checks` on R19 ends PASS. No clean-checkout `make signoff` has been run on this flow. A CI trial on a clean clone of `5f3b09c` with an empty HOME ran `.ci/run` in 18.0 min, exit 0.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | setup slack -17.9 ps (73 of 22,996 endpoints); placed -18.0 ps | R18 sign-off, R18 |
-| clock, clk_sched at SS | 1.25 ns | met (placed +172.6 ps, extracted +133.1 ps) | R18 |
-| setup at TT and FF, shift mode | met | +128.5 ps (TT), +187.0 ps (FF); shift +163.6 ps at SS | R18 sign-off |
-| hold | met in both modes at every corner | +10.3 ps worst (FF, an input port path); +23.5 ps at SS | R18 sign-off |
-| revision B's hold (10 ps uncertainty) on A's layout | met | 0 endpoints miss at SS and at FF | R18, `make b-margins` |
+| clock, clk_core at SS | 1.0 ns | setup slack +2.1 ps (`u_core.candidate_valid` to the drain registers); -17.9 ps before the ECO | R19 sign-off |
+| clock, clk_sched at SS | 1.25 ns | met (+132.4 ps extracted) | R19 |
+| setup at TT and FF, shift mode | met | +123.0 ps (TT), +183.4 ps (FF); shift +163.9 ps at SS | R19 sign-off |
+| hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +17.1 ps at TT, +23.7 ps at SS | R19 sign-off |
+| revision B's hold (10 ps uncertainty) on A's layout | met | +5.7 ps at FF and +18.2 ps at SS on B's SDC, before B's round (flow's extraction) | R19, B's round |
 | throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R18 sign-off |
-| size | about 48,000 cells | 48,678 synthesized, 70,533 placed and routed | R18 sign-off |
-| outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R18 sign-off |
-| utilization | 48% | 47.22% | R18 sign-off |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 76.3 ps worst pin at SS; at TT, 73.4 ps at grant macro `g_bank[5]`'s clock pin, every flop within 60 ps | R18, own check |
-| port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R18 sign-off |
-| max transition | 150 ps data | 143.3 ps worst (SS); 324 pins over revision B's 110 ps at SS, 55 at FF | R18 sign-off, `make b-margins` |
-| port buffers | a buffer between each port and logic | every port | R18 sign-off |
-| IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.98% on VSS (6.83 mV); the command refuses the locked macro power | R18, `make ir-check` |
-| DRC, LVS, antennas | clean | clean; the kit has no antenna rules | R18 sign-off |
-| routing | no router violation | 1 metal-spacing marker (M2 via next to grant macro `g_bank[9]`) | R18 sign-off |
-| SLVT share | at most 35% of cells | 3.0% | R18, own check |
-| hold cells | at most 10% of cell area | 6.41% (8,799 hold cells) | R18, own check |
-| free M7 tracks | every third track unused | 1,285 of 1,285 free | R18, own check |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R19 sign-off |
+| size | about 48,000 cells | 48,678 synthesized, 70,691 placed and routed | R19 sign-off |
+| outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R19 sign-off |
+| utilization | 48% | 47.25% | R19, own check |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 58.0 ps worst pin at SS; 54.7 ps at TT, at a grant macro's clock pin (R18: 73.4 ps) | R19, own check |
+| port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R19 sign-off |
+| max transition | 150 ps data | 124.4 ps worst (SS), 114.9 ps at TT | R19 sign-off |
+| port buffers | a buffer between each port and logic | every port | R19 sign-off |
+| IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.97% on VSS (6.82 mV) at 90.4 mW; the command refuses the locked macro power | R19, `make ir-check` |
+| DRC, LVS, antennas | clean | 29 M2 and 65 M3 corner-to-corner spacings; 1 short in LVS; the kit has no antenna rules | R19 sign-off |
+| routing | no router violation | 158 in the sign-off router check (151 corner spacings beside rerouted nets); 3 left by the routed ECO's own router | R19 sign-off |
+| SLVT share | at most 35% of cells | 3.3% (2,309 of 70,691) | R19, own check |
+| hold cells | at most 10% of cell area | 6.40% (8,799 hold cells) | R19, own check |
+| free M7 tracks | every third track unused | 1,285 of 1,285 free | R19, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
-| power | | 90.3 mW at TT on the workload, macros at their Liberty power | R18 (the command's instance powers) |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not built | |
+| power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
+| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its round on R19 added 108 slew buffers (0.15% of 70,691, allowance 3,534) and its own router reached 0 markers in the second round | B's round on R19 |
 
 ## Closed and open
 
 Closed:
 - RTL freeze, and the outline fixed as figures in the flow's settings; the floorplan stage still prints what a netlist would derive (specification, sections RTL freeze and Outline).
-- Every data port has a buffer at its pin, inserted before the timing-driven global placement and kept through repair; the floorplan check fails on a port without one within 10 um of its pin. R18's `electrical` check passes its port-buffer item.
-- The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), which the integration notes require, and the M8 straps repeat every 6.25 um. The analysis that chose them is in `runs/r17-ir-drop.rst`.
-- The misfit run drives every channel counter through bits 14 and 15 and three counters to saturation, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
+- Setup at SS. The routed ECO's last step swaps the flops of each short path to SLVT and the capture clock leaves to RVT where hold allows, which took R18's -17.9 ps (73 endpoints) to a pass (`runs/r19-closure.rst`).
+- Every data port has a buffer at its pin, inserted before the timing-driven global placement and kept through repair; the floorplan check fails on a port without one within 10 um of its pin.
+- The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), which the integration notes require, and the M8 straps repeat every 6.25 um (`runs/r17-ir-drop.rst`).
+- The routed ECO that adds, resizes and moves cells (`make eco-cells`, now part of `make final`) keeps the wiring of every net that it does not touch or release, routes in rounds that release the held nets left on markers, and counts each released net with its reason (`runs/r19-routed-eco.rst`). On R19 it moved the drivers of the two slow macro clock pins to the pins' side and repaired data slew to revision B's 110 ps.
+- The misfit run drives every channel counter through bits 14 and 15, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
 - The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,309 (25.9%). This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
-- The input paths' lost hold margin is explained and fixed at its cause: the port delays now count from the mean clock arrival on each stage's own parasitics (`runs/r17-hold-margin.rst`).
-- Revision B's constraints and sign-off configuration (`constraints/qeshm_ubd_b_*.sdc`, `signoff/qeshm_ubd_b.toml`), and `make b-margins`, which counts B's misses on A's layout.
+- The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
+- Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
-- Setup at SS: -17.9 ps on 73 endpoints, the grant resolver's drain registers (R18).
-- Routing: one metal-spacing marker next to grant macro `g_bank[9]` (R18).
-- Power and IR: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in and passes.
-- The own clock-slew check: grant macro `g_bank[5]`'s clock pin reaches 73.4 ps at TT against 60 ps, because a repair buffer drives it from beyond the macro's far edge (R18).
+- Routing, DRC and LVS: the routed ECO's 3 router markers, its 94 corner-to-corner spacings and the one short that LVS reads (R19). The routed ECO must route clean before A can pass, and keeping routing off the track beside the macros' edges is the next fix to try for the marker beside `g_bank[9]`.
+- Power and IR: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in.
 
 Open, not listed:
-- Revision B's ECO, views and sign-off, and release 1.0. The ECO needs `make eco-cells` to route clean: on R16's round of 147 slew buffers (286 nets) it left every other net's wiring unchanged, and its router markers fell from 375 after two passes to 29 after five (4 threads, 18.3 GB) once the touched nets took their guides from the full global route and the clock nets kept their spacing (`runs/r17-routed-eco.rst`).
-- B's expected ECO on R18 (`make b-margins`): no hold endpoint misses B's 10 ps of uncertainty at SS or FF, and 324 pins at SS and 55 at FF are over 110 ps. A first round of B's stage on R18 (`make revision-b`) changed 310 cells against 3,526 and left 20 pins over 110 ps, but its route was cut to one pass, so B is not built.
+- Revision B's sign-off and release 1.0. B's round on R19 was still being filled and streamed when these figures were taken, so its count, views, sign-off and own checks have not run; its wiring will share A's corner-spacing problem, which its own router does not see either.
 - No clean-checkout `make signoff` has been run since R16's flow changed.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
@@ -85,17 +82,19 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make function` | bench, mutants and coverage |
 | `make formal` | the grant resolver's operation invariants with SBY, and a false claim that must fail |
 | `make place` | synthesis to detailed placement in `build/qeshm_ubd/` |
-| `make final` | clock trees, repair, global and detailed routing, the routed ECO of Vt swaps and fill, to `build/qeshm_ubd/final.odb` |
-| `make eco-cells` | the routed ECO that adds and resizes cells, in `build/qeshm_ubd_eco/` (not yet part of `make final`) |
+| `make final` | clock trees, repair, global and detailed routing, the routed ECO that adds cells, the Vt swaps and fill, to `build/qeshm_ubd/final.odb` |
+| `make eco-cells` | the routed ECO that adds, resizes and moves cells, in `build/qeshm_ubd_eco/` |
+| `make b-stage`, `make b-views` | revision B's ECO on A's final database, and its GDS, abstract and timing views, in `build/qeshm_ubd_b/` |
+| `make own-checks-b` | the project's own checks on revision B, with the frozen-layout check |
 | `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
-| `make signoff` | all of the above, the whole `signoff run`, and `make own-checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | revision A's layout, views, whole `signoff run` and `make own-checks`, then the same for revision B; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks and their bad cases, the IR check among them; a miss must be listed by name in `signoff/pending` |
 | `make power-sources` | the feed points of the bump array on the final grid, into `signoff/qeshm_ubd.power.toml` |
 | `make b-margins` | revision B's hold and transition misses on A's final layout, one corner a session |
 | `make clock-gating-share` | the share of flops behind a clock gate, on the synthesized and final netlists |
 | `make model` | the Murphi models and the reference model's self-tests |
 
-Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow runs at 8 threads, and the routed ECO's sessions at 6.
+Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow runs at 8 threads, and the routed ECO's sessions at 4.
 
 ## Repository
 
