@@ -225,3 +225,23 @@ pending list, ends ``own checks: PASS``: clock slew 58.0 ps at SS, SLVT 3.3%
 1,285 of 1,285 reserved M7 tracks free, IR drop 1.33% on VDD and 0.97% on
 VSS at 90.4 mW, and the scan shift and reset checks pass. Every bad case
 fails as it must.
+
+Revision B's round on R19
+-------------------------
+
+``make b-stage`` ran on R19's ``final.odb`` with B's functional SDC. The
+repair found 81 slew misses against 110 ps and no hold miss::
+
+    [INFO RSZ-0034] Found 81 slew violations.
+    [INFO RSZ-0038] Inserted 108 buffers in 81 nets.
+    figure: b cells_changed 108 of 3534 allowed (0.15% of revision A's cells)
+
+Its router went 565, 44, 52, 9, 9, 9 in the first round (22 min 33 s) and,
+with the 9 held nets on those markers released, 573, 49, 35, 1, 1, 0 in the
+second (17 min 12 s). No untouched net lost its wiring, and 8 released nets
+came back with new wiring. On a fresh extraction, setup at SS fell from
++2.1 to -5.3 ps and hold at FF on B's SDC stayed at +5.7 ps. B's stage has
+no swap step after its round, as A's has, so the setup loss stands. B's
+views, sign-off run and own checks were not run before this record was
+written, and the corner spacings that A's sign-off found are expected in B
+too, since its router is the same.

@@ -39,7 +39,7 @@ The figures below come from R19 (record `runs/r19-closure.rst`, the routed ECO's
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R19, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its round on R19 added 108 slew buffers (0.15% of 70,691, allowance 3,534) and its own router reached 0 markers in the second round | B's round on R19 |
+| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its round on R19 (`make b-stage`) added 108 slew buffers, 108 of 3,534 allowed (0.15%), its own router reached 0 markers in the second round, and setup fell to -5.3 ps at SS on the flow's extraction, since B's stage has no swap step yet; hold +5.7 ps at FF on B's SDC | B's round on R19 |
 
 ## Closed and open
 
@@ -60,7 +60,7 @@ Open, and listed in `signoff/pending`:
 - Power and IR: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in.
 
 Open, not listed:
-- Revision B's sign-off and release 1.0. B's round on R19 was still being filled and streamed when these figures were taken, so its count, views, sign-off and own checks have not run; its wiring will share A's corner-spacing problem, which its own router does not see either.
+- Revision B's sign-off and release 1.0. B's round on R19 was built to GDS and counted (108 cells changed), but its views, sign-off run and own checks were not run at this commit. Its setup slack of -5.3 ps at SS needs the same swap step as A, and its wiring will share A's corner-spacing problem, which its router does not see either.
 - No clean-checkout `make signoff` has been run since R16's flow changed.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
