@@ -12,7 +12,7 @@ Revision A is **not signed off**, and revision B is not signed off. The RTL is f
 - The net at R18's one router marker, routed again alone, took the same kind of via beside grant macro `g_bank[9]`'s edge, 27 um further north.
 - The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d. `make ir-check`, the project's own static IR analysis, stands in for the drop.
 
-The figures below come from R19 (record `runs/r19-closure.rst`, the routed ECO's rounds in `runs/r19-routed-eco.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `33d16ef`, whose checkout ran `make final`; the sign-off run read the pending list of `5f3b09c`. `make own-checks` on R19 ends PASS. No clean-checkout `make signoff` has been run on this flow. A CI trial on a clean clone of `5f3b09c` with an empty HOME ran `.ci/run` in 18.0 min, exit 0.
+The figures below come from R19 (record `runs/r19-closure.rst`, the routed ECO's rounds in `runs/r19-routed-eco.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `33d16ef`, whose checkout ran `make final`; the sign-off run read the pending list of `5f3b09c`. `make own-checks` on R19 ends PASS. No clean-checkout `make signoff` has been run on this flow. A CI trial on a clean clone of `d8c3072` with an empty HOME ran `.ci/run` in 16.4 min, exit 0; later commits change only the README and the run record.
 
 | target | limit | measured | from |
 |---|---|---|---|
