@@ -224,14 +224,16 @@ report_step_time figures
 # B round kept 43 such markers after six passes, 36 of them on changed cells. Each held net on a marker is
 # released with its old wiring and guides, and the round is routed again. Releasing every net that crosses
 # a changed cell instead (634 nets) left more markers, since each was routed again along its whole length.
-set eco_route_rounds 3
+# After each round, eco_check.tcl checks the spliced wiring with every net regular, and the held nets on its
+# markers are released as well, since the routing session cannot see corner spacing to a held net.
+set eco_route_rounds 4
 set outlines {}
 foreach name [dict keys $changed_cells] {
     set box [[$block findInst $name] getBBox]
     lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
 }
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
-    foreach script {eco_hold.tcl eco_route.tcl} {
+    foreach script {eco_hold.tcl eco_route.tcl eco_check.tcl} {
         exec openroad -exit -no_init $flow_dir/$script >@ stdout 2>@ stderr
     }
     set stream [open $out_dir/12_eco.blocking]

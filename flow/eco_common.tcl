@@ -1,7 +1,7 @@
 # Qeshm-UBD routed ECO procedures
 
 # Threads for every ECO session
-set eco_thread_count 4
+set eco_thread_count 8
 set_thread_count $eco_thread_count
 set eco_step_start [clock seconds]
 
@@ -204,6 +204,55 @@ proc read_net_routes {file_name} {
     close $stream
     odb::delete_dbWireEncoder $encoder
     return $count
+}
+
+# Write a copy of the kit's technology LEF for the ECO's routing sessions and return its path
+# The detailed router does not check corner spacing against a special net's shapes, so R19's routed ECO
+# left 151 corner-to-corner spacings between rerouted and held nets. In this copy the spacing tables of
+# M2 to M5 ask for the corner spacing (20 nm on M2 and M3, 40 nm on M4 and M5) wherever two shapes run
+# beside each other for less than 1 nm, which the router checks against every shape, held ones too. The
+# routed result is only ever checked against the kit's own file.
+proc write_eco_route_tech {file_name} {
+    global tech_lef
+    set stream [open $tech_lef]
+    set text [read $stream]
+    close $stream
+    set layer ""
+    set lines {}
+    set replaced 0
+    foreach line [split $text \n] {
+        regexp {^LAYER (\S+)} $line -> layer
+        if {$layer in {M2 M3} && [regexp {^\s*SPACING 0\.018 ;} $line]} {
+            lappend lines " SPACINGTABLE" " PARALLELRUNLENGTH 0.0 0.001" " WIDTH 0.0 0.020 0.018 ;"
+            incr replaced
+            continue
+        }
+        if {$layer in {M4 M5}} {
+            if {[regexp {^\s*PARALLELRUNLENGTH 0\.0\s*$} $line]} {
+                lappend lines " PARALLELRUNLENGTH 0.0 0.001"
+                incr replaced
+                continue
+            }
+            if {[regexp {^\s*WIDTH 0\.0 0\.024\s*$} $line]} {
+                lappend lines " WIDTH 0.0 0.040 0.024"
+                incr replaced
+                continue
+            }
+            if {[regexp {^\s*WIDTH 0\.025 0\.072 ;} $line]} {
+                lappend lines " WIDTH 0.025 0.072 0.072 ;"
+                incr replaced
+                continue
+            }
+        }
+        lappend lines $line
+    }
+    if {$replaced != 8} {
+        utl::error FLW 94 "eco: the technology LEF's spacing rules of M2 to M5 were not found as expected"
+    }
+    set stream [open $file_name w]
+    puts -nonewline $stream [join $lines \n]
+    close $stream
+    return $file_name
 }
 
 # Turn a routed net into a special net with the same shapes, so that the detailed router keeps them as

@@ -88,6 +88,17 @@ puts "eco: $held routed nets held as special nets, $dropped out of reach, [dict 
 puts [format "eco: %.1f%% of the gcells lie within %.1f um of a touched net's guide" \
     [expr {100.0 * $sums([expr {$columns - 1}],[expr {$rows - 1}]) / ($columns * $rows)}] $eco_hold_margin_um]
 
+# Block one M2 track beside each macro's west and east edges
+# R18's full route put a via 13 nm from grant macro g_bank[9]'s obstruction, and R19's routed ECO took
+# the same track again 27 um further north. Nothing needs M2 there, since the macros' pins are on M4.
+set m2 [[ord::get_db_tech] findLayer M2]
+set strip [$m2 getPitch]
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+}
+
 # Write the touched nets' guides from the full global route, which saw every net
 write_guides $out_dir/12_eco.guides
 write_def $out_dir/12_eco_held.def

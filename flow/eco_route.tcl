@@ -8,6 +8,8 @@ source [file dirname [info script]]/eco_common.tcl
 # first six passes. Markers that outlast six passes are left to the next round of eco_cells.tcl.
 set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 5}]
 
+# Read the views with the routing copy of the technology LEF
+set tech_lef [write_eco_route_tech $out_dir/12_eco_route_tech.lef]
 read_views
 read_def $out_dir/12_eco_held.def
 set block [ord::get_db_block]

@@ -72,7 +72,7 @@ route: global-route
 # and hold on the extracted wires, and keeps every other net's wiring.
 ECO_OUT ?= $(BUILD)/$(TOP)_eco
 ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
-	eco_cells_splice.tcl eco_cells_report.tcl eco_edits_a.tcl extract.tcl)
+	eco_check.tcl eco_cells_splice.tcl eco_cells_report.tcl eco_edits_a.tcl extract.tcl)
 ECO_ENV = ECO_EDITS=flow/eco_edits_a.tcl ECO_MARKER_REPORT=$(FLOW_OUT)/11_route.drc.rpt
 ECO_OPENROAD = env TOP=$(TOP) OUT_DIR=$(ECO_OUT) $(ECO_ENV) openroad -exit -no_init
 eco-cells: route

@@ -7,9 +7,9 @@ B_OPENROAD = env TOP=$(TOP) OUT_DIR=$(B_OUT) openroad -exit -no_init
 # Hold is repaired to 5 ps over the functional SDC's 10 ps, and to 10 ps over the flow SDC's 5 ps for the
 # shift paths, which the functional SDC leaves untimed. Slew is repaired to 5% under the SDC's 110 ps, since
 # the new nets are timed on placement estimates until the final extraction.
-B_ECO_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_MARGIN=10
+B_ECO_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_MARGIN=10 ECO_EDITS=flow/eco_edits_b.tcl
 B_ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
-	eco_cells_splice.tcl eco_cells_report.tcl)
+	eco_check.tcl eco_cells_splice.tcl eco_cells_report.tcl eco_edits_b.tcl)
 
 .PHONY: revision-b b-stage b-gds b-count b-count-bad b-views b-signoff
 
