@@ -45,6 +45,21 @@ foreach inst [$block getInsts] {
 }
 expect_stop "unconnected supply pin" {check_supplies}
 
+# A technology LEF whose M2 and M3 spacing the routed ECO's copy cannot find
+source flow/eco_common.tcl
+set kit_tech $tech_lef
+set handle [open $kit_tech]
+set text [read $handle]
+close $handle
+set tech_lef [file join $out_dir guard_tech.lef]
+set handle [open $tech_lef w]
+puts -nonewline $handle [regsub -all -line {^ SPACING 0\.018 ;} $text { SPACING 0.019 ;}]
+close $handle
+expect_stop "ECO routing LEF from changed rules" [list write_eco_route_tech [file join $out_dir guard_route_tech.lef]]
+set tech_lef $kit_tech
+write_eco_route_tech [file join $out_dir guard_route_tech.lef]
+puts "flow_guards: the ECO routing LEF is written from the kit's own file"
+
 if {$failures} {
     exit 1
 }
