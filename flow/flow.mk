@@ -85,13 +85,16 @@ eco-cells: route
 	  $(ECO_OUT)/stamps/eco_cells_plan.sha256 -- $(ECO_OPENROAD) flow/eco_cells.tcl
 	@$(STAGE) eco_cells_report $(ECO_OUT)/12_eco.spef $(ECO_OUT)/stamps/eco_cells.sha256 -- \
 	  $(ECO_OPENROAD) flow/eco_cells_report.tcl
+	@$(STAGE) eco_fix $(ECO_OUT)/12_eco_fixed.odb flow/eco_fix.tcl $(ECO_OUT)/stamps/eco_cells.sha256 -- \
+	  $(ECO_OPENROAD) flow/eco_fix.tcl
 
 # Timing ECO of cell swaps in place on the result, which moves no wire
 eco: eco-cells
 	@$(STAGE) eco_plan $(FLOW_OUT)/12_eco.swaps flow/eco_plan.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) \
-	  $(ECO_OUT)/stamps/eco_cells_report.sha256 -- env ECO_FROM=$(ECO_OUT)/12_eco.odb $(OPENROAD) flow/eco_plan.tcl
+	  $(ECO_OUT)/stamps/eco_cells_report.sha256 $(ECO_OUT)/stamps/eco_fix.sha256 -- \
+	  env ECO_FROM=$(ECO_OUT)/12_eco_fixed.odb $(OPENROAD) flow/eco_plan.tcl
 	@$(STAGE) eco $(FLOW_OUT)/12_eco.odb flow/eco.tcl flow/extract.tcl $(LAYOUT_COMMON) $(FLOW_OUT)/12_eco.swaps \
-	  $(STAMPS)/eco_plan.sha256 -- env ECO_FROM=$(ECO_OUT)/12_eco.odb $(OPENROAD) flow/eco.tcl
+	  $(STAMPS)/eco_plan.sha256 -- env ECO_FROM=$(ECO_OUT)/12_eco_fixed.odb $(OPENROAD) flow/eco.tcl
 
 final: eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb flow/final.tcl flow/extract.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(STAMPS)/eco.sha256 -- \

@@ -9,7 +9,7 @@ B_OPENROAD = env TOP=$(TOP) OUT_DIR=$(B_OUT) openroad -exit -no_init
 # the new nets are timed on placement estimates until the final extraction.
 B_ECO_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_MARGIN=10 ECO_EDITS=flow/eco_edits_b.tcl
 B_ECO_SCRIPTS := $(addprefix flow/,eco_common.tcl eco_cells_plan.tcl eco_cells.tcl eco_hold.tcl eco_route.tcl \
-	eco_check.tcl eco_cells_splice.tcl eco_cells_report.tcl eco_edits_b.tcl)
+	eco_check.tcl eco_cells_splice.tcl eco_cells_report.tcl eco_edits_b.tcl eco_fix.tcl)
 
 .PHONY: revision-b b-stage b-gds b-count b-count-bad b-views b-signoff
 
@@ -34,8 +34,9 @@ $(B_OUT)/12_eco_before.spef: $(B_OUT)/11_route.odb $(B_SDC) flow/eco_common.tcl 
 # Repair, place and route the ECO, and time it on a fresh extraction
 $(B_OUT)/12_eco.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS)
 	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells.tcl > $(B_OUT)/eco.log 2>&1
+	env $(B_ECO_ENV) ECO_FIX_TO=$(B_OUT)/12_eco.odb $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
 	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_report.tcl > $(B_OUT)/eco_report.log 2>&1
-	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_report.log
+	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_fix.log $(B_OUT)/eco_report.log
 
 # Fill, and write the database, DEF and netlist as for revision A
 $(B_OUT)/final.odb: $(B_OUT)/12_eco.odb flow/final.tcl
