@@ -22,7 +22,7 @@ sdc = ["constraints/qeshm_ubd_b_shift.sdc"]
 start = "build/qeshm_ubd/final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# ECO allowance: 5% of revision A's 70,691 placed standard cells in R19, counted on build/qeshm_ubd/final.odb as every
+# ECO allowance: 5% of revision A's 70,691 placed standard cells in R20 (as in R19), counted on build/qeshm_ubd/final.odb as every
 # instance that is not a macro, FILLER*, TAPCELL* or DECAP*. Renew the count on A's final layout.
 [[goal]]
 figure = "eco_cells_changed"

@@ -2,17 +2,17 @@
 
 Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, which carries two instances of it, each serving 48 upstream channels. It takes the decoded LDPC codewords of its channels on a 256-bit AXI4-Stream, checks each codeword against its grant, joins the codewords of each burst into one byte stream without the 8-byte segment header, checks that header's HCS and sequence number, and sends the bursts to the MAC's reassembly on a second 256-bit AXI4-Stream. MAP loads, register writes and register reads arrive on a 64-bit AXI4-Stream pair in the scheduler's clock domain. The block is one flat level, `qeshm_ubd`, in ASAP7 at 1.0 GHz, with 20 SRAM macros.
 
-![Routed layout of run R19, cells and macros](runs/r19-final.png)
+![Routed layout of run R20, cells and macros](runs/r20-final.png)
 
 ## Status
 
-Revision A is **not signed off**, and revision B is not signed off. The RTL is frozen at `3cfe102` (the header checker's lane select later rewritten as a function, proved equal), and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R19 took R18's detailed route unchanged (the flow through global routing was rebuilt from an empty build folder on a clean clone and gave the same figures at every stage it reached), ran the new routed ECO that adds, resizes and moves cells, then Vt swaps of flops and clock leaves, fill, GDS, the LEF abstract and timing views, and a whole `signoff run` in both modes at SS, TT and FF. It ended SIGNOFF FAIL with 23 checks passing. Setup, hold, clocks, electrical, port skew, equivalence and gate-level simulation pass, and the own clock-slew check passes too. What is left:
+Revision A is **not signed off**: its sign-off run leaves only the power and IR checks open, which the command refuses to run for the locked macro power of 0 ('tool:' rows). Revision B is not signed off. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R20 took R18's detailed route unchanged and ran the routed ECO again with two fixes: the router of the ECO now keeps the corner spacing to the nets that it holds, and the ECO's result is checked on the whole database and repaired in rounds that route again only the nets on the check's markers (`runs/r20-corner-spacing.rst`). R19's 158 router violations, 94 DRC corner spacings and its LVS short are gone. What is left:
 
-- The routed ECO leaves its own marks. Its three routing rounds ended with 3 router markers, one of them a short that the sign-off LVS reads between two nets, and the sign-off DRC finds 29 M2 and 65 M3 corner-to-corner spacings beside the rerouted nets, which the ECO's router runs never reported (the sign-off router check counts 158 violations in all). R18's full route had none of these. The DRC and LVS rows were added to `signoff/pending` while the run was going, so the verdict is FAIL rather than OPEN.
-- The net at R18's one router marker, routed again alone, took the same kind of via beside grant macro `g_bank[9]`'s edge, 27 um further north.
-- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d. `make ir-check`, the project's own static IR analysis, stands in for the drop.
+- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d on R19's database. `make ir-check`, the project's own static IR analysis, stands in for the drop.
+- Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added), but its sign-off run and own checks were not run at this commit.
+- No clean-checkout `make signoff` has been run on this flow, so release 1.0 is not declared.
 
-The figures below come from R19 (record `runs/r19-closure.rst`, the routed ECO's rounds in `runs/r19-routed-eco.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `33d16ef`, whose checkout ran `make final`; the sign-off run read the pending list of `5f3b09c`. `make own-checks` on R19 ends PASS. No clean-checkout `make signoff` has been run on this flow. A CI trial on a clean clone of `d8c3072` with an empty HOME ran `.ci/run` in 16.4 min, exit 0; later commits change only the README and the run record.
+The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. A CI trial on a clean clone of `d8c3072` with an empty HOME ran `.ci/run` in 16.4 min, exit 0.
 
 | target | limit | measured | from |
 |---|---|---|---|
