@@ -176,3 +176,59 @@ repair rerouted 8 nets, 6 of them untouched by the round.
 After the repair, ``eco_plan.tcl`` swapped 165 data cells and 41 flops and
 clock leaves (setup at SS -19.2 to +2.0 ps on the flow's extraction), and
 ``final.tcl`` filled and wrote the database (hold +10.7 ps at FF).
+
+Sign-off
+--------
+
+``make gds abstract views`` and a whole ``signoff run --record`` on R20,
+with the pending list of ``5e75d1a`` (the routing, DRC and LVS rows
+dropped)::
+
+    PASS  lvs          7 of 7 items passed, 381 s
+    PASS  drc          3 of 3 items passed, 1059 s
+            note: the deck ran on 125 of the die's 625 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 2079 s
+    SIGNOFF OPEN qeshm_ubd (not signed off): 26 passed; open: power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off, R19 and R20
+   :header-rows: 1
+
+   * - figure
+     - R19
+     - R20
+   * - router check (rules, shorts)
+     - 158 violations, 1 short
+     - 0, 0
+   * - DRC on the drawn windows
+     - 29 M2.S.6, 65 M3.S.6
+     - 0
+   * - LVS shorts
+     - 1
+     - 0
+   * - setup at SS, TT, FF (ps)
+     - +2.1, +123.0, +183.4
+     - +2.0, +122.2, +182.9
+   * - hold at SS, TT, FF (ps)
+     - +23.7, +17.1, +10.7
+     - +22.5, +16.8, +10.7
+   * - worst data slew at SS (ps)
+     - 124.4
+     - 124.3
+   * - wire length (um)
+     - 780,002
+     - 780,015
+
+Power and IR stay open as 'tool:' rows: ``signoff run --only power,ir`` on
+R19's database was refused again by version 1.6d for the locked macro power
+of 0.
+
+What was not checked
+--------------------
+
+The DRC deck ran on the 125 windows that the run drew, as in R19. The
+routing copy of the technology LEF does not cover a 2 nm overlap between a
+wire end and a via enclosure on the next M3 track, which the full-database
+check and the repair rounds catch instead. Whether three repair rounds are
+always enough is open: each of R20's moved the last markers to a new place
+beside the one long net that it had rerouted.

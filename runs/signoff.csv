@@ -6,10 +6,10 @@ qeshm_ubd,core_area_um2,59825.7
 qeshm_ubd,die_area_um2,60887
 qeshm_ubd,excepted_endpoints,4290
 qeshm_ubd,exceptions,11
-qeshm_ubd,hold_slack_ns,0.010698
+qeshm_ubd,hold_slack_ns,0.010661
 qeshm_ubd,max_delays_ns,0.8
 qeshm_ubd,period_ns,1
-qeshm_ubd,setup_slack_ns,0.002132
+qeshm_ubd,setup_slack_ns,0.002041
 qeshm_ubd,synth_cells,48678
 qeshm_ubd,timed_endpoints,46779
-qeshm_ubd,wire_length_um,780002
+qeshm_ubd,wire_length_um,780015

@@ -12,34 +12,34 @@ Revision A is **not signed off**: its sign-off run leaves only the power and IR 
 - Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added), but its sign-off run and own checks were not run at this commit.
 - No clean-checkout `make signoff` has been run on this flow, so release 1.0 is not declared.
 
-The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. A CI trial on a clean clone of `d8c3072` with an empty HOME ran `.ci/run` in 16.4 min, exit 0.
+The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. A CI trial on a clean clone of `a8353aa` with an empty HOME ran `.ci/run` in 16.6 min and finished without error; later commits change only the README, the run records and `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | setup slack +2.1 ps (`u_core.candidate_valid` to the drain registers); -17.9 ps before the ECO | R19 sign-off |
-| clock, clk_sched at SS | 1.25 ns | met (+132.4 ps extracted) | R19 |
-| setup at TT and FF, shift mode | met | +123.0 ps (TT), +183.4 ps (FF); shift +163.9 ps at SS | R19 sign-off |
-| hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +17.1 ps at TT, +23.7 ps at SS | R19 sign-off |
-| revision B's hold (10 ps uncertainty) on A's layout | met | +5.7 ps at FF and +18.2 ps at SS on B's SDC, before B's round (flow's extraction) | R19, B's round |
+| clock, clk_core at SS | 1.0 ns | setup slack +2.0 ps (`u_core.candidate_valid` to the drain registers); -19.2 ps before the swaps | R20 sign-off |
+| clock, clk_sched at SS | 1.25 ns | met (+132.4 ps extracted) | R20 |
+| setup at TT and FF, shift mode | met | +122.2 ps (TT), +182.9 ps (FF); shift +163.9 ps at SS | R20 sign-off |
+| hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +16.8 ps at TT, +22.5 ps at SS | R20 sign-off |
+| revision B's hold (10 ps uncertainty) on A's layout | met | +5.7 ps at FF and +18.1 ps at SS on B's SDC, before B's round (flow's extraction) | R20, B's round |
 | throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R19 sign-off |
-| size | about 48,000 cells | 48,678 synthesized, 70,691 placed and routed | R19 sign-off |
-| outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R19 sign-off |
-| utilization | 48% | 47.25% | R19, own check |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 58.0 ps worst pin at SS; 54.7 ps at TT, at a grant macro's clock pin (R18: 73.4 ps) | R19, own check |
-| port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R19 sign-off |
-| max transition | 150 ps data | 124.4 ps worst (SS), 114.9 ps at TT | R19 sign-off |
-| port buffers | a buffer between each port and logic | every port | R19 sign-off |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R20 sign-off |
+| size | about 48,000 cells | 48,678 synthesized, 70,691 placed and routed | R20 sign-off |
+| outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R20 sign-off |
+| utilization | 48% | 47.25% | R20, own check |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 58.0 ps worst pin at SS; 54.7 ps at TT, at a grant macro's clock pin (R18: 73.4 ps) | R20, own check |
+| port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R20 sign-off |
+| max transition | 150 ps data | 124.3 ps worst (SS), 114.9 ps at TT | R20 sign-off |
+| port buffers | a buffer between each port and logic | every port | R20 sign-off |
 | IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.97% on VSS (6.82 mV) at 90.4 mW; the command refuses the locked macro power | R19, `make ir-check` |
-| DRC, LVS, antennas | clean | 29 M2 and 65 M3 corner-to-corner spacings; 1 short in LVS; the kit has no antenna rules | R19 sign-off |
-| routing | no router violation | 158 in the sign-off router check (151 corner spacings beside rerouted nets); 3 left by the routed ECO's own router | R19 sign-off |
-| SLVT share | at most 35% of cells | 3.3% (2,309 of 70,691) | R19, own check |
-| hold cells | at most 10% of cell area | 6.40% (8,799 hold cells) | R19, own check |
-| free M7 tracks | every third track unused | 1,285 of 1,285 free | R19, own check |
+| DRC, LVS, antennas | clean | DRC clean on the 125 of 625 windows that the run drew (R19 had 94 corner spacings there); LVS clean, no short or open; the kit has no antenna rules | R20 sign-off |
+| routing | no router violation | 0 in the sign-off router check (R19: 158); 0 in the routed ECO's own full-database check after its repair rounds | R20 sign-off |
+| SLVT share | at most 35% of cells | 3.3% (2,299 of 70,691) | R20, own check |
+| hold cells | at most 10% of cell area | 6.40% (8,799 hold cells) | R20, own check |
+| free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its round on R19 (`make b-stage`) added 108 slew buffers, 108 of 3,534 allowed (0.15%), its own router reached 0 markers in the second round, and setup fell to -5.3 ps at SS on the flow's extraction, since B's stage has no swap step yet; hold +5.7 ps at FF on B's SDC | B's round on R19 |
+| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its stage on R20 had not finished at this commit (R19's round: 108 of 3,534 cells, setup -5.3 ps and 18 scan-enable pins at 120.8 ps in a sign-off run after landing, which B's own edits now repair) | B's round on R19 |
 
 ## Closed and open
 
@@ -48,7 +48,8 @@ Closed:
 - Setup at SS. The routed ECO's last step swaps the flops of each short path to SLVT and the capture clock leaves to RVT where hold allows, which took R18's -17.9 ps (73 endpoints) to a pass (`runs/r19-closure.rst`).
 - Every data port has a buffer at its pin, inserted before the timing-driven global placement and kept through repair; the floorplan check fails on a port without one within 10 um of its pin.
 - The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), which the integration notes require, and the M8 straps repeat every 6.25 um (`runs/r17-ir-drop.rst`).
-- The routed ECO that adds, resizes and moves cells (`make eco-cells`, now part of `make final`) keeps the wiring of every net that it does not touch or release, routes in rounds that release the held nets left on markers, and counts each released net with its reason (`runs/r19-routed-eco.rst`). On R19 it moved the drivers of the two slow macro clock pins to the pins' side and repaired data slew to revision B's 110 ps.
+- The routed ECO that adds, resizes and moves cells (`make eco-cells`, part of `make final`) keeps the wiring of every net that it does not touch or release, routes in rounds that release the held nets left on markers, and counts each released net with its reason (`runs/r19-routed-eco.rst`). It moved the drivers of the two slow macro clock pins to the pins' side and repaired data slew to revision B's 110 ps.
+- Routing, DRC and LVS of the routed ECO. Its router now reads a copy of the technology LEF whose spacing tables ask for the corner spacing, which it does not check against held nets otherwise; each round is checked on the whole database on the kit's own rules, and repair rounds route again only the nets on that check's markers. R20's check went from 46 markers after the first round to 0, and the sign-off router check, DRC and LVS pass (`runs/r20-corner-spacing.rst`). M2 beside the macros' edges is blocked in the ECO's routing, which ends the via beside `g_bank[9]`.
 - The misfit run drives every channel counter through bits 14 and 15, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
 - The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,309 (25.9%). This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
 - The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
@@ -56,11 +57,10 @@ Closed:
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
-- Routing, DRC and LVS: the routed ECO's 3 router markers, its 94 corner-to-corner spacings and the one short that LVS reads (R19). The routed ECO must route clean before A can pass, and keeping routing off the track beside the macros' edges is the next fix to try for the marker beside `g_bank[9]`.
-- Power and IR: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in.
+- Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Revision B's sign-off and release 1.0. B's round on R19 was built to GDS and counted (108 cells changed), but its views, sign-off run and own checks were not run at this commit. Its setup slack of -5.3 ps at SS needs the same swap step as A, and its wiring will share A's corner-spacing problem, which its router does not see either.
+- Revision B's sign-off and release 1.0. B's stage on R20 (`make b-stage`) was running at this commit, with its own edits (`flow/eco_edits_b.tcl`: slew repaired on the flow SDC as well, so that the scan-enable nets are seen, and setup repaired with 8 ps), the routing copy, the full-database check and the repair rounds. Its views, sign-off run and own checks have not been run on it.
 - No clean-checkout `make signoff` has been run since R16's flow changed.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
@@ -83,7 +83,7 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make formal` | the grant resolver's operation invariants with SBY, and a false claim that must fail |
 | `make place` | synthesis to detailed placement in `build/qeshm_ubd/` |
 | `make final` | clock trees, repair, global and detailed routing, the routed ECO that adds cells, the Vt swaps and fill, to `build/qeshm_ubd/final.odb` |
-| `make eco-cells` | the routed ECO that adds, resizes and moves cells, in `build/qeshm_ubd_eco/` |
+| `make eco-cells` | the routed ECO that adds, resizes and moves cells, with its check and repair rounds, in `build/qeshm_ubd_eco/` |
 | `make b-stage`, `make b-views` | revision B's ECO on A's final database, and its GDS, abstract and timing views, in `build/qeshm_ubd_b/` |
 | `make own-checks-b` | the project's own checks on revision B, with the frozen-layout check |
 | `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
@@ -94,7 +94,7 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make clock-gating-share` | the share of flops behind a clock gate, on the synthesized and final netlists |
 | `make model` | the Murphi models and the reference model's self-tests |
 
-Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow runs at 8 threads, and the routed ECO's sessions at 4.
+Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow and the routed ECO's sessions run at 8 threads.
 
 ## Repository
 
