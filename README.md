@@ -12,7 +12,7 @@ Revision A is **not signed off**: its sign-off run leaves only the power and IR 
 - Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added), but its sign-off run and own checks were not run at this commit.
 - No clean-checkout `make signoff` has been run on this flow, so release 1.0 is not declared.
 
-The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. A CI trial on a clean clone of `a8353aa` with an empty HOME ran `.ci/run` in 16.6 min and finished without error; later commits change only the README, the run records and `signoff/pending`.
+The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. A CI trial on a clean clone of `a8353aa` with an empty HOME ran `.ci/run` in 16.6 min and finished without error; later commits change only the README, the run records and `signoff/pending`.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | port skew | registers on port paths within 50 ps of the mean | 38.0 ps at SS | R20 sign-off |
 | max transition | 150 ps data | 124.3 ps worst (SS), 114.9 ps at TT | R20 sign-off |
 | port buffers | a buffer between each port and logic | every port | R20 sign-off |
-| IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.97% on VSS (6.82 mV) at 90.4 mW; the command refuses the locked macro power | R19, `make ir-check` |
+| IR drop | 2% per rail | 1.33% on VDD (9.31 mV), 0.97% on VSS (6.82 mV) at 90.4 mW; the command refuses the locked macro power | R20, `make ir-check` |
 | DRC, LVS, antennas | clean | DRC clean on the 125 of 625 windows that the run drew (R19 had 94 corner spacings there); LVS clean, no short or open; the kit has no antenna rules | R20 sign-off |
 | routing | no router violation | 0 in the sign-off router check (R19: 158); 0 in the routed ECO's own full-database check after its repair rounds | R20 sign-off |
 | SLVT share | at most 35% of cells | 3.3% (2,299 of 70,691) | R20, own check |
