@@ -232,3 +232,32 @@ wire end and a via enclosure on the next M3 track, which the full-database
 check and the repair rounds catch instead. Whether three repair rounds are
 always enough is open: each of R20's moved the last markers to a new place
 beside the one long net that it had rerouted.
+
+Revision B's stage on R20
+-------------------------
+
+``make b-stage`` on R20's ``final.odb``, with B's own edits
+(``flow/eco_edits_b.tcl``): slew repaired on the flow SDC as well, at
+110 ps, so that the scan-enable nets are seen, then setup with 8 ps of
+margin and hold again.
+
+.. list-table:: Revision B's round
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, resized, moved (allowed)
+     - 110, 24, 0 (3,534), 0.19% of A's 70,691
+   * - slew repair on the flow SDC
+     - 107 buffers in 81 nets
+   * - setup repair
+     - 61 endpoints; 3 buffers, 26 resized; +1.1 to +8.8 ps at SS on
+       placement estimates
+   * - check markers after rounds 1, 2, 3
+     - 40, 1, 0 (router 27, 1, 0); repair rounds: none needed
+   * - setup at SS, hold at FF on B's SDC (flow's extraction)
+     - -3.8 ps, +5.9 ps
+
+The 12 ps lost between placement estimates and the extracted wires need a
+footprint swap step after routing, as A has. B's views, sign-off run and own
+checks were not run before this record was written.

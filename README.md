@@ -9,7 +9,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 Revision A is **not signed off**: its sign-off run leaves only the power and IR checks open, which the command refuses to run for the locked macro power of 0 ('tool:' rows). Revision B is not signed off. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R20 took R18's detailed route unchanged and ran the routed ECO again with two fixes: the router of the ECO now keeps the corner spacing to the nets that it holds, and the ECO's result is checked on the whole database and repaired in rounds that route again only the nets on the check's markers (`runs/r20-corner-spacing.rst`). R19's 158 router violations, 94 DRC corner spacings and its LVS short are gone. What is left:
 
 - The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d on R19's database. `make ir-check`, the project's own static IR analysis, stands in for the drop.
-- Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added), but its sign-off run and own checks were not run at this commit.
+- Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added, 134 of 3,534 cells changed), but setup is -3.8 ps at SS after its routing, and its sign-off run and own checks were not run at this commit.
 - No clean-checkout `make signoff` has been run on this flow, so release 1.0 is not declared.
 
 The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. A CI trial on a clean clone of `a8353aa` with an empty HOME ran `.ci/run` in 16.6 min and finished without error; later commits change only the README, the run records and `signoff/pending`.
@@ -39,7 +39,7 @@ The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its stage on R20 had not finished at this commit (R19's round: 108 of 3,534 cells, setup -5.3 ps and 18 scan-enable pins at 120.8 ps in a sign-off run after landing, which B's own edits now repair) | B's round on R19 |
+| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its stage on R20 (`make b-stage`) changed 134 of 3,534 allowed cells (110 added, 24 resized, 0.19%), its full-database check reached 0 markers in the third round, and setup is -3.8 ps at SS on the flow's extraction (+8.8 ps on placement estimates before routing); hold +5.9 ps at FF on B's SDC | B's stage on R20 |
 
 ## Closed and open
 
@@ -60,7 +60,7 @@ Open, and listed in `signoff/pending`:
 - Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Revision B's sign-off and release 1.0. B's stage on R20 (`make b-stage`) was running at this commit, with its own edits (`flow/eco_edits_b.tcl`: slew repaired on the flow SDC as well, so that the scan-enable nets are seen, and setup repaired with 8 ps), the routing copy, the full-database check and the repair rounds. Its views, sign-off run and own checks have not been run on it.
+- Revision B's sign-off and release 1.0. B's stage on R20 (`make b-stage`) ran with its own edits (`flow/eco_edits_b.tcl`: slew repaired on the flow SDC as well, so that the scan-enable nets are seen, and setup repaired with 8 ps), the routing copy, the full-database check and the repair rounds. Its setup slack of -3.8 ps at SS on the flow's extraction needs a footprint swap step after routing, as A has, with the clock leaves left alone since B's clock tree is frozen. Its views, sign-off run and own checks were not run at this commit.
 - No clean-checkout `make signoff` has been run since R16's flow changed.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
