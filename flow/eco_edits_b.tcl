@@ -5,7 +5,23 @@
 # at 18 scan-enable pins of R19's revision B round, against 110 ps.
 read_eco_constraints constraints/qeshm_ubd_flow.sdc
 set_max_transition 110 [current_design]
+
+# Release the fanout trees' dont_touch nets to the repair, and hold them again after it
+# The trees' leaves are dont_touch so that placement-time repair doesn't string them into chains, and
+# repair_design skips such nets. In R20's revision B, 18 scan-enable pins on one leaf net read 120.8 ps, of
+# which the wire made 60 ps, so a faster leaf buffer alone left 116 ps.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+    }
+}
+puts "eco: [llength $held_nets] dont_touch nets released to the slew repair"
 repair_design -slew_margin $eco_slew_margin_pct
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 read_eco_constraints $eco_sdc
 
 # Repair setup again with a margin, then hold

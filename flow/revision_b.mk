@@ -31,12 +31,25 @@ $(B_OUT)/12_eco_before.spef: $(B_OUT)/11_route.odb $(B_SDC) flow/eco_common.tcl 
 	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_plan.tcl > $(B_OUT)/eco_plan.log 2>&1
 	@grep -h "^timing: " $(B_OUT)/eco_plan.log
 
-# Repair, place and route the ECO, and time it on a fresh extraction
-$(B_OUT)/12_eco.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS)
+# Repair, place and route the ECO, time it on a fresh extraction, and run the repair rounds
+$(B_OUT)/12_eco_fixed.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS)
 	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells.tcl > $(B_OUT)/eco.log 2>&1
-	env $(B_ECO_ENV) ECO_FIX_TO=$(B_OUT)/12_eco.odb $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
 	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_report.tcl > $(B_OUT)/eco_report.log 2>&1
-	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_fix.log $(B_OUT)/eco_report.log
+	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_report.log $(B_OUT)/eco_fix.log
+
+# Choose cell swaps in place for the setup and slew still short on the routed wires
+B_SWAP_ENV = $(B_ECO_ENV) ECO_FROM=$(B_OUT)/12_eco_fixed.odb \
+	ECO_SWAP_HOLD_SDCS="constraints/qeshm_ubd_b_func.sdc constraints/qeshm_ubd_b_shift.sdc"
+$(B_OUT)/12_eco.swaps: $(B_OUT)/12_eco_fixed.odb flow/eco_swap_b.tcl flow/eco_common.tcl $(B_SDC) \
+	constraints/qeshm_ubd_b_shift.sdc
+	env $(B_SWAP_ENV) $(B_OPENROAD) flow/eco_swap_b.tcl > $(B_OUT)/eco_swap.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco_swap.log
+
+# Apply them to the routed database, which replaces the ECO round's own 12_eco.odb
+$(B_OUT)/12_eco.odb: $(B_OUT)/12_eco.swaps flow/eco.tcl
+	env ECO_FROM=$(B_OUT)/12_eco_fixed.odb $(B_OPENROAD) flow/eco.tcl > $(B_OUT)/eco_apply.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco_apply.log
 
 # Fill, and write the database, DEF and netlist as for revision A
 $(B_OUT)/final.odb: $(B_OUT)/12_eco.odb flow/final.tcl
@@ -65,7 +78,7 @@ b-count-bad: $(B_OUT)/final.odb
 
 # Revision B's GDS check, abstract and timing views, as for revision A
 b-views: b-stage
-	@$(MAKE) --no-print-directory gds abstract views FLOW_OUT=$(B_OUT)
+	@$(MAKE) --no-print-directory gds abstract views FLOW_OUT=$(B_OUT) B_FROM=$(B_FROM)
 
 # Revision B's whole sign-off run and own checks
 b-signoff: b-views
