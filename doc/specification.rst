@@ -1983,3 +1983,15 @@ endpoint below B's 10 ps of uncertainty at SS or FF. It finds 324 pins over
 route works on estimates that the extracted wires exceed (143.3 ps worst).
 The allowance is 3,526 cells, 5% of R18's 70,533 placed standard cells with
 fill and taps left out, and a first round of B's stage changed 310.
+
+B's stage starts from A's final database without its fill. Its own edits
+repair slew on the flow SDC at 110 ps, with the fanout trees' dont_touch nets
+released for that repair and held again after it, then setup with 8 ps of
+margin on placement estimates and hold with 5 ps over B's uncertainty. The
+changed nets are routed with every other net held, and each round is checked
+on the whole database, as in A's routed ECO. A last step swaps cells in place
+for what the routed wires still miss: data cells and the launching and
+capturing flops of paths short of setup go to SLVT, and so do the drivers of
+pins over 104.5 ps. Each swap is kept only where hold through the cell stays
+above 3 ps, and the worst hold of both of B's modes is checked after the
+swaps. Clock buffers are never swapped, because B's clock tree is frozen.
