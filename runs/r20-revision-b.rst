@@ -106,7 +106,24 @@ B2 (flow of ``c619558``)
      - 104.5 ps, none over
 
 The sign-off figures of B2 come from ``signoff run --only slack,electrical``
-(build/signoff/b2_timing). The whole sign-off run follows below.
+(build/signoff/b2_timing), and the whole run below gave the same.
+
+``make b-signoff SIGNOFF_ARGS=--record`` on B2::
+
+    PASS  frozen       6 of 6 items passed, 334 s
+    PASS  lvs          7 of 7 items passed, 502 s
+    PASS  electrical   13 of 13 items passed, 863 s
+    PASS  slack        42 of 42 items passed, 868 s
+    PASS  drc          3 of 3 items passed, 982 s
+    OPEN  power        0 of 1 items passed, 993 s
+    OPEN  ir           0 of 1 items passed, 993 s
+    PASS  routing      6 of 6 items passed, 2022 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN qeshm_ubd_b (not signed off): 27 passed; open: power, ir; not applicable: antenna, rebuilt, levels, faults, record
+
+Power and IR are the 'tool:' rows of ``signoff/pending``: the command refuses
+the locked macro power of 0. The goal ``eco_cells_changed`` reads 174 against
+3,534, and ``runs/signoff.csv`` now has B's row.
 
 Faults and gaps
 ---------------

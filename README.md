@@ -6,13 +6,14 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Revision A is **not signed off**: its sign-off run leaves only the power and IR checks open, which the command refuses to run for the locked macro power of 0 ('tool:' rows). Revision B is not signed off. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2. Run R20 took R18's detailed route unchanged and ran the routed ECO again with two fixes: the router of the ECO now keeps the corner spacing to the nets that it holds, and the ECO's result is checked on the whole database and repaired in rounds that route again only the nets on the check's markers (`runs/r20-corner-spacing.rst`). R19's 158 router violations, 94 DRC corner spacings and its LVS short are gone. What is left:
+Neither revision is signed off, and release 1.0 is not declared. Revision A's sign-off run (R20) leaves only the power and IR checks open, and revision B's (B2 on R20) ends SIGNOFF OPEN with 27 checks passed and the same two open. Both are 'tool:' rows: the command refuses the locked macro power of 0. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-- The command refuses the locked macro power of 0 for the power and IR checks ('tool:' rows), again in version 1.6d on R19's database. `make ir-check`, the project's own static IR analysis, stands in for the drop.
-- Revision B's stage is rebuilt on R20 (B's own slew repair on the flow SDC and setup repair with 8 ps were added, 134 of 3,534 cells changed), but setup is -3.8 ps at SS after its routing, and its sign-off run and own checks were not run at this commit.
-- No clean-checkout `make signoff` has been run on this flow, so release 1.0 is not declared.
+- Revision A, run R20: R18's detailed route, the routed ECO with the corner spacing seen and repair rounds, and the swap ECO (`runs/r20-corner-spacing.rst`).
+- Revision B, round B2 on R20: B's own edits now release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO takes the flops of the paths short of setup and the drivers of pins over 104.5 ps to SLVT of the same footprint (`runs/r20-revision-b.rst`). B2 changed 174 of the 3,534 cells allowed.
+- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20). `make ir-check` and B's own IR check stand in for the drop.
+- A clean checkout of `c619558` (build folder begun empty) is being rebuilt with `make signoff`. Its synthesis to detailed route gave the same figures as R18's (the router's violation counts match at every iteration), and its routed ECO of revision A was running at this commit. Release 1.0 waits for this run to finish both revisions.
 
-The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. A CI trial on a clean clone of `a8353aa` with an empty HOME ran `.ci/run` in 16.6 min and finished without error; later commits change only the README, the run records and `signoff/pending`.
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `c619558` with an empty HOME ran `.ci/run` in 15.5 min and finished without error.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -20,7 +21,6 @@ The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | clock, clk_sched at SS | 1.25 ns | met (+132.4 ps extracted) | R20 |
 | setup at TT and FF, shift mode | met | +122.2 ps (TT), +182.9 ps (FF); shift +163.9 ps at SS | R20 sign-off |
 | hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +16.8 ps at TT, +22.5 ps at SS | R20 sign-off |
-| revision B's hold (10 ps uncertainty) on A's layout | met | +5.7 ps at FF and +18.1 ps at SS on B's SDC, before B's round (flow's extraction) | R20, B's round |
 | throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
 | first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R20 sign-off |
@@ -39,7 +39,12 @@ The figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| revision B | hold uncertainty 10 ps, data slew 110 ps, at most 5% of cells changed | not signed off; its stage on R20 (`make b-stage`) changed 134 of 3,534 allowed cells (110 added, 24 resized, 0.19%), its full-database check reached 0 markers in the third round, and setup is -3.8 ps at SS on the flow's extraction (+8.8 ps on placement estimates before routing); hold +5.9 ps at FF on B's SDC | B's stage on R20 |
+| B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
+| B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
+| B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
+| B: cells changed | at most 5% of A's 70,691 placed standard cells (3,534) | 174 (111 added, 63 resized, 0 moved), 0.25% | B2, `make b-count` and the sign-off goal |
+| B: frozen logic, clock tree, pins, outline | unchanged | unchanged (frozen, 6 of 6 items); equivalent to the RTL and the synthesized netlist | B2 sign-off |
+| B: own checks | as A's | reset, scan shift, clock slew (58.0 ps at SS, 54.7 ps at TT), SLVT 3.4% (2,379), hold cells 6.39%, utilization 47.27% and M7 (1,285 of 1,285 free) pass, each with its bad case; the IR and frozen-layout checks were still running at this commit | B2, `make own-checks-b` |
 
 ## Closed and open
 
@@ -53,6 +58,7 @@ Closed:
 - The misfit run drives every channel counter through bits 14 and 15, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
 - The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,309 (25.9%). This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
 - The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
+- Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
 - Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
@@ -60,8 +66,9 @@ Open, and listed in `signoff/pending`:
 - Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Revision B's sign-off and release 1.0. B's stage on R20 (`make b-stage`) ran with its own edits (`flow/eco_edits_b.tcl`: slew repaired on the flow SDC as well, so that the scan-enable nets are seen, and setup repaired with 8 ps), the routing copy, the full-database check and the repair rounds. Its setup slack of -3.8 ps at SS on the flow's extraction needs a footprint swap step after routing, as A has, with the clock leaves left alone since B's clock tree is frozen. Its views, sign-off run and own checks were not run at this commit.
-- No clean-checkout `make signoff` has been run since R16's flow changed.
+- Release 1.0. The clean-checkout `make signoff` of `c619558` is under way (see Status), and the release is declared only once it gives both revisions' verdicts from one build.
+- The swap step's own guards (hold after the swaps, the footprint check, the slew report parser) have not been shown failing on a bad input.
+- In B2, the routed ECO's OpenROAD session aborted at its exit ("double free or corruption") after its last command and then hung; the rule's remaining commands were run by hand. The clean-checkout run will show whether it recurs.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
@@ -84,7 +91,7 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make place` | synthesis to detailed placement in `build/qeshm_ubd/` |
 | `make final` | clock trees, repair, global and detailed routing, the routed ECO that adds cells, the Vt swaps and fill, to `build/qeshm_ubd/final.odb` |
 | `make eco-cells` | the routed ECO that adds, resizes and moves cells, with its check and repair rounds, in `build/qeshm_ubd_eco/` |
-| `make b-stage`, `make b-views` | revision B's ECO on A's final database, and its GDS, abstract and timing views, in `build/qeshm_ubd_b/` |
+| `make b-stage`, `make b-views` | revision B's ECO on A's final database (its edits, the routed ECO with its check and repair rounds, and the swap step), and its GDS, abstract and timing views, in `build/qeshm_ubd_b/` |
 | `make own-checks-b` | the project's own checks on revision B, with the frozen-layout check |
 | `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
 | `make signoff` | revision A's layout, views, whole `signoff run` and `make own-checks`, then the same for revision B; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
