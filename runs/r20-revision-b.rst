@@ -125,6 +125,12 @@ Power and IR are the 'tool:' rows of ``signoff/pending``: the command refuses
 the locked macro power of 0. The goal ``eco_cells_changed`` reads 174 against
 3,534, and ``runs/signoff.csv`` now has B's row.
 
+``make own-checks-b`` then passed every check and failed every bad case:
+clock slew 58.0 ps at SS and 54.7 ps at TT, SLVT 3.4% (2,379 of 70,802),
+hold cells 6.39% of the cell area, utilization 47.27%, 1,285 of 1,285 M7
+tracks free, IR drop 1.33% on VDD and 0.97% on VSS, and all 20 macros and
+176,820 supply shapes as in A.
+
 Faults and gaps
 ---------------
 

@@ -44,7 +44,7 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
 | B: cells changed | at most 5% of A's 70,691 placed standard cells (3,534) | 174 (111 added, 63 resized, 0 moved), 0.25% | B2, `make b-count` and the sign-off goal |
 | B: frozen logic, clock tree, pins, outline | unchanged | unchanged (frozen, 6 of 6 items); equivalent to the RTL and the synthesized netlist | B2 sign-off |
-| B: own checks | as A's | reset, scan shift, clock slew (58.0 ps at SS, 54.7 ps at TT), SLVT 3.4% (2,379), hold cells 6.39%, utilization 47.27% and M7 (1,285 of 1,285 free) pass, each with its bad case; the IR and frozen-layout checks were still running at this commit | B2, `make own-checks-b` |
+| B: own checks | as A's | reset, scan shift, clock slew (58.0 ps at SS, 54.7 ps at TT), SLVT 3.4% (2,379), hold cells 6.39%, utilization 47.27%, M7 (1,285 of 1,285 free), IR drop (1.33% on VDD, 0.97% on VSS) and the frozen layout (20 macros and 176,820 supply shapes as in A) pass, each with its bad case: `make own-checks-b` PASS | B2, `make own-checks-b` |
 
 ## Closed and open
 
