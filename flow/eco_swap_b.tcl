@@ -1,6 +1,7 @@
 # Qeshm-UBD revision B: cell swaps in place on the routed ECO
 source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/eco_swaps.tcl
 
 set ::clock_tree_built 1
 read_views
@@ -34,10 +35,7 @@ read_eco_constraints $eco_sdc
 report_corner_slack 12_eco_swap_before
 
 # Note each instance's master and place
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [instance_places]
 
 # Swap data cells for faster ones of the same footprint on the paths short of setup
 # A swap marks its nets for the global router, which must be set up for it.
@@ -130,13 +128,7 @@ report_check_types -max_slew -violators -digits 2
 set slew_report [utl::teeStringEnd]
 set drivers {}
 set pins_over 0
-foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
-        if {[regexp {VIOLATED} $line]} {
-            utl::error FLW 90 "eco: unparsed slew report line: $line"
-        }
-        continue
-    }
+foreach pin_name [slew_violators $slew_report] {
     incr pins_over
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
     if {$iterm eq "NULL"} {
@@ -188,29 +180,7 @@ foreach sdc $hold_sdcs {
 }
 
 # Write the swaps, and stop on any change beyond a swap in place
-set faults 0
-set swaps {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr faults
-        continue
-    }
-    lassign [dict get $before $name] master x y
-    set new_master [$inst getMaster]
-    if {[list $x $y] ne [$inst getLocation]} {
-        incr faults
-    } elseif {$master ne [$new_master getName]} {
-        set old_master [[ord::get_db] findMaster $master]
-        if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
-            incr faults
-        }
-        lappend swaps [list $name $master [$new_master getName]]
-    }
-}
-if {$faults || [llength [$block getInsts]] != [dict size $before]} {
-    utl::error FLW 92 "eco: $faults cells added, moved or resized out of their footprint"
-}
+set swaps [swaps_in_place $before]
 set stream [open $out_dir/12_eco.swaps w]
 foreach swap $swaps {
     puts $stream $swap

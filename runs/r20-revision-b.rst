@@ -140,7 +140,9 @@ Faults and gaps
   and ``eco_cells_report.tcl`` and ``eco_fix.tcl`` were run by hand with the
   rule's commands and environment, after which make went on from the swap
   step. B1's run of the same script had exited normally.
-- The swap step's own guards (the hold check after the swaps, the footprint
-  check and the slew report parser) were not shown failing on a bad input.
+- The swap step's slew report parser and footprint check were moved into
+  ``flow/eco_swaps.tcl`` after B2, and ``make check-flow-guards`` shows each
+  stopping on a broken input (FLW-0090, FLW-0092). The hold check after the
+  swaps has not been shown failing on a bad input.
 - The hold floor of 3 ps is about all that B's shift SDC leaves: its worst
   hold on the flow's extraction was 3.1 ps before and after the swaps.

@@ -60,6 +60,23 @@ set tech_lef $kit_tech
 write_eco_route_tech [file join $out_dir guard_route_tech.lef]
 puts "flow_guards: the ECO routing LEF is written from the kit's own file"
 
+# A slew report with a violator line that does not parse
+source flow/eco_swaps.tcl
+set report "u_one/A    110.00  120.00  -10.00 (VIOLATED)\nu_two/A 110.00 (VIOLATED)"
+expect_stop "unparsed slew report line" [list slew_violators $report]
+
+# A standard cell moved after its place was noted
+set before [instance_places]
+puts "flow_guards: [llength [swaps_in_place $before]] swaps found on the unchanged database"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 216}] $y
+        break
+    }
+}
+expect_stop "cell moved in the swap step" [list swaps_in_place $before]
+
 if {$failures} {
     exit 1
 }

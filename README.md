@@ -67,7 +67,7 @@ Open, and listed in `signoff/pending`:
 
 Open, not listed:
 - Release 1.0. The clean-checkout `make signoff` of `c619558` is under way (see Status), and the release is declared only once it gives both revisions' verdicts from one build.
-- The swap step's own guards (hold after the swaps, the footprint check, the slew report parser) have not been shown failing on a bad input.
+- The swap step's hold check after the swaps has not been shown failing on a bad input. Its slew report parser and footprint check are flow guards shown failing in `make check-flow-guards`.
 - In B2, the routed ECO's OpenROAD session aborted at its exit ("double free or corruption") after its last command and then hung; the rule's remaining commands were run by hand. The clean-checkout run will show whether it recurs.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
