@@ -13,7 +13,7 @@ Neither revision is signed off, and release 1.0 is not declared. Revision A's si
 - The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20). `make ir-check` and B's own IR check stand in for the drop.
 - A clean checkout of `c619558` (build folder begun empty) is being rebuilt with `make signoff`. Its synthesis to detailed route gave the same figures as R18's (the router's violation counts match at every iteration), and its routed ECO of revision A was running at this commit. Release 1.0 waits for this run to finish both revisions.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `c619558` with an empty HOME ran `.ci/run` in 15.5 min and finished without error.
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `7f66811` with an empty HOME ran `.ci/run` in 16.7 min and finished without error (on `c619558`, 15.5 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
