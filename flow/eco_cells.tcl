@@ -234,7 +234,7 @@ foreach name [dict keys $changed_cells] {
 }
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
     foreach script {eco_hold.tcl eco_route.tcl eco_check.tcl} {
-        exec openroad -exit -no_init $flow_dir/$script >@ stdout 2>@ stderr
+        eco_session 0 openroad -exit -no_init $flow_dir/$script
     }
     set stream [open $out_dir/12_eco.blocking]
     set blocking [split [string trim [read $stream]] \n]
@@ -255,4 +255,4 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
 }
 
 # Splice their wiring into the placed database
-exec openroad -exit -no_init $flow_dir/eco_cells_splice.tcl >@ stdout 2>@ stderr
+eco_session 0 openroad -exit -no_init $flow_dir/eco_cells_splice.tcl

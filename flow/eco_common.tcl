@@ -16,6 +16,37 @@ proc read_eco_constraints {sdc} {
     read_constraints $sdc
 }
 
+# Run one of the ECO's sessions in an OpenROAD of its own; with capture 1, return what it printed
+# A session that dies by a signal, or is still running after ECO_SESSION_LIMIT seconds (45 minutes, about
+# three times the longest session seen, a detailed route of 933 s), is run once more. Every session reads its
+# files whole and writes its outputs anew, so a second run starts from the same files. In B2, the splice
+# session aborted in its exit handlers ("double free or corruption") after it had written its results, and
+# then hung in its abort handler; six runs of that session on the same files ended cleanly. A session that
+# ends with an error is not run again, and a second death stops the stage (FLW-0097).
+proc eco_session {capture args} {
+    set limit [expr {[info exists ::env(ECO_SESSION_LIMIT)] ? $::env(ECO_SESSION_LIMIT) : 2700}]
+    set command [list timeout -k 30 $limit {*}$args]
+    for {set try 1} {1} {incr try} {
+        if {$capture} {
+            set failed [catch {exec {*}$command 2>@ stderr} result options]
+        } else {
+            set failed [catch {exec {*}$command >@ stdout 2>@ stderr} result options]
+        }
+        if {!$failed} {
+            return $result
+        }
+        set code [dict get $options -errorcode]
+        set died [expr {[lindex $code 0] eq "CHILDKILLED" || ([lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] in {124 137})}]
+        if {!$died} {
+            return -options $options $result
+        }
+        if {$try >= 2} {
+            utl::error FLW 97 "eco: session [lindex $args end] died twice ($code)"
+        }
+        puts "eco: session [lindex $args end] died ($code) and is run once more"
+    }
+}
+
 # Write one line per routed net: its name, two checksums of its wire shapes and the shape count.
 # The shapes are sorted first, so that the same wiring written in another order reads the same. The
 # decoder's patch rectangle is out of reach from Tcl, so patch sizes come from the raw wire data.

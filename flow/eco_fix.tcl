@@ -54,7 +54,8 @@ close $stream
 # Run one of the ECO's own sessions on the fix folder
 proc fix_session {script {step ""}} {
     global flow_dir fix_dir
-    return [exec env OUT_DIR=$fix_dir ECO_FIX_DIR=$fix_dir ECO_FIX_STEP=$step openroad -exit -no_init $flow_dir/$script 2>@ stderr]
+    return [eco_session 1 env OUT_DIR=$fix_dir ECO_FIX_DIR=$fix_dir ECO_FIX_STEP=$step openroad -exit -no_init \
+        $flow_dir/$script]
 }
 
 # Check the database in the fix folder and return the nets on its markers

@@ -60,6 +60,33 @@ set tech_lef $kit_tech
 write_eco_route_tech [file join $out_dir guard_route_tech.lef]
 puts "flow_guards: the ECO routing LEF is written from the kit's own file"
 
+# ECO sessions that die by a signal, outlast their limit or end with an error
+set tries [file join $out_dir guard_session_tries]
+file delete -force $tries
+expect_stop "ECO session that aborts twice" {eco_session 0 sh -c "echo try >> $tries; kill -ABRT \$\$"}
+if {[llength [split [string trim [read [set handle [open $tries]]]] \n]] != 2} {
+    puts "flow_guards: FAIL the aborting session did not run exactly twice"
+    incr failures
+}
+close $handle
+file delete -force $tries
+expect_stop "ECO session that ends with an error" {eco_session 0 sh -c "echo try >> $tries; exit 3"}
+if {[llength [split [string trim [read [set handle [open $tries]]]] \n]] != 1} {
+    puts "flow_guards: FAIL the session that ended with an error was run again"
+    incr failures
+}
+close $handle
+set ::env(ECO_SESSION_LIMIT) 1
+expect_stop "ECO session past its limit" {eco_session 0 sleep 5}
+unset ::env(ECO_SESSION_LIMIT)
+file delete -force $tries
+set printed [eco_session 1 sh -c "if \[ -f $tries \]; then echo second; else touch $tries; kill -ABRT \$\$; fi"]
+if {$printed ne "second"} {
+    puts "flow_guards: FAIL a session that aborted once and then ended cleanly gave '$printed'"
+    incr failures
+}
+puts "flow_guards: an ECO session that aborted once was run again and ended cleanly"
+
 # A slew report with a violator line that does not parse
 source flow/eco_swaps.tcl
 set report "u_one/A    110.00  120.00  -10.00 (VIOLATED)\nu_two/A 110.00 (VIOLATED)"
