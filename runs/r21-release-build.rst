@@ -1,0 +1,122 @@
+R21: the release build from a clean checkout
+============================================
+
+R21 is the build for release 1.0: ``make signoff SIGNOFF_ARGS=--record`` in a
+clean checkout whose build folder began empty. ``make signoff`` rebuilds
+revision A from the RTL (synthesis, floorplan, scan, placement, clock trees,
+routing, the routed ECO, the swap ECO, fill, GDS, abstract and timing
+views), runs A's whole sign-off and ``make own-checks``, then revision B's
+stage on A's new ``final.odb``, B's views, B's whole sign-off and ``make
+own-checks-b``. Revision A's part ended; revision B's part did not, since
+OpenROAD aborted inside B's routed ECO (see Faults). Release 1.0 is not
+declared.
+
+How the run went
+----------------
+
+- The checkout was made at ``c619558`` with an empty build folder.
+  Synthesis to detailed route ran there, and the detailed router's
+  violation counts matched R18's at every iteration.
+- The first try at A's routed ECO was ended by the kernel's out-of-memory
+  killer while another sign-off run shared the machine, and the second was
+  stopped before it ended. Neither left a stage stamp.
+- The checkout was then brought to ``d93c459`` with ``git pull``. The
+  commits between change B's swap step (its report parser and footprint
+  check moved into procs; the swaps it writes are the same), the ECO
+  sessions' retry, and docs. A third try, begun at ``6b5b2a8``, was stopped
+  after three minutes to take up ``d93c459``.
+- At ``d93c459``, ``make signoff SIGNOFF_ARGS=--record`` kept synthesis to
+  detailed route by their content stamps and ran everything after them:
+  A's routed ECO from its start, the swap ECO, fill, GDS and views, A's
+  sign-off and own checks, and B's stage, which stopped in its routed ECO.
+
+Revision A
+----------
+
+A's ``final.def`` equals R20's apart from its header lines, and its swap
+list (``12_eco.swaps``) equals R20's. The routed ECO's rounds left 44, 17 and
+2 held nets on markers, as in R20. The flow's report on ``final.odb``::
+
+    timing: final clk_core worst setup slack 2.0 ps
+    timing: final clk_sched worst setup slack 132.4 ps
+    timing: final clk_core worst hold slack 10.7 ps
+    timing: final clk_sched worst hold slack 18.3 ps
+    figure: final cells 70691
+
+A's whole sign-off run, ``signoff run signoff/qeshm_ubd.toml --record``::
+
+    SIGNOFF OPEN qeshm_ubd (not signed off): 25 passed; open: power, ir;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+- Lock is not applicable in a checkout outside the project's working tree,
+  since no locked copy lies beside it. ``signoff lock`` in the working tree
+  at ``d93c459`` gives LOCK PASS (0 of 2 locked files missing or changed).
+- The 14 figures written to ``runs/signoff.csv`` equal R20's row for row
+  (setup +2.041 ps, hold +10.661 ps, 48,678 synthesized cells, 60,887 um2 of
+  die).
+- Power and IR stay open as 'tool:' rows: "power.macro_mw: fakeram_256x64
+  must be a macro of the layout, with a power above zero".
+
+``make own-checks``: PASS, each check with its bad case failing as it must.
+IR drop 1.33% on VDD (9.31 mV) and 0.97% on VSS (6.82 mV); clock slew 58.0
+ps at SS (a grant macro's clock pin) and 54.7 ps at TT; SLVT 3.3% (2,299 of
+70,691); hold cells 6.40% (8,799); utilization 47.25%; M7 1,285 of 1,285
+tracks free; reset and scan shift.
+
+Release bars
+------------
+
+``signoff run --release`` runs every check and allows nothing open (it
+refuses ``--only``: "a release runs every check"). It ran on R20's database
+for A, which is the same layout as R21's, and on B2's for B, in the working
+tree at ``d93c459``::
+
+    SIGNOFF FAIL qeshm_ubd (not signed off): 27 passed; failed: power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL qeshm_ubd_b (not signed off): 28 passed; failed: power, ir;
+    not applicable: antenna, rebuilt, levels, faults
+
+Every check passes at the release bars, lock and record included, except
+the two 'tool:' rows, which a release turns from open to failed. Neither
+revision can pass the release bars while the command refuses the locked
+macro power of 0.
+
+Revision B
+----------
+
+B's stage began on R21's ``final.odb`` and followed B2 round by round: its
+routed ECO's rounds left 30 held nets on markers (12 across changed cells),
+then 3, then 1 check marker, as B2's did. After the third round's check
+session had ended, the ECO's own OpenROAD session aborted::
+
+    figure: 12_eco check_markers 1
+    eco: 1 held nets lie on router or check markers
+    double free or corruption (fasttop)
+    Signal 6 received
+    Stack trace:
+    malloc_consolidate(): unaligned fastbin chunk detected
+
+and make stopped ``make signoff`` there (error 134). B's sign-off and own
+checks did not run in R21. B's stage was started again from its routed ECO
+with ``make b-views`` in the same checkout; it was still running when this
+record was written.
+
+Faults
+------
+
+- The abort is in the session that runs ``flow/eco_cells.tcl`` itself, not
+  in one of its child sessions, so the retry of ``d93c459`` (a child session
+  that dies by a signal or outlasts 45 minutes is run once more) does not
+  cover it. The line that the session prints next, after reading the check's
+  markers, did not appear, so the heap was found corrupt between the child's
+  end and that line; the corruption itself may come from any earlier step
+  of the session.
+- This is the second such abort in B's routed ECO, and both came after
+  ``c619558``: in B2 the same session aborted at its exit, after its last
+  command, and then hung in its abort handler. No run of A's routed ECO has
+  aborted. The step that B's edits gained in ``c619558`` (the trees'
+  dont_touch nets released to ``repair_design`` and held again) was tested
+  for stale net handles in a scratch session on R21's B database:
+  ``repair_design`` removed none of the 1,032 released nets (72,337 nets
+  before, 72,338 after), so the nets are held again through valid handles.
+  The cause is not found.

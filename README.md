@@ -6,14 +6,16 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared. Revision A's sign-off run (R20) leaves only the power and IR checks open, and revision B's (B2 on R20) ends SIGNOFF OPEN with 27 checks passed and the same two open. Both are 'tool:' rows: the command refuses the locked macro power of 0. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+Neither revision is signed off, and release 1.0 is not declared. Revision A's sign-off run leaves only the power and IR checks open, and revision B's (B2) ends SIGNOFF OPEN with 27 checks passed and the same two open. Both are 'tool:' rows: the command refuses the locked macro power of 0. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-- Revision A, run R20: R18's detailed route, the routed ECO with the corner spacing seen and repair rounds, and the swap ECO (`runs/r20-corner-spacing.rst`).
-- Revision B, round B2 on R20: B's own edits now release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO takes the flops of the paths short of setup and the drivers of pins over 104.5 ps to SLVT of the same footprint (`runs/r20-revision-b.rst`). B2 changed 174 of the 3,534 cells allowed.
-- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20). `make ir-check` and B's own IR check stand in for the drop.
-- A clean checkout of `c619558` (build folder begun empty) is being rebuilt with `make signoff`. Its synthesis to detailed route gave the same figures as R18's (the router's violation counts match at every iteration), and its routed ECO of revision A was running at this commit. Release 1.0 waits for this run to finish both revisions.
+- The release build R21, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `d93c459` whose build began empty, rebuilt revision A to the same layout as R20 (its `final.def` equals R20's apart from the header), and A's whole sign-off run ended SIGNOFF OPEN (25 passed; lock is not applicable outside the working tree, where `signoff lock` passes) with `make own-checks` PASS (`runs/r21-release-build.rst`).
+- R21's revision B stage followed B2 round by round until OpenROAD aborted inside B's routed ECO ("double free or corruption"), so B's part of the release build has not run to its end. The same session aborted at its exit in B2. The cause is not found; the abort is listed under Open.
+- `signoff run --release` on A's and B's layouts fails only on the two 'tool:' rows, which a release does not allow open: 27 of A's checks and 28 of B's pass at the release bars.
+- Revision A, run R20 (the same layout as R21): R18's detailed route, the routed ECO with the corner spacing seen and repair rounds, and the swap ECO (`runs/r20-corner-spacing.rst`).
+- Revision B, round B2 on R20: B's own edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO takes the flops of the paths short of setup and the drivers of pins over 104.5 ps to SLVT of the same footprint (`runs/r20-revision-b.rst`). B2 changed 174 of the 3,534 cells allowed.
+- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20 and in R21). `make ir-check` and B's own IR check stand in for the drop.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `7f66811` with an empty HOME ran `.ci/run` in 16.7 min and finished without error (on `c619558`, 15.5 min).
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. R21, from a clean checkout of `d93c459`, gave the same layout, the same 14 sign-off figures and the same own-check figures. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `d93c459` with an empty HOME ran `.ci/run` in 16.1 min and finished without error (on `7f66811`, 16.7 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -39,6 +41,7 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
+| release bars | nothing open at `signoff run --release` | A: 27 checks pass, power and ir fail (the 'tool:' rows); B: 28 pass, the same two fail | `signoff run --release` at `d93c459` on R20 (the same layout as R21) and on B2 |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
 | B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
@@ -66,9 +69,9 @@ Open, and listed in `signoff/pending`:
 - Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Release 1.0. The clean-checkout `make signoff` of `c619558` is under way (see Status), and the release is declared only once it gives both revisions' verdicts from one build.
+- Release 1.0. The release build R21 at `d93c459` finished revision A but not revision B (see the next item); the release is declared only once one build gives both revisions' verdicts.
+- OpenROAD aborts inside revision B's routed ECO: in R21 the session of `flow/eco_cells.tcl` itself aborted after its third round ("double free or corruption (fasttop)"), and in B2 the same session aborted at its exit and then hung. No run of A's routed ECO has aborted. The retry of the ECO's child sessions (`d93c459`) does not cover the session that runs them. A scratch session showed that B's slew repair removes none of the dont_touch nets that it releases and holds again; the cause is not found.
 - The swap step's hold check after the swaps has not been shown failing on a bad input. Its slew report parser and footprint check are flow guards shown failing in `make check-flow-guards`.
-- In B2, the routed ECO's OpenROAD session aborted at its exit ("double free or corruption") after its last command and then hung; the rule's remaining commands were run by hand. The clean-checkout run will show whether it recurs.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
