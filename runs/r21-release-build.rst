@@ -97,9 +97,15 @@ session had ended, the ECO's own OpenROAD session aborted::
     malloc_consolidate(): unaligned fastbin chunk detected
 
 and make stopped ``make signoff`` there (error 134). B's sign-off and own
-checks did not run in R21. B's stage was started again from its routed ECO
-with ``make b-views`` in the same checkout; it was still running when this
-record was written.
+checks did not run in R21.
+
+B's stage was started again from its routed ECO with ``make b-views`` in the
+same checkout at ``d93c459``. It ran to its end without an abort: the same
+rounds and repair rounds (check markers 0 at the end), the same 39 swaps as
+B2 (32 flops, 5 slew drivers, 2 data cells), 174 of the 3,534 allowed cells
+changed (111 added, 63 resized, 0 moved), and a ``final.def`` equal to B2's
+apart from its header lines, with B's GDS, abstract and timing views. B's
+whole sign-off run and ``make own-checks-b`` have not yet run on it.
 
 Faults
 ------

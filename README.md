@@ -9,7 +9,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 Neither revision is signed off, and release 1.0 is not declared. Revision A's sign-off run leaves only the power and IR checks open, and revision B's (B2) ends SIGNOFF OPEN with 27 checks passed and the same two open. Both are 'tool:' rows: the command refuses the locked macro power of 0. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
 - The release build R21, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `d93c459` whose build began empty, rebuilt revision A to the same layout as R20 (its `final.def` equals R20's apart from the header), and A's whole sign-off run ended SIGNOFF OPEN (25 passed; lock is not applicable outside the working tree, where `signoff lock` passes) with `make own-checks` PASS (`runs/r21-release-build.rst`).
-- R21's revision B stage followed B2 round by round until OpenROAD aborted inside B's routed ECO ("double free or corruption"), so B's part of the release build has not run to its end. The same session aborted at its exit in B2. The cause is not found; the abort is listed under Open.
+- R21's revision B stage followed B2 round by round until OpenROAD aborted inside B's routed ECO ("double free or corruption"), so B's part of the release build did not run to its end. The same session aborted at its exit in B2. The cause is not found; the abort is listed under Open. Started again with `make b-views` at `d93c459`, B's stage ran to its end and gave B2's layout (its `final.def` equals B2's apart from the header); B's sign-off run and own checks have not yet run on it.
 - `signoff run --release` on A's and B's layouts fails only on the two 'tool:' rows, which a release does not allow open: 27 of A's checks and 28 of B's pass at the release bars.
 - Revision A, run R20 (the same layout as R21): R18's detailed route, the routed ECO with the corner spacing seen and repair rounds, and the swap ECO (`runs/r20-corner-spacing.rst`).
 - Revision B, round B2 on R20: B's own edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO takes the flops of the paths short of setup and the drivers of pins over 104.5 ps to SLVT of the same footprint (`runs/r20-revision-b.rst`). B2 changed 174 of the 3,534 cells allowed.
@@ -69,7 +69,7 @@ Open, and listed in `signoff/pending`:
 - Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Release 1.0. The release build R21 at `d93c459` finished revision A but not revision B (see the next item); the release is declared only once one build gives both revisions' verdicts.
+- Release 1.0. The release build R21 at `d93c459` finished revision A; B's stage ended only when started again after an abort (see the next item), and B's sign-off run and own checks in that build have not run. The release is declared only once one build gives both revisions' verdicts.
 - OpenROAD aborts inside revision B's routed ECO: in R21 the session of `flow/eco_cells.tcl` itself aborted after its third round ("double free or corruption (fasttop)"), and in B2 the same session aborted at its exit and then hung. No run of A's routed ECO has aborted. The retry of the ECO's child sessions (`d93c459`) does not cover the session that runs them. A scratch session showed that B's slew repair removes none of the dont_touch nets that it releases and holds again; the cause is not found.
 - The swap step's hold check after the swaps has not been shown failing on a bad input. Its slew report parser and footprint check are flow guards shown failing in `make check-flow-guards`.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
