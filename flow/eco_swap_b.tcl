@@ -22,15 +22,8 @@ foreach corner {slow fast} {
 }
 
 # Note the worst hold in each mode
-proc worst_hold {sdc} {
-    read_eco_constraints $sdc
-    set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
-    return [get_property [lindex $paths 0] slack]
-}
 set hold_sdcs $::env(ECO_SWAP_HOLD_SDCS)
-foreach sdc $hold_sdcs {
-    dict set mode_hold_before $sdc [worst_hold $sdc]
-}
+set mode_hold_before [mode_worst_holds $hold_sdcs]
 read_eco_constraints $eco_sdc
 report_corner_slack 12_eco_swap_before
 
@@ -170,14 +163,7 @@ puts "eco: $drivers_swapped drivers swapped, $pins_left pins left over [format %
 
 # Check hold in every mode after the swaps
 report_corner_slack 12_eco_swap_func
-foreach sdc $hold_sdcs {
-    set before_ps [dict get $mode_hold_before $sdc]
-    set after_ps [worst_hold $sdc]
-    puts [format "timing: 12_eco_swap hold on %s %.1f to %.1f ps" $sdc $before_ps $after_ps]
-    if {$after_ps < min($before_ps, $eco_hold_floor_ps)} {
-        utl::error FLW 91 "eco: hold on $sdc fell to [format %.1f $after_ps] ps in the swaps"
-    }
-}
+check_swap_hold $mode_hold_before $eco_hold_floor_ps
 
 # Write the swaps, and stop on any change beyond a swap in place
 set swaps [swaps_in_place $before]

@@ -13,6 +13,31 @@ proc slew_violators {report} {
     return $pins
 }
 
+# Worst hold slack in ps under each of the given SDCs, as a dictionary keyed by SDC
+proc mode_worst_holds {sdcs} {
+    set holds {}
+    foreach sdc $sdcs {
+        read_eco_constraints $sdc
+        set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            utl::error FLW 98 "eco: no hold path under $sdc"
+        }
+        dict set holds $sdc [get_property [lindex $paths 0] slack]
+    }
+    return $holds
+}
+
+# Stop where the worst hold under an SDC fell below the lower of its figure before the swaps and the floor
+proc check_swap_hold {before floor_ps} {
+    dict for {sdc before_ps} $before {
+        set after_ps [dict get [mode_worst_holds [list $sdc]] $sdc]
+        puts [format "timing: 12_eco_swap hold on %s %.1f to %.1f ps" $sdc $before_ps $after_ps]
+        if {$after_ps < min($before_ps, $floor_ps)} {
+            utl::error FLW 91 "eco: hold on $sdc fell to [format %.1f $after_ps] ps in the swaps"
+        }
+    }
+}
+
 # Each instance's master and place
 proc instance_places {} {
     set places {}

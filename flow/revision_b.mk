@@ -32,10 +32,14 @@ $(B_OUT)/12_eco_before.spef: $(B_OUT)/11_route.odb $(B_SDC) flow/eco_common.tcl 
 	@grep -h "^timing: " $(B_OUT)/eco_plan.log
 
 # Repair, place and route the ECO, time it on a fresh extraction, and run the repair rounds
-$(B_OUT)/12_eco_fixed.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS)
-	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells.tcl > $(B_OUT)/eco.log 2>&1
-	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_cells_report.tcl > $(B_OUT)/eco_report.log 2>&1
-	env $(B_ECO_ENV) $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
+# Each session that dies by a signal or outlasts B_SESSION_LIMIT (three hours, about twice the longest, the
+# ECO's 80 minutes in R21) is run once more from the same files (flow/retry_signal.sh).
+B_SESSION_LIMIT ?= 10800
+B_RETRY = flow/retry_signal.sh $(B_SESSION_LIMIT)
+$(B_OUT)/12_eco_fixed.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS) flow/retry_signal.sh
+	env $(B_ECO_ENV) $(B_RETRY) $(B_OPENROAD) flow/eco_cells.tcl > $(B_OUT)/eco.log 2>&1
+	env $(B_ECO_ENV) $(B_RETRY) $(B_OPENROAD) flow/eco_cells_report.tcl > $(B_OUT)/eco_report.log 2>&1
+	env $(B_ECO_ENV) $(B_RETRY) $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
 	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_report.log $(B_OUT)/eco_fix.log
 
 # Choose cell swaps in place for the setup and slew still short on the routed wires

@@ -87,10 +87,67 @@ if {$printed ne "second"} {
 }
 puts "flow_guards: an ECO session that aborted once was run again and ended cleanly"
 
+# Revision B's ECO sessions under flow/retry_signal.sh: an abort twice, an error, a time-out and one abort
+proc retry_tries {tries script} {
+    file delete -force $tries
+    set failed [catch {exec flow/retry_signal.sh {*}$script 2>@ stderr}]
+    set count 0
+    if {[file exists $tries]} {
+        set handle [open $tries]
+        set count [llength [split [string trim [read $handle]] \n]]
+        close $handle
+    }
+    return [list $failed $count]
+}
+foreach {name script expected} [list \
+    "session that aborts twice" [list 60 sh -c "echo try >> $tries; kill -ABRT \$\$"] {1 2} \
+    "session that ends with an error" [list 60 sh -c "echo try >> $tries; exit 3"] {1 1} \
+    "session past its limit" [list 1 sh -c "echo try >> $tries; sleep 5"] {1 2} \
+    "session that aborts once" [list 60 sh -c "echo try >> $tries; if \[ \$(wc -l < $tries) -lt 2 \]; then kill -ABRT \$\$; fi"] {0 2}] {
+    set result [retry_tries $tries $script]
+    if {$result ne $expected} {
+        puts "flow_guards: FAIL retry of a $name gave (failed, runs) $result, not $expected"
+        incr failures
+    } else {
+        puts "flow_guards: retry of a $name gave (failed, runs) $result as it must"
+    }
+}
+
 # A slew report with a violator line that does not parse
 source flow/eco_swaps.tcl
 set report "u_one/A    110.00  120.00  -10.00 (VIOLATED)\nu_two/A 110.00 (VIOLATED)"
 expect_stop "unparsed slew report line" [list slew_violators $report]
+
+# A swap step that leaves the worst hold path faster than before: its cells taken to SLVT
+set hold_sdc constraints/$::env(TOP)_func.sdc
+set hold_before [mode_worst_holds [list $hold_sdc]]
+if {[catch {check_swap_hold $hold_before 3} message]} {
+    puts "flow_guards: FAIL the hold check stopped an unchanged database ($message)"
+    incr failures
+}
+set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+set path_cells {}
+foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+        set name [get_full_name $inst]
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL"} {
+            continue
+        }
+        set master [[$db_inst getMaster] getName]
+        if {$name ni $path_cells && [regexp {^(\w+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+            lappend path_cells $name
+            replace_cell $name ${stem}SL
+        }
+    }
+}
+puts "flow_guards: [llength $path_cells] cells of the worst hold path under $hold_sdc taken to SLVT"
+if {![llength $path_cells]} {
+    puts "flow_guards: FAIL the worst hold path has no cell with an SLVT twin"
+    incr failures
+}
+expect_stop "swap that lowers the worst hold" [list check_swap_hold $hold_before 3]
 
 # A standard cell moved after its place was noted
 set before [instance_places]

@@ -63,6 +63,7 @@ Closed:
 - The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
 - Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
 - Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
+- The swap step's hold check after the swaps (`check_swap_hold` in `flow/eco_swaps.tcl`) is a flow guard: `make check-flow-guards` shows it passing an unchanged placed database and stopping (FLW-0091) when the cells of its worst hold path are taken to SLVT (-18.2 ps to -20.8 ps). Moved into a procedure, B's swap step chose the same 39 swaps on B2's routed ECO as before.
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
@@ -70,8 +71,7 @@ Open, and listed in `signoff/pending`:
 
 Open, not listed:
 - Release 1.0. The release build R21 at `d93c459` finished revision A; B's stage ended only when started again after an abort (see the next item), and B's sign-off run and own checks in that build have not run. The release is declared only once one build gives both revisions' verdicts.
-- OpenROAD aborts inside revision B's routed ECO: in R21 the session of `flow/eco_cells.tcl` itself aborted after its third round ("double free or corruption (fasttop)"), and in B2 the same session aborted at its exit and then hung. No run of A's routed ECO has aborted. The retry of the ECO's child sessions (`d93c459`) does not cover the session that runs them. A scratch session showed that B's slew repair removes none of the dont_touch nets that it releases and holds again; the cause is not found.
-- The swap step's hold check after the swaps has not been shown failing on a bad input. Its slew report parser and footprint check are flow guards shown failing in `make check-flow-guards`.
+- OpenROAD aborts inside revision B's routed ECO: in R21 the session of `flow/eco_cells.tcl` itself aborted after its third round ("double free or corruption (fasttop)"), and in B2 the same session aborted at its exit and then hung. No run of A's routed ECO has aborted. The retry of the ECO's child sessions (`d93c459`) does not cover the session that runs them; since then, make runs each of B's ECO sessions under `flow/retry_signal.sh`, which runs a session once more when it dies by a signal or outlasts three hours (its four cases are flow guards), but no B build has run with it yet. A scratch session showed that B's slew repair removes none of the dont_touch nets that it releases and holds again; the cause is not found.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
