@@ -47,12 +47,19 @@ proc eco_session {capture args} {
     }
 }
 
+# Wire decoders and encoders are made with odb::new_* and freed with odb::delete_*. The class form
+# (odb::dbWireDecoder) also makes a Tcl command that owns the object; odb::delete_* frees the object and leaves
+# that command, and when a later object is given the same address, Tcl replaces the command and its deleter
+# frees the new object, so the next delete frees it twice. This aborted revision B's routed ECO twice
+# ("double free or corruption": B2 at its exit, R21 after its third round); tests/cases/swig_owned_delete.tcl
+# shows the abort, and make check-flow-guards stops on the class form in any flow or check script.
+
 # Write one line per routed net: its name, two checksums of its wire shapes and the shape count.
 # The shapes are sorted first, so that the same wiring written in another order reads the same. The
 # decoder's patch rectangle is out of reach from Tcl, so patch sizes come from the raw wire data.
 proc write_wire_digests {file_name} {
     set stream [open $file_name w]
-    set decoder [odb::dbWireDecoder]
+    set decoder [odb::new_dbWireDecoder]
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
@@ -175,7 +182,7 @@ proc wire_patches {wire} {
 proc write_net_routes {file_name names} {
     set block [ord::get_db_block]
     set stream [open $file_name w]
-    set decoder [odb::dbWireDecoder]
+    set decoder [odb::new_dbWireDecoder]
     foreach name $names {
         set net [$block findNet $name]
         set wire [$net getWire]
@@ -208,7 +215,7 @@ proc write_net_routes {file_name names} {
 proc read_net_routes {file_name} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set encoder [odb::dbWireEncoder]
+    set encoder [odb::new_dbWireEncoder]
     set stream [open $file_name]
     set count 0
     set open 0
@@ -376,7 +383,7 @@ proc nets_over_boxes {names boxes} {
 
     # Test each M1 and M2 segment, patch and via of the nets against the boxes
     set found {}
-    set decoder [odb::dbWireDecoder]
+    set decoder [odb::new_dbWireDecoder]
     foreach net_name $names {
         set wire [[$block findNet $net_name] getWire]
         if {$wire eq "NULL"} continue

@@ -65,7 +65,7 @@ proc box_marked {x1 y1 x2 y2} {
 # and special nets in an .odb session crash it, so the held design goes to the router as DEF. A net held
 # without shapes stays special, so the router neither routes nor sees it. A net released after an earlier
 # round goes to the router with its old wiring, which the router takes as a starting route.
-set decoder [odb::dbWireDecoder]
+set decoder [odb::new_dbWireDecoder]
 set held 0
 set dropped 0
 foreach net [$block getNets] {

@@ -113,6 +113,50 @@ foreach {name script expected} [list \
     }
 }
 
+# Wire decoders and encoders in the class form, which owns the object, freed by odb::delete_*
+# The class form's abort is shown in a session of its own, the flow's form ends cleanly, and a scan of the
+# flow's and checks' scripts stops on the class form of any object that a script also frees by odb::delete_*.
+proc owned_deletes {files} {
+    set found {}
+    foreach file_name $files {
+        set handle [open $file_name]
+        set text [read $handle]
+        close $handle
+        foreach {match class} [regexp -all -inline {odb::delete_(\w+)} $text] {
+            if {[regexp "\\\[odb::$class\\\]" $text]} {
+                lappend found "$file_name: $class"
+            }
+        }
+    }
+    if {[llength $found]} {
+        utl::error FLW 99 "objects made in the class form and freed by odb::delete_: [join [lsort -unique $found] {, }]"
+    }
+}
+set scripts [concat [glob flow/*.tcl] [glob scripts/*.tcl] [glob -nocomplain scripts/*/*.tcl]]
+if {[catch {owned_deletes $scripts} message]} {
+    puts "flow_guards: FAIL $message"
+    incr failures
+} else {
+    puts "flow_guards: [llength $scripts] flow and check scripts free no object made in the class form"
+}
+expect_stop "decoder made in the class form and freed" [list owned_deletes tests/cases/swig_owned_delete.tcl]
+foreach {case expected} {swig_owned_delete.tcl CHILDKILLED swig_new_delete.tcl clean} {
+    if {[catch {exec openroad -exit -no_init tests/cases/$case 2>@1} result options]} {
+        set ended [lindex [dict get $options -errorcode] 0]
+        if {$ended eq "CHILDKILLED"} {
+            set ended "CHILDKILLED [lindex [dict get $options -errorcode] 2]"
+        }
+    } else {
+        set ended clean
+    }
+    if {[lindex $ended 0] ne $expected} {
+        puts "flow_guards: FAIL $case ended $ended, not $expected"
+        incr failures
+    } else {
+        puts "flow_guards: $case ended $ended as it must"
+    }
+}
+
 # A slew report with a violator line that does not parse
 source flow/eco_swaps.tcl
 set report "u_one/A    110.00  120.00  -10.00 (VIOLATED)\nu_two/A 110.00 (VIOLATED)"
