@@ -241,3 +241,9 @@ and ``make b-views`` writes B's into ``build/qeshm_ubd_b``. The netlist is
 sign-off run into ``build/signoff/qeshm_ubd/parasitics`` (B:
 ``build/signoff/qeshm_ubd_b/parasitics``). A and B share the LEF abstract's
 outline and pins. Their GDS, netlist, SPEF and Liberty differ.
+
+Release 1.0 hands over the views that ``make signoff`` builds at its commit
+(see the README). Neither stepping is signed off in it: the sign-off runs of
+both end with the power and IR checks open, since the sign-off command
+refuses the locked macro power, and the project's own IR analysis stands in
+for the drop (1.33% on VDD and 0.97% on VSS for each stepping).

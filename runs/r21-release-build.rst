@@ -7,9 +7,13 @@ revision A from the RTL (synthesis, floorplan, scan, placement, clock trees,
 routing, the routed ECO, the swap ECO, fill, GDS, abstract and timing
 views), runs A's whole sign-off and ``make own-checks``, then revision B's
 stage on A's new ``final.odb``, B's views, B's whole sign-off and ``make
-own-checks-b``. Revision A's part ended; revision B's part did not, since
-OpenROAD aborted inside B's routed ECO (see Faults). Release 1.0 is not
-declared.
+own-checks-b``. It is the build of release 1.0, at ``48d6c9a`` (the flow of
+``d93c459``; the commits between change only docs and the pending list's
+wording). The build spanned three sessions, each stop resumed by make in the
+same checkout, and B's stage was started again with ``make b-views`` after
+OpenROAD aborted inside B's routed ECO (see Faults and Cause of the abort).
+Neither revision is signed off: each ends SIGNOFF OPEN with only the power
+and IR checks open, which are 'tool:' rows.
 
 How the run went
 ----------------
@@ -29,6 +33,13 @@ How the run went
   detailed route by their content stamps and ran everything after them:
   A's routed ECO from its start, the swap ECO, fill, GDS and views, A's
   sign-off and own checks, and B's stage, which stopped in its routed ECO.
+- ``make b-views`` at ``d93c459`` ran B's stage again from its routed ECO to
+  its views.
+- The checkout was brought to ``48d6c9a`` (docs and the pending list's
+  wording), and ``make signoff SIGNOFF_ARGS=--record`` ran once more. It
+  found A's stages up to date by their content stamps and B's by their
+  dates, so it ran A's whole sign-off and ``make own-checks``, then B's whole
+  sign-off and ``make own-checks-b``, and ended without an error.
 
 Revision A
 ----------
@@ -104,8 +115,35 @@ same checkout at ``d93c459``. It ran to its end without an abort: the same
 rounds and repair rounds (check markers 0 at the end), the same 39 swaps as
 B2 (32 flops, 5 slew drivers, 2 data cells), 174 of the 3,534 allowed cells
 changed (111 added, 63 resized, 0 moved), and a ``final.def`` equal to B2's
-apart from its header lines, with B's GDS, abstract and timing views. B's
-whole sign-off run and ``make own-checks-b`` have not yet run on it.
+apart from its header lines, with B's GDS, abstract and timing views.
+
+B's whole sign-off run at ``48d6c9a``, ``signoff run signoff/qeshm_ubd_b.toml
+--record``::
+
+    SIGNOFF OPEN qeshm_ubd_b (not signed off): 26 passed; open: power, ir;
+    not applicable: lock, antenna, rebuilt, levels, faults, record
+
+- Frozen passes (6 of 6 items) against A's ``final.odb`` of this build, and
+  the goals pass (5 of 5), the count of changed cells among them.
+- The 15 figures written to ``runs/signoff.csv`` equal B2's row for row
+  (setup +1.059 ps, hold +5.646 ps, 174 cells changed).
+- Lock is not applicable here for the reason given for A.
+
+``make own-checks-b``: PASS, each check with its bad case failing as it
+must. Reset and scan shift; clock slew 58.0 ps at SS; SLVT 3.4% (2,379 of
+70,802); hold cells 6.39% (8,799); utilization 47.27%; M7 1,285 of 1,285
+tracks free; IR drop 1.33% on VDD (9.31 mV) and 0.97% on VSS (6.82 mV); the
+frozen layout, 20 of 20 macros and 176,820 of 176,820 supply shapes as in A.
+
+Verdict
+-------
+
+Release 1.0 is this build at ``48d6c9a``. Revision A: SIGNOFF OPEN, 25
+checks passed; revision B: SIGNOFF OPEN, 26 passed; in both only power and
+IR are open, as 'tool:' rows in ``signoff/pending``, and both revisions' own
+checks pass. Neither revision is signed off, and ``signoff run --release``
+fails both on those two rows (see Release bars). The release goes on from
+these databases, whose layouts equal R20's and B2's.
 
 Faults
 ------
@@ -125,4 +163,35 @@ Faults
   for stale net handles in a scratch session on R21's B database:
   ``repair_design`` removed none of the 1,032 released nets (72,337 nets
   before, 72,338 after), so the nets are held again through valid handles.
-  The cause is not found.
+
+Cause of the abort
+------------------
+
+The ECO's wire procedures in ``flow/eco_common.tcl`` and ``flow/eco_hold.tcl``
+made each wire decoder and encoder in the class form (``[odb::dbWireDecoder]``)
+and freed it with ``odb::delete_dbWireDecoder``. The class form also makes a
+Tcl command, named after the object's address, that owns the object. The
+delete frees the object and leaves that command. When a later decoder is
+given the same address, Tcl replaces the command, the old command's deleter
+frees the new decoder, and the next delete frees it a second time. Three
+lines show it on this machine's OpenROAD (``tests/cases/swig_owned_delete.tcl``)::
+
+    swig_owned_delete: decoder 1 at _70e391244f560000_p_odb__dbWireDecoder
+    swig_owned_delete: decoder 2 at _70e391244f560000_p_odb__dbWireDecoder
+    free(): double free detected in tcache 2
+    Signal 6 received
+
+Whether a later decoder lands on a freed one's address depends on what the
+session allocated in between, which is why the abort came only in some
+runs. In R21 it came between the third round's check and the next line
+that the ECO's own session prints, and the only step there that makes a
+decoder is ``nets_over_boxes``, which had made one in each earlier round; in
+B2 it came at the session's exit.
+
+From ``5125aa2``, every decoder and encoder is made by ``odb::new_*``, which
+leaves the object unowned, so only ``odb::delete_*`` frees it.
+``make check-flow-guards`` runs the three-line case in a session of its own
+and expects SIGABRT, runs 2,000 decoders and encoders made by ``odb::new_*``
+and freed, and expects a clean end, and scans the 48 flow and check scripts
+for an object made in the class form and freed by ``odb::delete_*`` (FLW-0099,
+shown stopping on the three-line case).

@@ -214,8 +214,9 @@ once the design is routed.
      - 10,019
      - 70,691
    * - R21
-     - clean checkout of ``d93c459``, synthesis to GDS, A's whole sign-off
-       run and own checks; B's stage stopped by an OpenROAD abort (see its
+     - release 1.0: clean checkout of ``d93c459`` (later ``48d6c9a``, docs
+       only), synthesis to GDS, A's and B's whole sign-off runs and own
+       checks; B's stage started again after an OpenROAD abort (see its
        record)
      - +2.0 / +132.4 after the swaps, as R20
      - 0 after the swaps

@@ -6,16 +6,14 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not declared. Revision A's sign-off run leaves only the power and IR checks open, and revision B's (B2) ends SIGNOFF OPEN with 27 checks passed and the same two open. Both are 'tool:' rows: the command refuses the locked macro power of 0. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+Release 1.0 is the release build R21 at commit `48d6c9a`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout whose build folder began empty, which rebuilt revision A from the RTL, ran revision B's ECO on A's new database, and ran the whole sign-off run and the project's own checks of each (`runs/r21-release-build.rst`). Neither revision is signed off. Revision A ends SIGNOFF OPEN with 25 checks passed and revision B SIGNOFF OPEN with 26 passed; in both only the power and IR checks are open, as 'tool:' rows, since the command refuses the locked macro power of 0, and `signoff run --release` fails both on those two rows. `make own-checks` and `make own-checks-b` pass, the IR drop among them. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-- The release build R21, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `d93c459` whose build began empty, rebuilt revision A to the same layout as R20 (its `final.def` equals R20's apart from the header), and A's whole sign-off run ended SIGNOFF OPEN (25 passed; lock is not applicable outside the working tree, where `signoff lock` passes) with `make own-checks` PASS (`runs/r21-release-build.rst`).
-- R21's revision B stage followed B2 round by round until OpenROAD aborted inside B's routed ECO ("double free or corruption"), so B's part of the release build did not run to its end. The same session aborted at its exit in B2. The cause is not found; the abort is listed under Open. Started again with `make b-views` at `d93c459`, B's stage ran to its end and gave B2's layout (its `final.def` equals B2's apart from the header); B's sign-off run and own checks have not yet run on it.
-- `signoff run --release` on A's and B's layouts fails only on the two 'tool:' rows, which a release does not allow open: 27 of A's checks and 28 of B's pass at the release bars.
-- Revision A, run R20 (the same layout as R21): R18's detailed route, the routed ECO with the corner spacing seen and repair rounds, and the swap ECO (`runs/r20-corner-spacing.rst`).
-- Revision B, round B2 on R20: B's own edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO takes the flops of the paths short of setup and the drivers of pins over 104.5 ps to SLVT of the same footprint (`runs/r20-revision-b.rst`). B2 changed 174 of the 3,534 cells allowed.
-- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20 and in R21). `make ir-check` and B's own IR check stand in for the drop.
+- R21 was not one uninterrupted run. It spanned three sessions, each stop resumed by make in the same checkout at the same flow (`d93c459`; `48d6c9a` changes docs only), and B's stage was started again with `make b-views` after OpenROAD aborted inside B's routed ECO. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
+- R21's layouts equal R20's (A) and B2's (B) apart from the DEF headers, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
+- The abort's cause is found and fixed after the release: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. B's stage at `5125aa2` on R20's database is the run B3 (see Open).
+- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21 and on R20 once more after it). `make ir-check` and B's own IR check stand in for the drop.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. R21, from a clean checkout of `d93c459`, gave the same layout, the same 14 sign-off figures and the same own-check figures. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). A CI trial on a clean clone of `d93c459` with an empty HOME ran `.ci/run` in 16.1 min and finished without error (on `7f66811`, 16.7 min).
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R21, the release build at `48d6c9a`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `9ffd02b` with an empty HOME ran `.ci/run` in 14.1 min and finished without error (on `d93c459`, 16.1 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,7 +39,8 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| release bars | nothing open at `signoff run --release` | A: 27 checks pass, power and ir fail (the 'tool:' rows); B: 28 pass, the same two fail | `signoff run --release` at `d93c459` on R20 (the same layout as R21) and on B2 |
+| release bars | nothing open at `signoff run --release` | A: 27 checks pass, power and ir fail (the 'tool:' rows); B: 28 pass, the same two fail | `signoff run --release` at `d93c459` on R20 and B2 (the same layouts as R21) |
+| release 1.0 | SIGNOFF PASS of A and B from one clean `make signoff` | A: SIGNOFF OPEN, 25 passed; B: SIGNOFF OPEN, 26 passed; open only power and ir ('tool:' rows); own checks of both PASS | R21 at `48d6c9a` |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
 | B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
@@ -70,7 +69,7 @@ Open, and listed in `signoff/pending`:
 - Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
-- Release 1.0. The release build R21 at `d93c459` finished revision A; B's stage ended only when started again after an abort (see the next item), and B's sign-off run and own checks in that build have not run. The release is declared only once one build gives both revisions' verdicts.
+- Sign-off of both revisions: release 1.0 went out with A and B at SIGNOFF OPEN, since the power and IR 'tool:' rows cannot pass while the command refuses the locked macro power of 0.
 - OpenROAD aborts inside revision B's routed ECO: in R21 the session of `flow/eco_cells.tcl` itself aborted after its third round ("double free or corruption (fasttop)"), and in B2 the same session aborted at its exit and then hung. No run of A's routed ECO has aborted. The retry of the ECO's child sessions (`d93c459`) does not cover the session that runs them; since then, make runs each of B's ECO sessions under `flow/retry_signal.sh`, which runs a session once more when it dies by a signal or outlasts three hours (its four cases are flow guards), but no B build has run with it yet. A scratch session showed that B's slew repair removes none of the dont_touch nets that it releases and holds again; the cause is not found.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
