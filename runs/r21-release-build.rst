@@ -44,7 +44,7 @@ How the run went
 Revision A
 ----------
 
-A's ``final.def`` equals R20's apart from its header lines, and its swap
+A's ``final.def`` equals R20's byte for byte, and its swap
 list (``12_eco.swaps``) equals R20's. The routed ECO's rounds left 44, 17 and
 2 held nets on markers, as in R20. The flow's report on ``final.odb``::
 
@@ -115,7 +115,7 @@ same checkout at ``d93c459``. It ran to its end without an abort: the same
 rounds and repair rounds (check markers 0 at the end), the same 39 swaps as
 B2 (32 flops, 5 slew drivers, 2 data cells), 174 of the 3,534 allowed cells
 changed (111 added, 63 resized, 0 moved), and a ``final.def`` equal to B2's
-apart from its header lines, with B's GDS, abstract and timing views.
+byte for byte, with B's GDS, abstract and timing views.
 
 B's whole sign-off run at ``48d6c9a``, ``signoff run signoff/qeshm_ubd_b.toml
 --record``::
@@ -195,3 +195,21 @@ and expects SIGABRT, runs 2,000 decoders and encoders made by ``odb::new_*``
 and freed, and expects a clean end, and scans the 48 flow and check scripts
 for an object made in the class form and freed by ``odb::delete_*`` (FLW-0099,
 shown stopping on the three-line case).
+
+B3 is B's stage at ``5125aa2``, run by ``make b-signoff`` in the working tree
+on R20's ``final.odb`` (whose ``final.def`` equals R21's A byte for byte). It
+ran to its end without a session dying, so ``flow/retry_signal.sh`` ran
+nothing again: the same four rounds as R21's (30, 3 and 1 held nets released
+on markers, and 1 check marker left after the fourth, which the repair
+rounds took to 0), the same 39 swaps, 174 of
+the 3,534 allowed cells changed, and a ``final.def`` equal to B2's and R21's
+byte for byte. Its sign-off run::
+
+    SIGNOFF OPEN qeshm_ubd_b (not signed off): 28 passed; open: power, ir;
+    not applicable: antenna, rebuilt, levels, faults
+
+Lock passes there, and record compares B's 15 figures with its row in
+``runs/signoff.csv`` and passes. ``make own-checks-b`` ends PASS with R21's
+figures. One clean run cannot show that a fault that came only in some runs
+is gone; the three-line case shows its mechanism, and the scan
+shows that no flow or check script uses the form any more.
