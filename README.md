@@ -103,7 +103,7 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make clock-gating-share` | the share of flops behind a clock gate, on the synthesized and final netlists |
 | `make model` | the Murphi models and the reference model's self-tests |
 
-Each flow stage writes a checkpoint and reruns only when the content of its inputs changes. The flow and the routed ECO's sessions run at 8 threads.
+Each stage of revision A writes a checkpoint and reruns only when the content of its inputs changes; revision B's stage follows make's file dates. The flow and the routed ECO's sessions run at 8 threads.
 
 ## Repository
 
