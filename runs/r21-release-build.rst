@@ -214,10 +214,9 @@ figures. One clean run cannot show that a fault that came only in some runs
 is gone; the three-line case shows its mechanism, and the scan
 shows that no flow or check script uses the form any more.
 
-A's stage at ``5125aa2`` was started in the working tree with ``make final``,
-whose content stamps rerun A's routed ECO from its plan. Its four rounds ran
-with no session dying, and every figure line of ``flow/eco_cells.tcl`` equals
-R21's (46, 16, 2 and 6 check markers after the four rounds; 44, 17 and 2 held
-nets released between them). Its
-repair rounds, swaps and final database had not ended when this record was
-written.
+A's stage at ``5125aa2`` was started in the working tree with ``make
+final``, whose content stamps rerun A's routed ECO from its plan. Its four
+rounds ran with no session dying, and every figure line of
+``flow/eco_cells.tcl`` equals R21's (46, 16, 2 and 6 check markers after the
+four rounds; 44, 17 and 2 held nets released between them). Its repair
+rounds, swaps and final database had not ended when this record was written.
