@@ -219,4 +219,29 @@ final``, whose content stamps rerun A's routed ECO from its plan. Its four
 rounds ran with no session dying, and every figure line of
 ``flow/eco_cells.tcl`` equals R21's (46, 16, 2 and 6 check markers after the
 four rounds; 44, 17 and 2 held nets released between them). Its repair
-rounds, swaps and final database had not ended when this record was written.
+rounds, swaps and final database had not ended in that session, whose stop
+ended the run during its repair rounds.
+
+R22 is that run resumed in the next session: ``make final`` in the same
+working tree at ``13edf76`` (flow as at ``5125aa2``), which reran the repair
+rounds, swaps and final stage. No session died. The stages took::
+
+    flow: eco_fix done in 2204 s
+    flow: eco_plan done in 716 s
+    flow: eco done in 126 s
+    flow: final done in 175 s
+    timing: final clk_core worst setup slack 2.0 ps
+    timing: final clk_core worst hold slack 10.7 ps
+
+The routed ECO's wires, changes and route lists equal R21's, the swap list
+``12_eco.swaps`` equals R21's, and ``final.def`` equals R20's and R21's byte
+for byte (MD5 ``80ffa2847815584db27908521bb808ce``). Revision A at
+``5125aa2`` therefore has R20's layout, and every figure of R20 stands for
+it. ``make gds abstract views``, the whole sign-off run with ``--record`` and
+``make own-checks`` then ran on it in the same tree::
+
+    SIGNOFF OPEN qeshm_ubd (not signed off): 26 passed; open: power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: PASS
+
+The run wrote its 14 figures to ``runs/signoff.csv`` unchanged.
