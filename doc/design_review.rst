@@ -164,12 +164,14 @@ the Murphi runs of ``make model``, named as in its log.
        repair, with the tree already frozen.
      - serious
      - A's flow repairs hold to 10 ps plus a margin for routed parasitics,
-       and slew to 110 ps, at both corners. A is signed off at its own
-       limits.
+       and slew to 110 ps, at both corners, and meets its own timing
+       limits at sign-off.
      - hold and slew margins in the flow's repair settings, B's change count
        against its allowance. In R13 routing took 9 of the 10 ps of hold
-       margin (worst hold +0.7 ps at FF), so the margin is now 20 ps, not yet
-       routed.
+       margin (worst hold +0.7 ps at FF), so the margin is now 20 ps. R20's
+       sign-off reads +10.7 ps of hold at FF with A's 5 ps, and B2 met B's
+       10 ps (+5.6 ps at FF) and 110 ps with 174 of its 3,534 allowed cell
+       changes.
    * - S2
      - Six bursts on one grant macro start with one-beat codewords in
        consecutive cycles. Reads win every cycle, so the one-entry write
