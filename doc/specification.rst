@@ -1970,7 +1970,7 @@ scan inputs, most of them direct links between flops. If a fifth of them fell
 in that window, B would need about 2,500 changes before any slew repair. A's
 implementation therefore repairs hold to 10 ps of uncertainty plus a margin
 for the change from placement to extracted parasitics, and data slew to
-110 ps, at both corners. A is still signed off at its own limits, and the
+110 ps, at both corners. A's sign-off still uses A's own limits, and the
 extra repair counts toward A's own hold-cell and SLVT limits. B's ECO then
 has only what routing moved. The channels keep room for the hold
 buffers of both revisions. The flow reports B's count of added, resized and
