@@ -245,3 +245,17 @@ it. ``make gds abstract views``, the whole sign-off run with ``--record`` and
     own checks: PASS
 
 The run wrote its 14 figures to ``runs/signoff.csv`` unchanged.
+
+B4 is B's stage run again by ``make b-signoff SIGNOFF_ARGS=--record`` in the
+same tree at ``5761787`` (flow as at ``5125aa2``), on R22's ``final.odb``.
+No session died, so ``flow/retry_signal.sh`` ran nothing again. Its rounds
+released the same held nets as B3's (30, 3 and 1), its repair rounds routed
+2, 2 and 3 nets and ended with no check marker and no router violation::
+
+    figure: 12_eco_fix check_markers 0
+    figure: 12_eco_fix nets_rerouted 4
+    figure: b cells_changed 174 of 3534 allowed (0.25% of revision A's cells)
+
+B4's ``final.def`` equals B2's and B3's byte for byte (MD5
+``6c4a2132dae3528538121615ed1fd114``). Its sign-off run was still going when
+this record was written.
