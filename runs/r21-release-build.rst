@@ -257,5 +257,10 @@ released the same held nets as B3's (30, 3 and 1), its repair rounds routed
     figure: b cells_changed 174 of 3534 allowed (0.25% of revision A's cells)
 
 B4's ``final.def`` equals B2's and B3's byte for byte (MD5
-``6c4a2132dae3528538121615ed1fd114``). Its sign-off run was still going when
-this record was written.
+``6c4a2132dae3528538121615ed1fd114``). Its sign-off run::
+
+    SIGNOFF OPEN qeshm_ubd_b (not signed off): 27 passed; open: power, ir;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote B's 15 figures to ``runs/signoff.csv`` unchanged. ``make
+own-checks-b`` was still running when this record was written.

@@ -63,7 +63,7 @@ Closed:
 - Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
 - Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
 - The swap step's hold check after the swaps (`check_swap_hold` in `flow/eco_swaps.tcl`) is a flow guard: `make check-flow-guards` shows it passing an unchanged placed database and stopping (FLW-0091) when the cells of its worst hold path are taken to SLVT (-18.2 ps to -20.8 ps). Moved into a procedure, B's swap step chose the same 39 swaps on B2's routed ECO as before.
-- The OpenROAD aborts inside revision B's routed ECO (B2 at its exit, R21 after its third round, "double free or corruption") came from the ECO's wire procedures, which made decoders and encoders in SWIG's class form; `5125aa2` makes them with `odb::new_*`. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's `final.def` byte for byte, SIGNOFF OPEN with 28 checks passed (power and ir open) and `make own-checks-b` PASS (`runs/r21-release-build.rst`, Cause of the abort). One clean run cannot show that a fault seen only in some runs is gone; the three-line case in `make check-flow-guards` shows its mechanism. Each of B's ECO sessions also runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`, its four cases flow guards). Revision A's stage at `5125aa2` (R22, `make final` in the working tree, rerun by its content stamps from the routed ECO's plan) ran its four rounds, repair rounds and swaps with no session dying, and gave R20's `final.def` byte for byte, with the same swap list. Its whole sign-off run ended SIGNOFF OPEN with 26 checks passed (power and ir open) and wrote A's 14 figures to `runs/signoff.csv` unchanged, and `make own-checks` passed. B4, B's stage run again at `5761787` on R22's database, again had no session dying and gave B2's `final.def` byte for byte (174 of 3,534 cells).
+- The OpenROAD aborts inside revision B's routed ECO (B2 at its exit, R21 after its third round, "double free or corruption") came from the ECO's wire procedures, which made decoders and encoders in SWIG's class form; `5125aa2` makes them with `odb::new_*`. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's `final.def` byte for byte, SIGNOFF OPEN with 28 checks passed (power and ir open) and `make own-checks-b` PASS (`runs/r21-release-build.rst`, Cause of the abort). One clean run cannot show that a fault seen only in some runs is gone; the three-line case in `make check-flow-guards` shows its mechanism. Each of B's ECO sessions also runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`, its four cases flow guards). Revision A's stage at `5125aa2` (R22, `make final` in the working tree, rerun by its content stamps from the routed ECO's plan) ran its four rounds, repair rounds and swaps with no session dying, and gave R20's `final.def` byte for byte, with the same swap list. Its whole sign-off run ended SIGNOFF OPEN with 26 checks passed (power and ir open) and wrote A's 14 figures to `runs/signoff.csv` unchanged, and `make own-checks` passed. B4, B's stage run again at `5761787` on R22's database, again had no session dying and gave B2's `final.def` byte for byte (174 of 3,534 cells), and its sign-off run ended SIGNOFF OPEN with 27 checks passed (power and ir open) and B's 15 figures unchanged.
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
