@@ -263,4 +263,17 @@ B4's ``final.def`` equals B2's and B3's byte for byte (MD5
     not applicable: antenna, rebuilt, levels, faults, record
 
 It wrote B's 15 figures to ``runs/signoff.csv`` unchanged. ``make
-own-checks-b`` was still running when this record was written.
+own-checks-b`` on B4's ``final.odb`` was stopped by the end of a session
+after its M7 track check; run again in full on the same database, every
+check passed with its bad case failing as it must::
+
+    ir_check: VDD 1.3294 % (9.31 mV) at FILLER_852_1190 (65.394, 231.390), 276 feed points, 90.360 mW
+    ir_check: VSS 0.9740 % (6.82 mV) at wire21261 (138.240, 217.080), 250 feed points, 90.360 mW
+    own checks: b_frozen_layout pass, bad case fails-as-it-must, listed as pending: no
+    own checks: PASS
+
+The power and ir rows were tried once more with the command at 1.6d
+(``signoff run ... --only power,ir``, each with its own ``--out``), on
+R22's and on B4's database. Both were refused as before::
+
+    error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
