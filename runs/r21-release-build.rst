@@ -277,3 +277,7 @@ The power and ir rows were tried once more with the command at 1.6d
 R22's and on B4's database. Both were refused as before::
 
     error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+In the next session the same two rows were tried again at 1.6d on the
+same two databases (R22 and B4, own ``--out`` each), and were refused
+with the same line.

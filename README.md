@@ -11,7 +11,7 @@ Release 1.0 is the release build R21 at commit `48d6c9a`: `make signoff SIGNOFF_
 - R21 was not one uninterrupted run. It spanned three sessions, each stop resumed by make in the same checkout at the same flow (`d93c459`; `48d6c9a` changes docs only), and B's stage was started again with `make b-views` after OpenROAD aborted inside B's routed ECO. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
 - R21's final DEF files equal R20's (A) and B2's (B) byte for byte, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
 - The abort's cause is found and fixed after the release: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's layout byte for byte (see Closed and open).
-- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22, and on B3 and B4). `make ir-check` and B's own IR check stand in for the drop.
+- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22 twice, on B3, and on B4 twice). `make ir-check` and B's own IR check stand in for the drop.
 
 A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R21, the release build at `48d6c9a`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `541f6a7` with an empty HOME ran `.ci/run` in 17.2 min, beside a flow run, and finished without error (on `c012b89`, 19.8 min beside a sign-off run; on `9ffd02b`, 14.1 min).
 
