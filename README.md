@@ -6,14 +6,14 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Release 1.0 is the release build R21 at commit `48d6c9a`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout whose build folder began empty, which rebuilt revision A from the RTL, ran revision B's ECO on A's new database, and ran the whole sign-off run and the project's own checks of each (`runs/r21-release-build.rst`). Neither revision is signed off. Revision A ends SIGNOFF OPEN with 25 checks passed and revision B SIGNOFF OPEN with 26 passed; in both only the power and IR checks are open, as 'tool:' rows, since the command refuses the locked macro power of 0, and `signoff run --release` fails both on those two rows. `make own-checks` and `make own-checks-b` pass, the IR drop among them. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout whose build folder began empty, which rebuilt revision A from the RTL, ran revision B's ECO on A's new database, and ran the whole sign-off run and the project's own checks of each (`runs/r23-release-build.rst`). Neither revision is signed off. Revision A ends SIGNOFF OPEN with 25 checks passed and revision B SIGNOFF OPEN with 26 passed; in both only the power and IR checks are open, as 'tool:' rows, since the command refuses the locked macro power of 0, and `signoff run --release` fails both on those two rows. `make own-checks` and `make own-checks-b` pass, the IR drop among them. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-- R21 was not one uninterrupted run. It spanned three sessions, each stop resumed by make in the same checkout at the same flow (`d93c459`; `48d6c9a` changes docs only), and B's stage was started again with `make b-views` after OpenROAD aborted inside B's routed ECO. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
-- R21's final DEF files equal R20's (A) and B2's (B) byte for byte, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
-- The abort's cause is found and fixed after the release: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's layout byte for byte (see Closed and open).
+- R23 was stopped once, in A's routed ECO, by the end of a session; the same command, run again in the same checkout, resumed it from that stage by the stages' content stamps. No OpenROAD session died. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
+- R23's final DEF files equal R20's (A) and B2's (B) byte for byte, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
+- Release 1.0 was first declared on R21 at `48d6c9a` (`runs/r21-release-build.rst`), which gave the same layouts, verdicts and figures, but whose B stage was started again by hand after OpenROAD aborted inside B's routed ECO. The abort's cause was then found and fixed: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. R23 is the first clean build with the fix. One clean run cannot show that a fault seen only in some runs is gone.
 - The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22 twice, on B3, and on B4 twice). `make ir-check` and B's own IR check stand in for the drop.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R21, the release build at `48d6c9a`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `541f6a7` with an empty HOME ran `.ci/run` in 17.2 min, beside a flow run, and finished without error (on `c012b89`, 19.8 min beside a sign-off run; on `9ffd02b`, 14.1 min).
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `541f6a7` with an empty HOME ran `.ci/run` in 17.2 min, beside a flow run, and finished without error (on `c012b89`, 19.8 min beside a sign-off run; on `9ffd02b`, 14.1 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -40,7 +40,7 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
 | release bars | nothing open at `signoff run --release` | A: 27 checks pass, power and ir fail (the 'tool:' rows); B: 28 pass, the same two fail | `signoff run --release` at `d93c459` on R20 and B2 (the same layouts as R21) |
-| release 1.0 | SIGNOFF PASS of A and B from one clean `make signoff` | A: SIGNOFF OPEN, 25 passed; B: SIGNOFF OPEN, 26 passed; open only power and ir ('tool:' rows); own checks of both PASS | R21 at `48d6c9a` |
+| release 1.0 | SIGNOFF PASS of A and B from one clean `make signoff` | A: SIGNOFF OPEN, 25 passed; B: SIGNOFF OPEN, 26 passed; open only power and ir ('tool:' rows); own checks of both PASS | R23 at `541f6a7` (R21 at `48d6c9a` alike) |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
 | B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
@@ -63,7 +63,7 @@ Closed:
 - Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
 - Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
 - The swap step's hold check after the swaps (`check_swap_hold` in `flow/eco_swaps.tcl`) is a flow guard: `make check-flow-guards` shows it passing an unchanged placed database and stopping (FLW-0091) when the cells of its worst hold path are taken to SLVT (-18.2 ps to -20.8 ps). Moved into a procedure, B's swap step chose the same 39 swaps on B2's routed ECO as before.
-- The OpenROAD aborts inside revision B's routed ECO (B2 at its exit, R21 after its third round, "double free or corruption") came from the ECO's wire procedures, which made decoders and encoders in SWIG's class form; `5125aa2` makes them with `odb::new_*`. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's `final.def` byte for byte, SIGNOFF OPEN with 28 checks passed (power and ir open) and `make own-checks-b` PASS (`runs/r21-release-build.rst`, Cause of the abort). One clean run cannot show that a fault seen only in some runs is gone; the three-line case in `make check-flow-guards` shows its mechanism. Each of B's ECO sessions also runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`, its four cases flow guards). Revision A's stage at `5125aa2` (R22, `make final` in the working tree, rerun by its content stamps from the routed ECO's plan) ran its four rounds, repair rounds and swaps with no session dying, and gave R20's `final.def` byte for byte, with the same swap list. Its whole sign-off run ended SIGNOFF OPEN with 26 checks passed (power and ir open) and wrote A's 14 figures to `runs/signoff.csv` unchanged, and `make own-checks` passed. B4, B's stage run again at `5761787` on R22's database, again had no session dying and gave B2's `final.def` byte for byte (174 of 3,534 cells), and its sign-off run ended SIGNOFF OPEN with 27 checks passed (power and ir open) and B's 15 figures unchanged, and `make own-checks-b` on it passed (IR 1.33% VDD, 0.97% VSS).
+- The OpenROAD aborts inside revision B's routed ECO (B2 at its exit, R21 after its third round, "double free or corruption") came from the ECO's wire procedures, which made decoders and encoders in SWIG's class form; `5125aa2` makes them with `odb::new_*`. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's `final.def` byte for byte, SIGNOFF OPEN with 28 checks passed (power and ir open) and `make own-checks-b` PASS (`runs/r21-release-build.rst`, Cause of the abort). One clean run cannot show that a fault seen only in some runs is gone; the three-line case in `make check-flow-guards` shows its mechanism. Each of B's ECO sessions also runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`, its four cases flow guards). Revision A's stage at `5125aa2` (R22, `make final` in the working tree, rerun by its content stamps from the routed ECO's plan) ran its four rounds, repair rounds and swaps with no session dying, and gave R20's `final.def` byte for byte, with the same swap list. Its whole sign-off run ended SIGNOFF OPEN with 26 checks passed (power and ir open) and wrote A's 14 figures to `runs/signoff.csv` unchanged, and `make own-checks` passed. B4, B's stage run again at `5761787` on R22's database, again had no session dying and gave B2's `final.def` byte for byte (174 of 3,534 cells), and its sign-off run ended SIGNOFF OPEN with 27 checks passed (power and ir open) and B's 15 figures unchanged, and `make own-checks-b` on it passed (IR 1.33% VDD, 0.97% VSS). R23, the clean release build at `541f6a7`, rebuilt both revisions from the RTL with no session dying, and gave R20's and B2's `final.def` byte for byte (`runs/r23-release-build.rst`).
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
