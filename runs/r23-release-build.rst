@@ -98,6 +98,37 @@ and the frozen layout::
 The second command ended with status 0. After it the checkout's working
 tree was clean: ``runs/signoff.csv`` was rewritten with the same rows.
 
+Release bars
+------------
+
+``signoff run --release`` ran in the working tree at ``fc13072`` on R22's
+database for A and B4's for B, whose ``final.def`` files equal R23's, the
+two runs side by side, each with its own ``--out``, while a CI trial ran on
+the same 15 cores::
+
+    SIGNOFF FAIL qeshm_ubd (not signed off): 26 passed; failed: gatesim, power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL qeshm_ubd_b (not signed off): 28 passed; failed: power, ir;
+    not applicable: antenna, rebuilt, levels, faults
+
+A's gate-level simulation failed one item on a time-out::
+
+    fail final/test=misfit,seed=4: fails from seed1, seed2: no verdict after 20 minutes
+
+The misfit run drives every channel's counters through bits 14 and 15, and
+is the bench's longest; in R23's sign-off, with the machine to itself, its
+four gate-level runs on the final netlist took about 11 minutes. Run again
+alone, ``signoff run signoff/qeshm_ubd.toml --only gatesim`` (own
+``--out``) on the same database passed::
+
+    PASS  gatesim      24 of 24 items passed, 648 s
+
+So every check but the two 'tool:' rows passed at the release bars on
+these layouts, A's gate-level simulation in a run of its own. The misfit
+run's gate-level time is about half of the command's 20-minute limit, and
+a loaded machine can exceed it; that margin is a listed weakness of the
+bench, not of the design.
+
 Conclusion
 ----------
 

@@ -39,7 +39,7 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| release bars | nothing open at `signoff run --release` | A: 27 checks pass, power and ir fail (the 'tool:' rows); B: 28 pass, the same two fail | `signoff run --release` at `d93c459` on R20 and B2 (the same layouts as R21) |
+| release bars | nothing open at `signoff run --release` | A: 26 checks pass; power and ir fail (the 'tool:' rows), and gatesim failed on a time-out: the misfit run's gate-level simulation gave no verdict in 20 minutes for two seeds while B's run and a CI trial shared the machine; `--only gatesim` alone then passed 24 of 24 in 648 s. B: 28 pass, power and ir fail | `signoff run --release` at `fc13072` on R22 and B4 (R23's layouts); at `d93c459` on R20 and B2, A 27 and B 28 passed |
 | release 1.0 | SIGNOFF PASS of A and B from one clean `make signoff` | A: SIGNOFF OPEN, 25 passed; B: SIGNOFF OPEN, 26 passed; open only power and ir ('tool:' rows); own checks of both PASS | R23 at `541f6a7` (R21 at `48d6c9a` alike) |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
