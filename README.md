@@ -71,6 +71,7 @@ Open, and listed in `signoff/pending`:
 
 Open, not listed:
 - Sign-off of both revisions: release 1.0 went out with A and B at SIGNOFF OPEN, since the power and IR 'tool:' rows cannot pass while the command refuses the locked macro power of 0.
+- The misfit run's gate-level simulation on the final netlist takes about 11 minutes of the command's 20-minute limit; in a release run that shared the machine with another sign-off run and a CI trial, two of its seeds timed out, and the check passed when run alone (`runs/r23-release-build.rst`, Release bars).
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
