@@ -281,3 +281,6 @@ R22's and on B4's database. Both were refused as before::
 In the next session the same two rows were tried again at 1.6d on the
 same two databases (R22 and B4, own ``--out`` each), and were refused
 with the same line.
+They were tried a third time on R22 and B4 in the session after R23
+(command still at 1.6d, own ``--out`` each), and were refused with the
+same line in 216 s and 215 s.

@@ -3,6 +3,10 @@
 include = ["signoff/qeshm_ubd.limits.toml", "signoff/qeshm_ubd.power.toml"]
 design = "design.json"
 
+# Double every tool's time-out. The misfit bench's gate-level runs take about
+# 11 of the default 20 minutes alone and have timed out on a shared machine.
+patience = 2
+
 [files]
 synth = "build/qeshm_ubd/1_synth.v"
 odb = "build/qeshm_ubd/final.odb"
