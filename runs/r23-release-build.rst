@@ -126,8 +126,26 @@ alone, ``signoff run signoff/qeshm_ubd.toml --only gatesim`` (own
 So every check but the two 'tool:' rows passed at the release bars on
 these layouts, A's gate-level simulation in a run of its own. The misfit
 run's gate-level time is about half of the command's 20-minute limit, and
-a loaded machine can exceed it; that margin is a listed weakness of the
-bench, not of the design.
+a loaded machine can exceed it.
+
+Both configurations now set ``patience = 2`` (``6cf09d5``), which the
+command documents for large designs and which doubles every tool's
+time-out, the gate-level runs' to 40 minutes. Under the same load as
+before, A's and B's ``--release`` runs side by side while a CI trial of
+``6cf09d5`` ran, on the same layouts, both runs passed everything but the
+two 'tool:' rows::
+
+    PASS  gatesim      24 of 24 items passed, 1421 s
+    SIGNOFF FAIL qeshm_ubd (not signed off): 27 passed; failed: power, ir;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  gatesim      24 of 24 items passed, 1466 s
+    SIGNOFF FAIL qeshm_ubd_b (not signed off): 28 passed; failed: power, ir;
+    not applicable: antenna, rebuilt, levels, faults
+
+By the times of their command and log files, A's four misfit runs took
+19 min 46 s to 20 min 2 s and B's 19 min 36 s to 20 min 23 s, at or over
+the old limit. The doubled limit leaves about half of it free under this
+load.
 
 Conclusion
 ----------

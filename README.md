@@ -13,7 +13,7 @@ Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_
 - Release 1.0 was first declared on R21 at `48d6c9a` (`runs/r21-release-build.rst`), which gave the same layouts, verdicts and figures, but whose B stage was started again by hand after OpenROAD aborted inside B's routed ECO. The abort's cause was then found and fixed: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. R23 is the first clean build with the fix. One clean run cannot show that a fault seen only in some runs is gone.
 - The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22 three times, on B3, and on B4 three times). `make ir-check` and B's own IR check stand in for the drop.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `e4fc52e` with an empty HOME ran `.ci/run` in 26.5 min, beside two sign-off runs, and finished without error (on `541f6a7`, 17.2 min beside a flow run; on `9ffd02b`, 14.1 min).
+A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `6cf09d5` with an empty HOME ran `.ci/run` in 25.6 min, beside two sign-off runs, and finished without error (on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -39,7 +39,7 @@ A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off 
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R20, own check |
 | clock gating | throughout | 2,674 of 10,309 flops (25.9%) behind a gate; pipeline registers load through enables | `make clock-gating-share` |
 | power | | the command refuses the locked macro power; R18's instance powers gave 90.3 mW at TT | R18 |
-| release bars | nothing open at `signoff run --release` | A: 26 checks pass; power and ir fail (the 'tool:' rows), and gatesim failed on a time-out: the misfit run's gate-level simulation gave no verdict in 20 minutes for two seeds while B's run and a CI trial shared the machine; `--only gatesim` alone then passed 24 of 24 in 648 s. B: 28 pass, power and ir fail | `signoff run --release` at `fc13072` on R22 and B4 (R23's layouts); at `d93c459` on R20 and B2, A 27 and B 28 passed |
+| release bars | nothing open at `signoff run --release` | A: 27 checks pass; B: 28 pass; in both only power and ir fail (the 'tool:' rows) | `signoff run --release` at `6cf09d5` on R22 and B4 (R23's layouts), side by side beside a CI trial; at `fc13072`, under the same load and before the configurations' patience setting, A's gatesim timed out |
 | release 1.0 | SIGNOFF PASS of A and B from one clean `make signoff` | A: SIGNOFF OPEN, 25 passed; B: SIGNOFF OPEN, 26 passed; open only power and ir ('tool:' rows); own checks of both PASS | R23 at `541f6a7` (R21 at `48d6c9a` alike) |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS | B2 sign-off |
@@ -60,6 +60,7 @@ Closed:
 - The misfit run drives every channel counter through bits 14 and 15, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
 - The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,309 (25.9%). This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
 - The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
+- The misfit run's gate-level time. Alone it takes about 11 minutes, and beside another sign-off run and a CI trial about 20, which timed out two of its seeds at the command's 20-minute limit. Both sign-off configurations set `patience = 2`, and under the same load A's and B's release runs then passed gatesim, 24 of 24 each (`runs/r23-release-build.rst`, Release bars).
 - Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
 - Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
 - The swap step's hold check after the swaps (`check_swap_hold` in `flow/eco_swaps.tcl`) is a flow guard: `make check-flow-guards` shows it passing an unchanged placed database and stopping (FLW-0091) when the cells of its worst hold path are taken to SLVT (-18.2 ps to -20.8 ps). Moved into a procedure, B's swap step chose the same 39 swaps on B2's routed ECO as before.
@@ -71,7 +72,6 @@ Open, and listed in `signoff/pending`:
 
 Open, not listed:
 - Sign-off of both revisions: release 1.0 went out with A and B at SIGNOFF OPEN, since the power and IR 'tool:' rows cannot pass while the command refuses the locked macro power of 0.
-- The misfit run's gate-level simulation on the final netlist takes about 11 minutes of the command's 20-minute limit; in a release run that shared the machine with another sign-off run and a CI trial, two of its seeds timed out, and the check passed when run alone (`runs/r23-release-build.rst`, Release bars).
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
 ## Tools
