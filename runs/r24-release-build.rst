@@ -5,9 +5,9 @@ R24 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
 ``0ce6d11`` whose build folder began empty, the same command as R23 at the
 commit that adds the sign-off configurations' ``patience = 2``. It repeats
 R23 to show a second clean build of the routed ECO after the fix of its
-wire procedures (``5125aa2``). Only revision A's part had ended when this
-record was written. Revision B's stage, views, sign-off and own checks were
-still to run, and are not recorded here.
+wire procedures (``5125aa2``). Only revision A's part, with its own
+checks, had ended when this record was written. Revision B's stage, views,
+sign-off and own checks are not recorded here.
 
 Revision A
 ----------
@@ -45,4 +45,12 @@ rewritten with the same rows (the checkout's tree stayed clean)::
     PASS  gatesim      24 of 24 items passed, 748 s
 
 Lock is not applicable in that checkout, since no locked copy lies beside
-it. ``make own-checks`` was running when this record was written.
+it. ``make own-checks`` then passed, each check with its bad case failing
+as it must, and the IR check gave R23's figures::
+
+    ir_check: VDD 1.3294 % (9.31 mV) at FILLER_852_1192 (65.502, 231.390), ... 276 feed points, 90.351 mW
+    ir_check: VSS 0.9740 % (6.82 mV) at wire21261 (138.240, 217.080), ... 250 feed points, 90.351 mW
+    own checks: PASS
+
+Revision B's stage had begun on R24's ``final.odb`` when this record was
+written.

@@ -11,7 +11,7 @@ Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_
 - R23 was stopped once, in A's routed ECO, by the end of a session; the same command, run again in the same checkout, resumed it from that stage by the stages' content stamps. No OpenROAD session died. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
 - R23's final DEF files equal R20's (A) and B2's (B) byte for byte, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
 - Release 1.0 was first declared on R21 at `48d6c9a` (`runs/r21-release-build.rst`), which gave the same layouts, verdicts and figures, but whose B stage was started again by hand after OpenROAD aborted inside B's routed ECO. The abort's cause was then found and fixed: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. R23 is the first clean build with the fix. One clean run cannot show that a fault seen only in some runs is gone.
-- R24, a second clean build of the same command at `0ce6d11`, rebuilt revision A with no session dying and gave R20's `final.def` byte for byte and the same sign-off verdict (`runs/r24-release-build.rst`). Its revision B part is not recorded yet.
+- R24, a second clean build of the same command at `0ce6d11`, rebuilt revision A with no session dying and gave R20's `final.def` byte for byte, the same sign-off verdict and passing own checks (`runs/r24-release-build.rst`). Its revision B part is not recorded yet.
 - The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22 three times, on B3, and on B4 three times). `make ir-check` and B's own IR check stand in for the drop.
 
 A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `6cf09d5` with an empty HOME ran `.ci/run` in 25.6 min, beside two sign-off runs, and finished without error (on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
