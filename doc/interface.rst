@@ -232,6 +232,8 @@ is used once: after its burst ends or is closed, every codeword of that grant
 is a misfit until a MAP load writes the entry again.
 
 With all 256 slots open, a codeword 0 is a misfit. It never waits for a slot.
+A codeword 0 that arrives before the last word of a burst that has ended or
+been closed leaves ``burst_tdata`` may take that burst's slot or be a misfit.
 
 Bursts
 ------
@@ -401,7 +403,8 @@ beat by the table, is *malformed*: its beats are discarded up to its
 ``cfg_s_tlast``, and ``STATUS[0]`` is set.
 
 A register read is answered on ``cfg_m`` with a header beat and one data
-beat for each address, the last with ``cfg_m_tlast``.
+beat for each address, the last with ``cfg_m_tlast``. Bits not named
+are 0.
 
 .. list-table:: Response beats
    :header-rows: 1
@@ -486,7 +489,8 @@ A read in the cycle of an increment returns the value before it; the
 increment is kept. A ``SEQ`` write and a codeword 0 of the same flow are
 applied in the order in which they reach the header checker, which is free
 for a write whose packet arrives within 100 ``clk_core`` cycles of the
-codeword's first beat.
+codeword's first beat. A packet arrives when its last beat is accepted at
+``cfg_s`` or, if later, when the request before it has been carried out.
 
 ``FREE_SLOTS`` counts a slot free from the cycle after its burst's last word
 leaves the concatenator, which can be before it leaves ``burst_tdata``.
@@ -507,8 +511,10 @@ The first word of a burst leaves at most 10 cycles after codeword 0's first
 beat is accepted, when codeword 0 holds at least 40 bytes, ``burst_tready``
 is high and no other codeword is in flight.
 
-When ``burst_tready`` is low, the design stops its pipeline and then lowers
-``cw_tready``.
+When ``burst_tready`` is low, words collect in the two-entry egress buffer.
+Once it is full and another word is ready, the design stops its pipeline and
+then lowers ``cw_tready``. How many beats are accepted after ``burst_tready``
+falls is free.
 
 Resets
 ------

@@ -739,7 +739,7 @@ Stalls
      - one cycle
    * - egress backpressure
      - all
-     - as long as ``burst_tready`` is low
+     - while H5 holds a word and E6 is full
    * - victim needed while the eviction buffer is full
      - G1 to X3
      - one cycle per eviction, only with more than ``CACHE_ENTRIES`` bursts
