@@ -9,8 +9,8 @@ STAGE := flow/run_stage.sh
 OPENROAD := env TOP=$(TOP) OUT_DIR=$(FLOW_OUT) openroad -exit -no_init
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_COMMON := $(FLOW_COMMON) flow/layout.tcl
-# The SDCs that the flow reads, with the sign-off modes that share the interface file
-SDC_FILES := $(addprefix constraints/,qeshm_ubd_flow.sdc qeshm_ubd_func.sdc qeshm_ubd_interfaces.sdc qeshm_ubd_shift.sdc)
+# The SDCs that the flow reads; the sign-off modes' own files are not among them
+SDC_FILES := $(addprefix constraints/,qeshm_ubd_flow.sdc qeshm_ubd_interfaces.sdc)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 PYTHON_EXE ?= python3
 KIT_LEF := /opt/orfs/flow/platforms/asap7/lef
