@@ -267,8 +267,9 @@ the Murphi runs of ``make model``, named as in its log.
      - MAP, ``SEQ`` and ``GRANT`` commands enter G1 between codewords and
        pass every stage in order. ``MAP_ENTRY`` reads at G1 and decides at
        X3 with the same merge and forward as a codeword, which closes R3's
-       window. Each command costs one ingress cycle and waits at most for
-       the codeword in G1.
+       window. Each command costs one ingress cycle and waits for the
+       ingress entries accepted before it and then for the end of the
+       codeword in G1.
      - bench ``mapload`` (a load aimed at a grant in flight at every
        offset) and ``mixed``; model ``without_map_wait``,
        ``without_map_close`` and ``without_map_read_wait``, which check the

@@ -427,9 +427,14 @@ Requests are carried out in the order they arrive. A MAP load and every
 read of ``SEQ`` or ``GRANT`` and write of ``SEQ`` are carried out in the core
 pipeline between codewords, one cycle for each command: a MAP load takes
 34 (a begin, its 32 entries and an end), and each ``SEQ`` write and each
-``SEQ`` or ``GRANT`` address read takes one. Each waits at most for the
-codeword that is entering the pipeline. A register read that
-follows a register write or a MAP load returns the values that they left.
+``SEQ`` or ``GRANT`` address read takes one. Each command is carried out
+after every codeword whose first beat was accepted before the command
+reached the core, and before every later codeword. A MAP load of a list that has accepted a
+codeword 0 since its last complete MAP load can take up to
+31 - ``CACHE_ENTRIES`` cycles more, while first beats of channels 4k to
+4k + 3 (those that include its own) arrive in every cycle that it leaves
+free. A register read that follows a register write or a MAP load returns
+the values that they left.
 Responses leave in the order of their reads.
 
 Registers
@@ -491,6 +496,7 @@ applied in the order in which they reach the header checker, which is free
 for a write whose packet arrives within 100 ``clk_core`` cycles of the
 codeword's first beat. A packet arrives when its last beat is accepted at
 ``cfg_s`` or, if later, when the request before it has been carried out.
+A read of ``SEQ`` or ``GRANT`` is placed among codewords in the same way.
 
 ``FREE_SLOTS`` counts a slot free from the cycle after its burst's last word
 leaves the concatenator, which can be before it leaves ``burst_tdata``.

@@ -42,8 +42,9 @@ and at the write queues.
        codeword.
    * - G1
      - grant resolver
-     - Inserts a waiting command between codewords. Reads the grant macro
-       for a first beat, a ``MAP_ENTRY`` or a ``GRANT_READ``.
+     - Inserts a waiting command between codewords, behind the beats that
+       I0 held when it arrived. Reads the grant macro for a first beat, a
+       ``MAP_ENTRY`` whose old entry can be used, or a ``GRANT_READ``.
    * - C2
      - grant resolver
      - Captures the grant word and merges it with the grant write queue and
@@ -233,12 +234,17 @@ Operations and commands
 
 The configuration engine hands the core one command at a time. A command
 waits in a one-entry buffer (``cmd_ready`` is the buffer's empty flag, and is
-low during the sequence table clear). It enters G1 only between codewords,
-ahead of a first beat that may be waiting, so the beats of one codeword are
-never separated. A command carries its grant key in the tag's channel, list
-and grant fields and its data in the low 64 bits of the beat. The core acts
-only on the ``cmd_valid`` and ``cmd_ready`` handshake, because ``cmd_valid``
-can fall without one when a scheduler reset hits a pending command.
+low during the sequence table clear). When a command enters the buffer, the
+buffer records how many beats I0 holds after this cycle's pop (at most two)
+and counts them down as they leave. The command enters G1 once they have all
+left and the codeword in G1 has ended, ahead of any beat that arrived later,
+so the beats of one codeword are never separated and a command never passes
+a codeword whose first beat was accepted before the command. A beat accepted
+in the cycle in which the command arrives is not counted. A command carries
+its grant key in the tag's channel, list and grant fields and its data in
+the low 64 bits of the beat. The core acts only on the ``cmd_valid`` and
+``cmd_ready`` handshake, because ``cmd_valid`` can fall without one when a
+scheduler reset hits a pending command.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -253,12 +259,13 @@ can fall without one when a scheduler reset hits a pending command.
      - clears the list's loaded flag
      -
    * - ``MAP_ENTRY``
-     - reads the old entry
+     - reads the old entry if it can be used
      - closes a burst open on it, queues the new entry
      - sends the truncated last word if it closed a burst
    * - ``MAP_END``
      -
-     - sets the list's loaded and defined flags, answers on ``rsp_valid``
+     - sets the list's loaded flag, clears its opened flag, answers on
+       ``rsp_valid``
      -
    * - ``SEQ_WRITE``
      -
@@ -282,10 +289,21 @@ or its drain slot when C2 captures its word, or takes it as the write-back at
 the edge into G2 or X3. Codewords behind ``MAP_BEGIN`` see the list
 unloaded, so they are misfits until ``MAP_END`` has passed X3.
 
-A ``MAP_ENTRY`` takes part in the close check only if its list has been
-loaded completely since the last core reset (the list's defined flag).
-Entries written before a core reset can name slots of bursts that the reset
-dropped, and those must not be closed again.
+A grant entry can be used only while its list's opened flag is set. An
+accepted codeword 0 sets the flag, and ``MAP_END`` clears it, since it
+follows all 32 entries of its load. A core reset clears it too, because
+entries written before the reset can name slots of bursts that the reset
+dropped, and those must not be closed again. G2 looks up a slot only while
+the list's flag is set or X3 holds a codeword 0 of the list that it may
+accept.
+
+When G1 takes a ``MAP_ENTRY``, it registers whether the old entry can be
+used: the list's opened flag is set, or a codeword 0 of the list that X3 may
+accept (see Grant write queue) is in G1, C2, G2 or X3. Only such an entry is
+read, and the register keeps the 96-way list select off the macro enables.
+Any other ``MAP_ENTRY`` leaves its G1 cycle to the drain slot of the grant
+write queue, so a load of a list that has carried no burst since its last
+load writes its 32 entries without taking a cycle from first beats.
 
 Units
 -----
@@ -301,7 +319,7 @@ Units
    * - grant resolver (``ubd_grant_resolver``)
      - command buffer and insertion, 12 grant macros behind
        ``ubd_grant_ram``, the grant write queue and its drain slot, the C2
-       capture, slot forwarding, 96 list-loaded and 96 list-defined flags,
+       capture, slot forwarding, 96 list-loaded and 96 list-opened flags,
        the fit checks and the decision at X3, the misfit pulse
    * - slot allocator (``ubd_slot_allocator``)
      - 256-bit free map, candidate register, free-slot count
@@ -655,16 +673,27 @@ A grant thus has at most one word pending, and the C2 merge needs no age
 order. It ORs the words of the matching entry and of the slot, of which at
 most one matches.
 
-A table writer (codeword 0 or ``MAP_ENTRY``) leaves G1 only while the words
+A table writer leaves G1 only while the words
 in the queue and the slot plus the writers in C2, G2 and X3 are at most
-``CACHE_ENTRIES``. With the writer itself that makes at most
+``CACHE_ENTRIES``. The writers are ``MAP_ENTRY`` commands and every
+codeword 0 that X3 may accept. A codeword 0 counts when its channel is below
+48, it holds 8 to 1,800 bytes and its list is loaded or a ``MAP_END`` is in
+G1 to X3, as it enters G1. G1 registers this bit and passes it down with the
+operation, so that no count is ever smaller than the writers that X3 accepts
+and ``hold_g1`` starts from flops. With the writer itself that makes at most
 ``CACHE_ENTRIES`` + 1 words for ``CACHE_ENTRIES`` + 1 places, so the queue
 never overflows. The slot is the place that the writer in C2 needs, so C2
 adds no hold. A G1 held by ``hold_g1`` claims no macro, so the slot writes in
 every held cycle in which it holds a word. Within the promised traffic a
 writer finds the queue full only after a burst has ended, because every
 pending word belongs to a different grant whose codeword 0 was accepted
-recently and at most ``CACHE_ENTRIES`` bursts are open. The ingress buffer
+recently and at most ``CACHE_ENTRIES`` bursts are open. The one exception is
+a MAP load of a list whose opened flag is set. It reads every old entry, so
+its 32 reads and 32 writes share one grant macro with the first beats on its
+four channels. While such a first beat arrives in every cycle that the load
+leaves free, its write-backs drain only in held cycles, and the load costs
+up to 31 - ``CACHE_ENTRIES`` cycles beyond its 34 (27 at
+``CACHE_ENTRIES`` = 4). The ingress buffer
 absorbs the held cycle without lowering ``cw_tready``. ``CACHE_ENTRIES``
 one-beat codeword 0s on one grant macro followed by their codeword 1s run
 without a stall. The words wait in the queue and the slot while the codeword
@@ -713,7 +742,8 @@ The sequence write queue has ``CACHE_ENTRIES`` + 1 entries for both macros.
 A new word replaces a queued word of the same address or takes a free entry.
 One entry drains in each cycle, never to the macro that X3 may read. That
 choice follows ``x3_seq_may_request``, which comes from registers, and not the
-accept decision. Sequence writers (codeword 0 and ``SEQ_WRITE``) are admitted
+accept decision. Sequence writers (``SEQ_WRITE`` and a codeword 0 that X3 may
+accept) are admitted
 at G1 by the same rule as grant writers, against the queued words plus the
 writers in C2, G2, X3 and M4, at most ``CACHE_ENTRIES``. The entry beyond
 ``CACHE_ENTRIES`` is the place that the writer in C2 needs.
@@ -779,9 +809,13 @@ are open. Within that traffic:
   for a write-back.
 
 Each configuration command takes one ingress cycle. A MAP load is 34
-commands, so it costs 34 cycles of ingress. A command waits at most for the
-end of the codeword in G1, up to 57 beats, plus any hold of its write queue,
-so a MAP load never waits for free cycles of a grant macro. With more
+commands, so it costs 34 cycles of ingress. A command waits for the beats
+that the ingress buffer held when it arrived and for the rest of their
+codeword, up to 57 beats, plus any hold of its write queue. A MAP load of a
+list that has carried no burst since its last load reads no entry, so it
+never waits for free cycles of a grant macro. A load of a list that has
+carried one can cost more beside first beats on its grant macro (see Grant
+write queue). With more
 bursts open than ``CACHE_ENTRIES`` the design stays correct. Evictions and
 fills then compete for the leftover macros, and ingress may stall.
 
@@ -1319,6 +1353,18 @@ Since the freeze, the header checker's lane select has been written as a
 function, because Icarus refused the part select of an array word and the
 four-state reset check could not run. The logic is unchanged, and the
 sign-off run's proof of the RTL against R16's netlist passes.
+
+The grant resolver was changed after the freeze because directed tests
+failed against Qeshm-UBD interface. A command could pass codewords that the
+ingress buffer had already accepted, which broke the order of MAP loads and
+``SEQ`` accesses among codewords. MAP loads and ``SEQ`` writes could also
+lower ``cw_tready`` for longer than the cost of their commands, because
+every ``MAP_ENTRY`` read the grant macro and every codeword 0 counted as a
+table writer. The change adds the command's count of ingress entries, the
+list-opened flags in place of the list-defined flags and the writer bit
+that each operation carries. Synthesis gives 146 cells and 7 flops more
+(48,844 cells, 1% more cell area). It changes the logic, so the layout is
+built again from it.
 
 Floorplan
 ---------
@@ -1867,9 +1913,9 @@ The design meets it as follows.
 - Core reset alone. The free map, the list flags, the cache tags and LRU
   order, the queues' valid bits, the command buffer and every pipeline valid
   bit are reset. All slots become free, and every list becomes unloaded and
-  undefined, so stale grant entries, context words and leftover words in the
-  macros are never used. Bursts that were open are dropped without a last
-  word, and so are words still in H5 and E6. The owner check at X3 rejects a
+  loses its opened flag, so stale grant entries, context words and leftover
+  words in the macros are never used. Bursts that were open are dropped
+  without a last word, and so are words still in H5 and E6. The owner check at X3 rejects a
   codeword whose slot a stale entry still names. The sequence table is
   cleared after the reset ends (see Sequence macros). The counters and
   ``STATUS`` are cleared. Both FIFOs are emptied, and a MAP load in progress

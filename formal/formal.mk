@@ -27,6 +27,6 @@ endef
 
 # The invariants must be proved, and the same checker with a false claim added must give a counterexample
 formal:
-	@echo "grant resolver: no valid operation is both a command and a first beat"
+	@echo "grant resolver: operation kinds, commands behind accepted ingress entries, every accepted codeword 0 admitted"
 	$(call sby_run,grant_resolver_ops.sby,prove,PASS)
 	$(call sby_run,grant_resolver_ops.sby,broken,FAIL)

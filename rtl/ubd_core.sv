@@ -48,6 +48,7 @@ module ubd_core
 
   // Ingress
   logic         head_valid;
+  logic [1:0]   head_count;
   logic [255:0] head_data;
   logic [47:0]  head_tag;
   logic         head_first;
@@ -66,6 +67,7 @@ module ubd_core
     .init_busy  (init_busy),
     .pop        (head_pop),
     .head_valid (head_valid),
+    .head_count (head_count),
     .head_data  (head_data),
     .head_tag   (head_tag),
     .head_first (head_first),
@@ -119,6 +121,7 @@ module ubd_core
     .rst_n             (rst_n),
     .scan_mode         (scan_mode),
     .in_valid          (head_valid),
+    .in_count          (head_count),
     .in_data           (head_data),
     .in_tag            (head_tag),
     .in_first          (head_first),

@@ -11,6 +11,7 @@ module ubd_grant_resolver
 
   // Ingress
   input  logic                  in_valid,
+  input  logic [1:0]            in_count,
   input  logic [255:0]          in_data,
   input  logic [47:0]           in_tag,
   input  logic                  in_first,
@@ -87,6 +88,7 @@ module ubd_grant_resolver
   // G1 stage
 
   logic         command_held;
+  logic [1:0]   entries_ahead;
   logic [2:0]   command_code;
   logic [11:0]  command_index;
   logic [63:0]  command_data;
@@ -100,6 +102,8 @@ module ubd_grant_resolver
   logic         g1_valid;
   op_t          g1_op;
   logic [255:0] g1_data;
+  logic         g1_may_open;
+  logic         g1_old_entry;
   logic         g1_reads;
   logic [5:0]   g1_channel;
   logic [3:0]   g1_macro;
@@ -109,11 +113,17 @@ module ubd_grant_resolver
   logic         g1_from_g2;
   logic         g1_forwarded;
 
-  logic [95:0]  list_defined;
+  logic [95:0]  list_opened;
+  logic         beat_may_open;
+  logic         command_old_entry;
+  logic         map_end_ahead;
+  logic         c2_may_open;
+  logic         g2_may_open;
+  logic         x3_may_open;
 
-  // Hold one command until a codeword boundary
+  // Hold one command behind the ingress entries accepted before it, then until a codeword boundary
   assign cmd_ready = !command_held && !init_busy && rst_n;
-  assign take_command = command_held && !mid_codeword;
+  assign take_command = command_held && entries_ahead == 2'd0 && !mid_codeword;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,6 +132,17 @@ module ubd_grant_resolver
       command_held <= 1'b1;
     end else if (take_command && adv_g1) begin
       command_held <= 1'b0;
+    end
+  end
+
+  // Count the entries still ahead of the held command down as they pop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entries_ahead <= 2'd0;
+    end else if (cmd_valid && cmd_ready) begin
+      entries_ahead <= in_count - {1'b0, in_pop};
+    end else if (in_pop && entries_ahead != 2'd0) begin
+      entries_ahead <= entries_ahead - 2'd1;
     end
   end
 
@@ -181,6 +202,8 @@ module ubd_grant_resolver
   always_ff @(posedge clk) begin
     if (adv_g1) begin
       g1_op <= take_command ? command_op : beat_op;
+      g1_may_open <= !take_command && beat_may_open;
+      g1_old_entry <= command_old_entry;
     end
   end
 
@@ -191,10 +214,10 @@ module ubd_grant_resolver
     end
   end
 
-  // Grant read on a first beat, a MAP entry or a grant read-back
+  // Grant read on a first beat, a MAP entry that may close a burst or a grant read-back
   assign g1_reads = g1_valid && g1_op.tag.channel < CHANNELS &&
                     ((!g1_op.command && g1_op.first) ||
-                     (g1_op.command && (g1_op.code == CMD_MAP_ENTRY || g1_op.code == CMD_GRANT_READ)));
+                     (g1_op.command && ((g1_op.code == CMD_MAP_ENTRY && g1_old_entry) || g1_op.code == CMD_GRANT_READ)));
   assign g1_channel = g1_op.tag.channel;
   assign g1_macro = g1_channel[5:2];
   assign g1_address = {g1_channel[1:0], g1_op.tag.list, g1_op.tag.grant};
@@ -386,7 +409,6 @@ module ubd_grant_resolver
   grant_t            c2_live;
   grant_t            c2_held;
   grant_t            c2_entry;
-  logic              c2_cw0;
   logic              c2_take_g2;
   logic              c2_take_x3;
   grant_t            c2_fresh;
@@ -414,6 +436,7 @@ module ubd_grant_resolver
   always_ff @(posedge clk) begin
     if (adv_g1) begin
       c2_op <= g1_op;
+      c2_may_open <= g1_may_open;
       c2_take_g2 <= g1_from_c2;
       c2_take_x3 <= g1_from_g2 && !g1_from_c2;
       c2_data <= g1_data;
@@ -444,7 +467,6 @@ module ubd_grant_resolver
   end
 
   assign c2_entry = c2_first ? c2_fresh : c2_held;
-  assign c2_cw0 = c2_valid && !c2_op.command && c2_op.first && c2_op.tag.index == 10'd0;
 
   // G2 stage
 
@@ -455,8 +477,7 @@ module ubd_grant_resolver
   logic              g2_channel_ok;
   logic [6:0]        g2_list;
   logic              g2_loaded;
-  logic              g2_defined;
-  logic              g2_cw0;
+  logic              g2_opened;
   logic              g2_forward;
   logic [7:0]        g2_slot_pick;
   logic              g2_used_pick;
@@ -483,7 +504,7 @@ module ubd_grant_resolver
   assign x3_new_slot_valid = candidate_valid;
   logic         x3_range_ok;
   logic         x3_loaded;
-  logic         x3_defined;
+  logic         x3_opened;
   logic         x3_header_ok;
 
   logic         x3_first_beat;
@@ -491,6 +512,7 @@ module ubd_grant_resolver
   logic         x3_cw0;
   logic [7:0]   x3_forward_slot;
   logic         x3_forward_used;
+  logic         x3_same_list;
   logic         x3_list_update;
   logic [11:0]  x3_key;
   logic [4:0]   x3_bytes_low;
@@ -524,6 +546,7 @@ module ubd_grant_resolver
   always_ff @(posedge clk) begin
     if (adv_x3) begin
       g2_op <= c2_op;
+      g2_may_open <= c2_may_open;
       g2_data <= c2_data;
       g2_entry <= (writeback_request && x3_c2_same) ? writeback_data : c2_entry;
     end
@@ -531,24 +554,25 @@ module ubd_grant_resolver
 
   assign g2_channel_ok = g2_op.tag.channel < CHANNELS;
   assign g2_list = {g2_op.tag.channel, g2_op.tag.list};
-  assign g2_cw0 = g2_valid && !g2_op.command && g2_op.first && g2_op.tag.index == 10'd0;
 
   // Fields of the X3 operation
   assign x3_key = {x3_op.tag.grant, x3_op.tag.list, x3_op.tag.channel};
   assign x3_bytes_low = x3_op.tag.bytes[4:0];
   assign x3_uncorrectable = x3_op.tag.status[1];
+  assign x3_same_list = {x3_op.tag.channel, x3_op.tag.list} == g2_list;
   assign x3_list_update = x3_valid && x3_op.command && (x3_op.code == CMD_MAP_BEGIN || x3_op.code == CMD_MAP_END) &&
-                          {x3_op.tag.channel, x3_op.tag.list} == g2_list;
+                          x3_same_list;
 
-  // List flags, with the MAP command in X3 applied ahead of this operation
+  // List flags, with the MAP command or the codeword 0 in X3 applied ahead of this operation. A codeword 0 that
+  // X3 may accept counts as accepted, since an extra lookup closes nothing.
   always_comb begin
     g2_loaded = g2_channel_ok && list_loaded[g2_list];
-    g2_defined = g2_channel_ok && list_defined[g2_list];
     if (x3_list_update) begin
       g2_loaded = x3_op.code == CMD_MAP_END;
-      g2_defined = g2_defined || x3_op.code == CMD_MAP_END;
     end
   end
+
+  assign g2_opened = (g2_channel_ok && list_opened[g2_list]) || (x3_valid && x3_may_open && x3_same_list);
 
   // Slot of the grant, forwarded from X3 when X3 holds the same grant
   assign x3_forward_slot = (x3_first_beat && x3_cw0 && !x3_entry.used) ? x3_new_slot : x3_entry.slot;
@@ -558,7 +582,7 @@ module ubd_grant_resolver
   assign g2_used_pick = g2_forward ? x3_forward_used : g2_entry.used;
 
   // Read context and leftover of the slot that this operation may continue or close
-  assign g2_lookup = g2_valid && g2_defined && g2_used_pick &&
+  assign g2_lookup = g2_valid && g2_opened && g2_used_pick &&
                      ((!g2_op.command && g2_op.first) || (g2_op.command && g2_op.code == CMD_MAP_ENTRY));
   assign g2_slot = g2_slot_pick;
   assign ctx_read_valid = g2_lookup;
@@ -576,12 +600,12 @@ module ubd_grant_resolver
       x3_valid <= 1'b0;
       x3_lookup <= 1'b0;
       x3_loaded <= 1'b0;
-      x3_defined <= 1'b0;
+      x3_opened <= 1'b0;
     end else if (adv_x3) begin
       x3_valid <= g2_valid;
       x3_lookup <= g2_lookup;
       x3_loaded <= g2_loaded;
-      x3_defined <= g2_defined;
+      x3_opened <= g2_opened;
     end
   end
 
@@ -589,6 +613,7 @@ module ubd_grant_resolver
   always_ff @(posedge clk) begin
     if (adv_x3) begin
       x3_op <= g2_op;
+      x3_may_open <= g2_may_open;
       x3_entry <= (writeback_request && x3_g2_same) ? writeback_data : g2_entry;
       x3_range_ok <= g2_range_ok;
       x3_header_ok <= g2_header_ok;
@@ -665,7 +690,7 @@ module ubd_grant_resolver
   assign base_ok = channel_ok && bytes_ok && x3_loaded && x3_entry.valid && x3_range_ok;
 
   // Open burst: its context names this grant and the entry names its slot
-  assign burst_open = x3_lookup && x3_defined && x3_entry.used && x3_read_slot == x3_entry.slot &&
+  assign burst_open = x3_lookup && x3_opened && x3_entry.used && x3_read_slot == x3_entry.slot &&
                       x3_context.open && x3_context.owner == x3_key;
 
   assign accept0 = x3_first_beat && x3_cw0 && base_ok && !x3_entry.used && x3_new_slot_valid &&
@@ -813,21 +838,43 @@ module ubd_grant_resolver
   assign x3_seq_header_ok = x3_header_ok;
   assign x3_seq_value = {x3_data[15], x3_data[12:0]};
 
-  // List flags
+  // List flags. An entry can be used only while its list is opened: an accepted codeword 0 sets the flag,
+  // and MAP_END, which follows all 32 entries of its load, clears it. A core reset clears it too, so that
+  // entries written before the reset, which can name slots of dropped bursts, are never looked up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_loaded <= '0;
-      list_defined <= '0;
+      list_opened <= '0;
     end else if (fire && x3_op.command && channel_ok) begin
       if (x3_op.code == CMD_MAP_BEGIN) begin
         list_loaded[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b0;
       end
       if (x3_op.code == CMD_MAP_END) begin
         list_loaded[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b1;
-        list_defined[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b1;
+        list_opened[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b0;
       end
+    end else if (fire && accept0) begin
+      list_opened[{x3_op.tag.channel, x3_op.tag.list}] <= 1'b1;
     end
   end
+
+  // Mark a codeword 0 that X3 may accept, taking its list as loaded while a MAP_END is ahead of it
+  assign map_end_ahead = (g1_valid && g1_op.command && g1_op.code == CMD_MAP_END) ||
+                         (c2_valid && c2_op.command && c2_op.code == CMD_MAP_END) ||
+                         (g2_valid && g2_op.command && g2_op.code == CMD_MAP_END) ||
+                         (x3_valid && x3_op.command && x3_op.code == CMD_MAP_END);
+  assign beat_may_open = beat_op.first && beat_op.tag.index == 10'd0 && beat_op.tag.channel < CHANNELS &&
+                         beat_op.tag.bytes >= {6'd0, HEADER_BYTES} && beat_op.tag.bytes <= MAX_CODEWORD_BYTES &&
+                         (list_loaded[{beat_op.tag.channel, beat_op.tag.list}] || map_end_ahead);
+
+  // A MAP_ENTRY reads its old entry only if the entry can be used, because its list opened a burst since
+  // its last complete load or a codeword 0 ahead may open one. The flag is registered so that the list
+  // select stays off the macro enables.
+  assign command_old_entry = (command_index[11:6] < CHANNELS && list_opened[command_index[11:5]]) ||
+                             (g1_valid && g1_may_open && {g1_op.tag.channel, g1_op.tag.list} == command_index[11:5]) ||
+                             (c2_valid && c2_may_open && {c2_op.tag.channel, c2_op.tag.list} == command_index[11:5]) ||
+                             (g2_valid && g2_may_open && {g2_op.tag.channel, g2_op.tag.list} == command_index[11:5]) ||
+                             (x3_valid && x3_may_open && {x3_op.tag.channel, x3_op.tag.list} == command_index[11:5]);
 
   // Misfit count, grant read-back and MAP load completion
   always_ff @(posedge clk) begin
@@ -855,23 +902,18 @@ module ubd_grant_resolver
   logic [COUNT_BITS-1:0] grant_inflight;
   logic [COUNT_BITS-1:0] seq_inflight;
 
-  // Codeword 0 writes both tables, MAP entries the grant table, SEQ writes the sequence table
-  function automatic logic codeword0(input logic command, input logic first, input logic [9:0] index);
-    return !command && first && index == 10'd0;
-  endfunction
-
-  assign g1_grant_writer = g1_valid && (codeword0(g1_op.command, g1_op.first, g1_op.tag.index) ||
-                                        (g1_op.command && g1_op.code == CMD_MAP_ENTRY));
-  assign g1_seq_writer = g1_valid && (codeword0(g1_op.command, g1_op.first, g1_op.tag.index) ||
-                                      (g1_op.command && g1_op.code == CMD_SEQ_WRITE));
+  // A codeword 0 that may be accepted writes both tables, MAP entries the grant table, SEQ writes the
+  // sequence table
+  assign g1_grant_writer = g1_valid && (g1_may_open || (g1_op.command && g1_op.code == CMD_MAP_ENTRY));
+  assign g1_seq_writer = g1_valid && (g1_may_open || (g1_op.command && g1_op.code == CMD_SEQ_WRITE));
   assign grant_inflight = occupancy +
-                          COUNT_BITS'(c2_valid && (c2_cw0 || (c2_op.command && c2_op.code == CMD_MAP_ENTRY))) +
-                          COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_MAP_ENTRY))) +
-                          COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || x3_map_entry));
+                          COUNT_BITS'(c2_valid && (c2_may_open || (c2_op.command && c2_op.code == CMD_MAP_ENTRY))) +
+                          COUNT_BITS'(g2_valid && (g2_may_open || (g2_op.command && g2_op.code == CMD_MAP_ENTRY))) +
+                          COUNT_BITS'(x3_valid && (x3_may_open || x3_map_entry));
   assign seq_inflight = sequence_pending +
-                        COUNT_BITS'(c2_valid && (c2_cw0 || (c2_op.command && c2_op.code == CMD_SEQ_WRITE))) +
-                        COUNT_BITS'(g2_valid && (g2_cw0 || (g2_op.command && g2_op.code == CMD_SEQ_WRITE))) +
-                        COUNT_BITS'(x3_valid && ((x3_first_beat && x3_cw0) || (x3_op.command && x3_op.code == CMD_SEQ_WRITE)));
+                        COUNT_BITS'(c2_valid && (c2_may_open || (c2_op.command && c2_op.code == CMD_SEQ_WRITE))) +
+                        COUNT_BITS'(g2_valid && (g2_may_open || (g2_op.command && g2_op.code == CMD_SEQ_WRITE))) +
+                        COUNT_BITS'(x3_valid && (x3_may_open || (x3_op.command && x3_op.code == CMD_SEQ_WRITE)));
 
   // Keep a writer in G1 until both write queues have room for it. Each has one place more than
   // CACHE_ENTRIES (the grant drain slot, the extra sequence entry) for the writer in C2.

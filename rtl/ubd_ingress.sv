@@ -11,6 +11,7 @@ module ubd_ingress (
   input  logic         init_busy,
   input  logic         pop,
   output logic         head_valid,
+  output logic [1:0]   head_count,
   output logic [255:0] head_data,
   output logic [47:0]  head_tag,
   output logic         head_first,
@@ -76,6 +77,7 @@ module ubd_ingress (
   assign head_q = read_slot ? slot_q[1] : slot_q[0];
   assign cw_tready = ready_q & rst_n;
   assign head_valid = count != 2'd0;
+  assign head_count = count;
   assign head_data = head_q[255:0];
   assign head_tag = head_q[303:256];
   assign head_last = head_q[304];

@@ -356,7 +356,13 @@ function void model_codeword(input int id);
       probe_in_window(id);
       return;
     end
-    fail($sformatf("bench error: codeword on channel %0d list %0d during its MAP load window", ch, lst));
+    if (old_entry_may_fit(id))
+      fail($sformatf("bench error: codeword on channel %0d list %0d during its MAP load window", ch, lst));
+
+    // A misfit against the old entry and against the unloaded list alike
+    count_misfit(ch);
+    misfits_seen = misfits_seen + 1;
+    return;
   end
   if (ch < 48 && !list_known[ch][lst])
     fail($sformatf("bench error: codeword on channel %0d list %0d whose loaded flag is unknown", ch, lst));
@@ -435,6 +441,32 @@ function void model_codeword(input int id);
       bursts[b].f_decode = 1;
     burst_append(b, id, 0, beats_accepted);
   end
+endfunction
+
+// Whether a codeword inside a MAP load's window could fit the entry that the load replaces
+function bit old_entry_may_fit(input int id);
+  logic [47:0] tag;
+  int ch, lst, g, k, ms, n;
+  int b;
+  grant_t e;
+  tag = cw_db[id].tag;
+  ch = tag[5:0];
+  lst = tag[6];
+  g = tag[11:7];
+  k = tag[21:12];
+  ms = tag[33:22];
+  n = tag[44:34];
+  e = gbackup[ch][lst][g];
+  if (!list_backup[ch][lst] || !e.valid || n < 1 || n > 1800 || ms < e.first || ms >= e.first + e.count)
+    return 0;
+  if (k == 0)
+    return !e.used && n >= 8 && n <= e.bytes;
+  if (!e.used || e.open_burst < 0)
+    return 0;
+  b = e.open_burst;
+  if (!bursts.exists(b))
+    return 1;
+  return k == bursts[b].next_index && bursts[b].so_far + n <= e.bytes;
 endfunction
 
 // A probe codeword met a MAP load inside its window: it may have been checked

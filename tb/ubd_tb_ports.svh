@@ -68,6 +68,8 @@ longint map_hdr_sched = 0;
 longint map_hdr_core = 0;
 bit map_hdr_quiet = 0;
 longint last_beat_core = -1000;
+longint request_core = 0;
+longint map_last_core = 0;
 
 // response checker state
 resp_t rq[$];
@@ -314,6 +316,7 @@ function void cfg_accept(input logic [63:0] data, input logic last);
     cs_op = op;
     cs_bad = 0;
     cfg_request = cfg_request + 1;
+    request_core = cyc_core;
     if (op == 1) begin
       map_headers_seen = map_headers_seen + 1;
       map_ch = data[53:48];
@@ -347,6 +350,8 @@ function void cfg_accept(input logic [63:0] data, input logic last);
   end
   cs_pbeat = cs_pbeat + 1;
   if (last) begin
+    if (cs_op == 1)
+      map_last_core = cyc_core;
     if (cs_op == 1 && cs_pbeat == 33) begin
       if (map_ch >= 0 && map_ch < 48)
         map_complete(map_ch, map_lst);

@@ -102,11 +102,34 @@ endfunction
 
 task expect_no_excess(input string what);
   int excess;
+  int ends;
+  int commands;
   excess = measure_excess();
+  ends = burst_ends - measure_ends_base;
+  commands = cmd_credits_made - measure_cmds_base;
   note($sformatf("%s: %0d beats, %0d stall cycles, %0d burst ends, %0d core commands, %0d excess", what, measure_beats,
-                 stall_cycles, burst_ends - measure_ends_base, cmd_credits_made - measure_cmds_base, excess));
+                 stall_cycles, ends, commands, excess));
   if (excess > 0)
-    fail($sformatf("%s: %0d stall cycles beyond one per burst end and one per core command", what, excess));
+    fail($sformatf("%s: cw_tready low for %0d cycles with cw_tvalid high, allowed %0d (%0d core commands, %0d burst ends), %0d stall cycles beyond one per burst end and one per core command",
+                   what, stall_cycles, ends + commands, commands, ends, excess));
+endtask
+
+// Stall count of a window that starts with the ingress idle, held to the stated cost itself and to the credits
+task expect_stall_cost(input string what);
+  int ends;
+  int commands;
+  ends = burst_ends - measure_ends_base;
+  commands = cmd_credits_made - measure_cmds_base;
+  if (stall_cycles > ends + commands)
+    fail($sformatf("%s: cw_tready low for %0d cycles with cw_tvalid high, allowed %0d (%0d core commands, %0d burst ends)",
+                   what, stall_cycles, ends + commands, commands, ends));
+  expect_no_excess(what);
+endtask
+
+// Idle ingress, with the command credits of earlier requests lapsed
+task quiet_window(input string what);
+  drain(what);
+  wait_core(70);
 endtask
 
 function void eng_setup(input int max_open, input int ncw_min, input int ncw_max, input int len_mode);
@@ -149,6 +172,70 @@ task wait_accepted(input int id, input int limit, input string what);
     n = n + 1;
     if (n > limit) begin
       fail($sformatf("%s: codeword not accepted within %0d cycles", what, limit));
+      return;
+    end
+  end
+endtask
+
+task wait_core_until(input longint cycle);
+  while (cyc_core < cycle)
+    @(posedge vif.clk_core);
+endtask
+
+// Every grant of a list with the same minislots and flow, and one codeword of 300 to 900 bytes
+function void plan_wide(input int ch, input int lst, input int first, input int count, input int flow);
+  int key;
+  plan_list(ch, lst);
+  for (int g = 0; g < 32; g++) begin
+    key = grant_key(ch, lst, g);
+    plan[key].first = first;
+    plan[key].count = count;
+    plan[key].flow = flow;
+    plan[key].state = PLAN_UNUSED;
+    plan_lens(key, '{$urandom_range(900, 300)});
+  end
+endfunction
+
+function void plan_lens(input int key, input int lens[$]);
+  plan[key].ncw = lens.size();
+  plan_len[key] = lens;
+  plan[key].bytes = 0;
+  foreach (lens[i])
+    plan[key].bytes = plan[key].bytes + lens[i];
+endfunction
+
+function void list_entries(input int ch, input int lst, output logic [63:0] e[32]);
+  for (int g = 0; g < 32; g++)
+    e[g] = plan_entry(grant_key(ch, lst, g));
+endfunction
+
+// Egress backpressure behind a long codeword. burst_tready falls in the cycle in which the first beat of the
+// codeword queued behind it is accepted, and stays low for hold cycles, so that codeword's beats wait in the
+// ingress buffer. An earlier fall could let a design close the ingress before that beat.
+task hold_behind(input int long_id, input int id, input int hold, input string what);
+  int beats;
+  beats = (cw_db[long_id].nbytes + 31) / 32;
+  bp_trigger_cw = long_id;
+  bp_offset = beats;
+  bp_len = hold;
+  wait_accepted(id, 400, what);
+  if (!failed && cw_accept_cycle[id] != cw_accept_cycle[long_id] + beats)
+    fail($sformatf("bench error: %s: codeword accepted %0d cycles after the long codeword's first beat, not %0d",
+                   what, cw_accept_cycle[id] - cw_accept_cycle[long_id], beats));
+  note($sformatf("%s: first beat accepted in cycle %0d, burst_tready low from cycle %0d to %0d", what,
+                 cw_accept_cycle[id], bp_lo, bp_hi));
+endtask
+
+// Wait for the last word of a burst of the model
+task wait_burst_out(input int b, input int limit, input string what);
+  int n;
+  n = 0;
+  while (bursts.exists(b) && !failed) begin
+    @(posedge vif.clk_core);
+    n = n + 1;
+    if (n > limit) begin
+      fail($sformatf("%s: burst of channel %0d list %0d grant %0d has %0d of %0d words out %0d cycles later",
+                     what, bursts[b].ch, bursts[b].lst, bursts[b].grant, bursts[b].words_out, stamps[b].size(), limit));
       return;
     end
   end
@@ -664,6 +751,65 @@ task test_header();
   read_now(16'h1000 + 300, 8, tag);
   read_now(16'h1000 + 200, 12, tag);
   quiet_end();
+
+  seq_order_cases();
+endtask
+
+// A SEQ write or read accepted 111 cycles after a codeword 0 of its flow comes after that codeword, also while the
+// codeword's beats wait in the ingress buffer
+task seq_order_cases();
+  int ch;
+  int lst;
+  int flow;
+  int long_id;
+  int id;
+  int tag;
+  int requests;
+  string what;
+  ch = 0;
+  lst = 0;
+  flow = 3000;
+  eng_on = 0;
+  for (int c = 0; c < 2; c++) begin
+    what = (c == 0) ? "SEQ write behind a codeword 0 of its flow" : "SEQ read behind a codeword 0 of its flow";
+    note(what);
+    drain(what);
+    push_write(16'h1000 + flow, 32'h0000_804D);
+    wait_cfg_idle();
+    wait_core(120);
+    plan_wide(ch, lst, 0, 4095, flow);
+    plan_lens(grant_key(ch, lst, 0), '{878});
+    plan_lens(grant_key(ch, lst, 1), '{40, 100});
+    load_planned(ch, lst);
+
+    // Codeword 0 of grant 0 sets the entry, and grant 1's waits in the ingress buffer
+    long_id = push_cw(ch, lst, 0, 0, 10, 878, 0, 0, 6829, 1);
+    id = push_cw(ch, lst, 1, 0, 10, 40, 0, 0, 500, 1);
+    hold_behind(long_id, id, 2000, what);
+    wait_core_until(cw_accept_cycle[id] + 111);
+    requests = cfg_request;
+    if (c == 0)
+      push_write(16'h1000 + flow, 32'h0000_0000);
+    else
+      tag = push_read(16'h1000 + flow, 1);
+    while (cfg_request == requests)
+      @(posedge vif.clk_sched);
+    note($sformatf("%s: request accepted %0d cycles after the codeword's first beat", what,
+                   request_core - cw_accept_cycle[id]));
+    if (request_core - cw_accept_cycle[id] <= 100)
+      fail($sformatf("bench error: %s: request only %0d cycles after the codeword", what,
+                     request_core - cw_accept_cycle[id]));
+
+    // Rest of grant 1 once burst_tready is back
+    wait_core_until(bp_hi);
+    void'(push_cw(ch, lst, 1, 1, 10, 100, 0, 0, 0, 1));
+    if (c == 1)
+      wait_resp(tag);
+    drain(what);
+    quiet_begin($sformatf("%s, outcome", what));
+    read_now(16'h1000 + flow, 1, tag);
+    quiet_end();
+  end
 endtask
 
 // Egress backpressure (R6)
@@ -880,7 +1026,121 @@ task test_mapload();
   eng_list_state[lists[3]] = LIST_STALE;
   reload_engine_lists();
 
+  map_order_cases();
   test_r3();
+endtask
+
+// A MAP load accepted 112 cycles after codeword k of a grant, while the codeword's beats wait in the ingress
+// buffer behind burst_tready. The codeword is checked against the old entry, and the load closes its burst.
+task map_behind_codeword(input string what, input int ch, input int lst, input int long_key, input int key,
+                         input int k);
+  logic [63:0] e[32];
+  int long_lens[$];
+  int long_id;
+  int id;
+  int b;
+  int tag;
+  int headers;
+  long_lens = plan_len[long_key];
+  long_id = eng_push_planned(long_key, 0);
+  plan[long_key].state = PLAN_DONE;
+  id = eng_push_planned(key, k);
+  hold_behind(long_id, id, 2000, what);
+  b = gtab[ch][lst][key % 32].open_burst;
+  if (b < 0)
+    fail($sformatf("bench error: %s: the codeword opened no burst in the model", what));
+  wait_core_until(cw_accept_cycle[id] + 111);
+
+  // Load the same list again with burst_tready still low
+  plan_wide(ch, lst, 0, 4095, plan[key].flow);
+  plan_lens(long_key, long_lens);
+  plan_lens(key, '{40, 100, 200});
+  list_entries(ch, lst, e);
+  headers = map_headers_seen;
+  push_map(ch, lst, e, 33);
+  tag = push_read(16'h0004 + (ch * 2 + lst) / 32, 1);
+  while (map_headers_seen == headers)
+    @(posedge vif.clk_sched);
+  note($sformatf("%s: MAP load header accepted %0d cycles after the codeword's first beat", what,
+                 map_hdr_core - cw_accept_cycle[id]));
+  if (map_hdr_core - cw_accept_cycle[id] <= 100)
+    fail($sformatf("bench error: %s: MAP load header only %0d cycles after the codeword", what,
+                   map_hdr_core - cw_accept_cycle[id]));
+
+  // burst_tready rises, and the burst leaves with its truncated last word
+  wait_resp(tag);
+  wait_burst_out(b, 300, what);
+
+  // The next codeword finds the new entry unused
+  void'(eng_push_planned(key, k + 1));
+  settle(what);
+endtask
+
+// MAP loads behind codewords that the ingress buffer holds
+task map_order_cases();
+  logic [63:0] e[32];
+  int ch;
+  int lst;
+  int key;
+  int id;
+  int tag;
+  int headers;
+  int misfits;
+  ch = 0;
+  lst = 0;
+  eng_on = 0;
+  drain("MAP load order cases");
+
+  note("MAP load accepted 112 cycles after a codeword 0 held in the ingress buffer");
+  plan_wide(ch, lst, 0, 4095, 3000);
+  plan_lens(grant_key(ch, lst, 0), '{878});
+  plan_lens(grant_key(ch, lst, 1), '{40, 100, 200});
+  load_planned(ch, lst);
+  map_behind_codeword("MAP load behind a codeword 0", ch, lst, grant_key(ch, lst, 0), grant_key(ch, lst, 1), 0);
+
+  note("MAP load accepted 112 cycles after a codeword 1 held in the ingress buffer");
+  void'(eng_push_planned(grant_key(ch, lst, 1), 0));
+  settle("codeword 0 before the held codeword 1");
+  map_behind_codeword("MAP load behind a codeword 1", ch, lst, grant_key(ch, lst, 0), grant_key(ch, lst, 1), 1);
+  quiet_begin("MAP load order outcome");
+  read_now(16'h0100 + ch, 1, tag);
+  read_now(16'h4000 + 128 * ch + 64 * lst, 4, tag);
+  quiet_end();
+
+  // Misfits on the list's grant macro keep the load's entries waiting while its codeword 0 arrives
+  ch = 3;
+  plan_wide(2, 0, 0, 100, 1666);
+  load_planned(2, 0);
+  for (int extra = 0; extra < 2; extra++) begin
+    misfits = CACHE_ENTRIES - 1 + extra;
+    note($sformatf("codeword 0 behind %0d misfits on its grant macro while a MAP load of its list arrives", misfits));
+    plan_wide(ch, lst, 0, 100, 1667);
+    load_planned(ch, lst);
+    drain("MAP load still arriving");
+    plan_wide(ch, lst, 2000, 100, 1667);
+    key = grant_key(ch, lst, 3);
+    plan_lens(key, '{28, 111, 200});
+    list_entries(ch, lst, e);
+    headers = map_headers_seen;
+    push_map(ch, lst, e, 33);
+    tag = push_read(16'h0004 + (ch * 2 + lst) / 32, 1);
+    while (map_headers_seen == headers)
+      @(posedge vif.clk_core);
+    wait_core_until(map_hdr_core + 13);
+    for (int i = 0; i < misfits; i++)
+      void'(push_cw(ch - i % 2, 0, 20 + i, 2, 50, $urandom_range(32, 1), 0, 0, 0, 1));
+    id = push_cw(ch, lst, 3, 0, 2057, 28, 0, 1, $urandom_range(8191, 0), 1);
+    wait_accepted(id, 100, "codeword 0 during the MAP load");
+    wait_resp(tag);
+    note($sformatf("codeword 0 behind %0d misfits accepted %0d cycles after the MAP load header and %0d before its last beat",
+                   misfits, cw_accept_cycle[id] - map_hdr_core, map_last_core - cw_accept_cycle[id]));
+    void'(push_cw(ch, lst, 3, 1, 2060, 111, 0, 0, 0, 1));
+    settle("codeword 1 after the MAP load");
+    quiet_begin("MAP load still arriving, outcome");
+    read_now(16'h0102, 2, tag);
+    read_now(16'h4000 + 128 * ch + 64 * lst + 6, 2, tag);
+    quiet_end();
+  end
 endtask
 
 function int list_open_bursts(input int L);
@@ -1277,6 +1537,174 @@ task test_review();
   drain("case 5 MAP load");
   quiet_begin("case 5 slots");
   read_now(16'h0002, 1, tag);
+  quiet_end();
+
+  stall_cost_cases();
+endtask
+
+// One-beat codeword 1 to 5 misfits on unused grants of loaded lists, taken in turn
+function void push_grant_misfit(input int lists[$], input int n);
+  int L;
+  L = lists[n % lists.size()];
+  void'(push_cw(L / 2, L % 2, $urandom_range(31, 0), $urandom_range(5, 2), 0, $urandom_range(32, 1), 0, 0, 0, 1));
+endfunction
+
+// One-beat codeword 0 misfits on channels 48 to 63 and on unloaded lists
+function void push_channel_misfit(input int lists[$], input int n);
+  int L;
+  if (n % 2 == 0) begin
+    void'(push_cw($urandom_range(63, 48), $urandom_range(1, 0), $urandom_range(31, 0), 0, 0, $urandom_range(32, 1), 0, 0,
+                  0, 1));
+  end else begin
+    L = lists[(n / 2) % lists.size()];
+    void'(push_cw(L / 2, L % 2, $urandom_range(31, 0), 0, 0, $urandom_range(32, 1), 0, 0, 0, 1));
+  end
+endfunction
+
+// A MAP load sent at full rate while one-beat misfits arrive in every cycle
+task map_beside_misfits(input string what, input int ch, input int lst, input int misfit_lists[$]);
+  logic [63:0] e[32];
+  int tag;
+  int n;
+  int limit;
+  note(what);
+  plan_list(ch, lst);
+  list_entries(ch, lst, e);
+  quiet_window(what);
+  measure_begin();
+  for (n = 0; n < 8; n++)
+    push_grant_misfit(misfit_lists, n);
+  push_map(ch, lst, e, 33);
+  tag = push_read(16'h0004 + (ch * 2 + lst) / 32, 1);
+  limit = 0;
+  while (!resp_done[tag] && !failed) begin
+    while (cw_q.size() < 4) begin
+      push_grant_misfit(misfit_lists, n);
+      n = n + 1;
+    end
+    @(posedge vif.clk_core);
+    limit = limit + 1;
+    if (limit > 2000)
+      fail($sformatf("%s: no response to the read behind the MAP load", what));
+  end
+  drain(what);
+  expect_stall_cost(what);
+endtask
+
+// Ingress stalls against the stated cost of configuration commands
+task stall_cost_cases();
+  logic [63:0] e[32];
+  int lists[$];
+  int lens[$];
+  int open_keys[$];
+  int sent[int];
+  int next_grant;
+  int key;
+  int idx;
+  int tag;
+  int n;
+  int flow;
+  int limit;
+  int misfit_lists[$];
+  eng_on = 0;
+  drain("stall cost cases");
+
+  // MAP load beside misfits on its own grant macro, and on another one
+  lists = '{9 * 2 + 0, 9 * 2 + 1, 8 * 2 + 0, 10 * 2 + 0, 11 * 2 + 1, 20 * 2 + 0};
+  foreach (lists[i]) begin
+    plan_list(lists[i] / 2, lists[i] % 2);
+    load_planned(lists[i] / 2, lists[i] % 2);
+  end
+  map_beside_misfits("MAP load of channel 9 list 0 beside misfits on list 1", 9, 0, '{9 * 2 + 1});
+  map_beside_misfits("MAP load of channel 9 list 0 beside misfits on channels 8, 10 and 11", 9, 0,
+                     '{8 * 2 + 0, 10 * 2 + 0, 11 * 2 + 1});
+  map_beside_misfits("MAP load of channel 9 list 0 beside misfits on another grant macro", 9, 0, '{20 * 2 + 0});
+
+  // MAP load beside three open bursts of 9 to 120 bytes on the next channel
+  note("MAP load of channel 13 list 1 beside three short bursts at a time on channel 12 list 0");
+  drain("short bursts");
+  plan_list(12, 0);
+  for (int g = 0; g < 32; g++) begin
+    lens = '{$urandom_range(40, 9)};
+    for (int k = $urandom_range(3, 2); k > 0; k--)
+      lens.push_back($urandom_range(26, 1));
+    plan_lens(grant_key(12, 0, g), lens);
+  end
+  load_planned(12, 0);
+  plan_list(13, 1);
+  load_planned(13, 1);
+  plan_list(13, 1);
+  list_entries(13, 1, e);
+  quiet_window("short bursts");
+  next_grant = 0;
+  while (open_keys.size() < 3) begin
+    open_keys.push_back(grant_key(12, 0, next_grant));
+    sent[grant_key(12, 0, next_grant)] = 0;
+    next_grant = next_grant + 1;
+  end
+  measure_begin();
+  idx = 0;
+  n = 0;
+  tag = -1;
+  while (open_keys.size() > 0 && !failed) begin
+    if (n == 4) begin
+      push_map(13, 1, e, 33);
+      tag = push_read(16'h0004 + (13 * 2 + 1) / 32, 1);
+    end
+    while (cw_q.size() >= 4)
+      @(posedge vif.clk_core);
+    idx = idx % open_keys.size();
+    key = open_keys[idx];
+    void'(eng_push_planned(key, sent[key]));
+    sent[key] = sent[key] + 1;
+    n = n + 1;
+    if (sent[key] == plan[key].ncw) begin
+      open_keys.delete(idx);
+      if (next_grant < 32) begin
+        open_keys.insert(idx, grant_key(12, 0, next_grant));
+        sent[grant_key(12, 0, next_grant)] = 0;
+        next_grant = next_grant + 1;
+      end
+    end else begin
+      idx = idx + 1;
+    end
+  end
+  if (!resp_done[tag])
+    note("the short bursts ended before the MAP load was answered");
+  wait_resp(tag);
+  drain("short bursts");
+  expect_stall_cost("MAP load beside three short bursts");
+
+  // SEQ writes back to back to one sequence macro beside codeword 0 misfits
+  note("twenty SEQ writes back to back beside codeword 0 misfits in every cycle");
+  quiet_window("SEQ writes");
+  for (int L = 80; L < 96; L++)
+    if (!list_loaded[L / 2][L % 2] && !list_window[L / 2][L % 2])
+      misfit_lists.push_back(L);
+  measure_begin();
+  for (n = 0; n < 8; n++)
+    push_channel_misfit(misfit_lists, n);
+  for (int i = 0; i < 20; i++) begin
+    flow = 3700 + 9 * i;
+    push_write(16'h1000 + flow, 32'h8000 | $urandom_range(8191, 0));
+  end
+  tag = push_read(16'h0000, 1);
+  limit = 0;
+  while (!resp_done[tag] && !failed) begin
+    while (cw_q.size() < 4) begin
+      push_channel_misfit(misfit_lists, n);
+      n = n + 1;
+    end
+    @(posedge vif.clk_core);
+    limit = limit + 1;
+    if (limit > 2000)
+      fail("no response to the read behind the SEQ writes");
+  end
+  drain("SEQ writes");
+  expect_stall_cost("twenty SEQ writes beside codeword 0 misfits");
+  quiet_begin("SEQ writes read back");
+  for (int i = 0; i < 20; i++)
+    read_now(16'h1000 + 3700 + 9 * i, 1, tag);
   quiet_end();
 endtask
 
