@@ -1354,7 +1354,8 @@ function, because Icarus refused the part select of an array word and the
 four-state reset check could not run. The logic is unchanged, and the
 sign-off run's proof of the RTL against R16's netlist passes.
 
-The grant resolver was changed after the freeze because directed tests
+The grant resolver was changed after the freeze, at commit ``850efbd``,
+because directed tests
 failed against Qeshm-UBD interface. A command could pass codewords that the
 ingress buffer had already accepted, which broke the order of MAP loads and
 ``SEQ`` accesses among codewords. MAP loads and ``SEQ`` writes could also
