@@ -220,8 +220,9 @@ built into the build tree and are not committed.
        to M6, and on M7 everywhere except the reserved tracks
    * - Liberty
      - timing model of the block at the slow, typical and fast corners,
-       functional mode, each written in a session with that corner alone
-       and without the ports' driving cell
+       functional mode, each written in a session with that corner alone,
+       on that corner's parasitics extracted from the final layout, and
+       without the ports' driving cell
    * - netlist
      - Verilog of the final block with scan inserted
    * - SPEF
@@ -237,10 +238,12 @@ memory layouts at the chip's stream-out. ``make gds``, ``make abstract`` and
 ``make views`` write the GDS, the LEF (``qeshm_ubd.lef``) and the three
 Liberty files (``qeshm_ubd_slow.lib`` and so on) into ``build/qeshm_ubd``,
 and ``make b-views`` writes B's into ``build/qeshm_ubd_b``. The netlist is
-``final.v`` in each folder, and the SPEF of each corner is written by the
-sign-off run into ``build/signoff/qeshm_ubd/parasitics`` (B:
-``build/signoff/qeshm_ubd_b/parasitics``). A and B share the LEF abstract's
-outline and pins. Their GDS, netlist, SPEF and Liberty differ.
+``final.v`` in each folder. ``make views`` extracts the SPEF of each corner
+(``parasitics/slow.spef`` and so on in the same folder) with the kit's
+extraction rules, as sign-off does, and writes that corner's Liberty view on
+it. A view is not written unless its SPEF is read and annotates every driven
+net. A and B share the LEF abstract's outline and pins. Their GDS, netlist,
+SPEF and Liberty differ.
 
 Release 1.0 hands over the views that ``make signoff`` builds at its commit
 (see the README). Neither stepping is signed off in it: the sign-off runs of

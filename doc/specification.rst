@@ -1991,10 +1991,13 @@ first stage.
 
 ``scan_mode`` holds the clock gates' test enable and the reset bypass, which
 hands the reset pins to the tester. ``scan_en`` selects the shift path. The
-sign-off run's shift mode times both clocks at 5.0 ns with ``scan_mode`` and
-``scan_en`` held at 1. The flow's own SDC leaves both free, because OpenSTA
-passes no clock edge through a gate whose test enable is held at 1. The
-shift paths would then go untimed and their hold unrepaired. A scan shift
+sign-off run's shift mode times both clocks at 5.0 ns with ``scan_en`` held
+at 1. ``scan_mode`` is also at 1 in shift, but the shift-mode SDC leaves it
+free, because OpenSTA passes no clock edge through a gate whose test enable
+is held at 1, and the flops behind the clock gates would then have no setup
+or hold check. Its paths take the resets' 800 ps bound and no hold check.
+The flow's own SDC leaves both controls free, so that the shift paths are
+timed and their hold repaired. A scan shift
 simulation of the project's own flushes a pattern through every chain of the
 final netlist.
 

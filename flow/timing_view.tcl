@@ -120,32 +120,55 @@ foreach macro $macro_masters {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Read the final database and the view constraints
+# Read the final database
 set database $out_dir/final.odb
 if {![file exists $database]} {
     utl::error FLW 72 "view: missing $database"
 }
 read_db $database
+
+# Read the corner's extracted parasitics, and stop unless they cover every driven net
+set spef_dir [expr {[info exists ::env(VIEW_SPEF_DIR)] ? $::env(VIEW_SPEF_DIR) : ""}]
+set spef $spef_dir/$corner.spef
+if {$spef_dir eq "" || ![file exists $spef]} {
+    utl::error FLW 73 "view: missing $spef"
+}
+read_spef $spef
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    utl::error FLW 74 "view: no parasitic annotation report after reading $spef"
+}
+
+# Count the unannotated drivers that have a load
+# Drivers without a load, such as the tree's dummy loads, unread inputs and unused macro outputs, have no
+# wire to extract.
+set loaded 0
+foreach name [split $annotation "\n"] {
+    set name [string trim $name]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    set net [expr {$driver ne "" ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        incr loaded
+    }
+}
+if {$loaded || $partial} {
+    utl::error FLW 74 "view: $spef leaves $loaded loaded drivers unannotated and $partial partly annotated"
+}
+puts "view: $corner parasitics from $spef, [expr {$unannotated - $loaded}] drivers without a load left out"
+
+# Read the view constraints
+# They are read after the parasitics, as in sign-off, so that the port delays count from the extracted clock
+# arrival.
 set ::clock_tree_built 1
 read_constraints constraints/qeshm_ubd_view.sdc
 
-# Read the corner's extracted parasitics, or estimate them
-set_parasitics_layers
-if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
-    set spef $::env(VIEW_SPEF_DIR)/$corner.spef
-    if {![file exists $spef]} {
-        utl::error FLW 73 "view: missing $spef"
-    }
-    read_spef $spef
-    puts "view: $corner parasitics from $spef"
-} else {
-    set_wire_rc -clock -layer $clock_estimate_layer
-    estimate_parasitics -placement
-    puts "view: $corner parasitics estimated from placement"
-}
-
 # Write the model
-set view $out_dir/${top}_$corner.lib
+set view [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$out_dir/${top}_$corner.lib"}]
 write_timing_model -library_name ${top}_$corner -cell_name $top $view.part
 
 # Print the arcs of a few ports at their loads from the constraints

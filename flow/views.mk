@@ -12,8 +12,9 @@ VIEW_CORNERS := slow typ fast
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/$(TOP)_$(corner).lib)
 VIEW_OPENROAD = env THREADS=$(THREADS) $(OPENROAD)
 
-# Extracted parasitics for the timing views, one SPEF a corner named after it (slow.spef); empty to estimate
-VIEW_SPEF_DIR ?=
+# Extracted parasitics for the timing views, one SPEF a corner named after it (slow.spef)
+VIEW_SPEF_DIR ?= $(FLOW_OUT)/parasitics
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef)
 
 .PHONY: gds abstract views
 
@@ -54,15 +55,28 @@ abstract: $(FLOW_OUT)/$(TOP).lef
 	done
 	@echo "views: the broken abstract failed as it must"
 
-# Write the timing view of one corner
-$(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb flow/timing_view.tcl constraints/qeshm_ubd_view.sdc $(SDC_FILES) \
-	    $(LAYOUT_COMMON) $(if $(VIEW_SPEF_DIR),$(VIEW_SPEF_DIR)/%.spef)
+# Extract one corner's parasitics from the final layout
+.PRECIOUS: $(FLOW_OUT)/parasitics/%.spef
+$(FLOW_OUT)/parasitics/%.spef: $(FLOW_OUT)/final.odb flow/view_parasitics.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	@echo "views: extracting the $* parasitics"
+	@set -o pipefail; env VIEW_CORNER=$* VIEW_SPEF=$@ $(VIEW_OPENROAD) flow/view_parasitics.tcl 2>&1 | \
+	  tee $(FLOW_OUT)/parasitics_$*.log | grep -E '^(view:|\[ERROR)'
+
+# Write the timing view of one corner on its parasitics
+VIEW_SDC_FILES := $(addprefix constraints/,qeshm_ubd_view.sdc qeshm_ubd_func.sdc qeshm_ubd_interfaces.sdc)
+$(FLOW_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb $(VIEW_SPEF_DIR)/%.spef flow/timing_view.tcl $(VIEW_SDC_FILES) \
+	    $(LAYOUT_COMMON)
 	@echo "views: writing the $* timing view"
 	@set -o pipefail; env VIEW_CORNER=$* VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) $(VIEW_OPENROAD) flow/timing_view.tcl 2>&1 | \
 	  tee $(FLOW_OUT)/view_$*.log | grep -E '^(view:|\[ERROR)'
 
-# Compare the fast view with the slow one, and show the comparison failing with the two swapped
-views: $(VIEW_LIBS)
+# Compare the fast view with the slow one, and show the comparison failing with the two swapped. Then show a
+# view failing without its SPEF and with a SPEF cut after its first net.
+VIEW_BAD_DIR = $(FLOW_OUT)/views_spef_bad
+VIEW_BAD_RUN = env VIEW_CORNER=fast VIEW_SPEF_DIR=$(VIEW_BAD_DIR) VIEW_LIB=$(VIEW_BAD_DIR)/view.lib $(VIEW_OPENROAD) \
+	flow/timing_view.tcl
+views: $(VIEW_SPEFS) $(VIEW_LIBS)
 	@set -o pipefail; env VIEW_FAST_LIB=$(FLOW_OUT)/$(TOP)_fast.lib VIEW_SLOW_LIB=$(FLOW_OUT)/$(TOP)_slow.lib \
 	  $(VIEW_OPENROAD) flow/timing_view.tcl 2>&1 | grep -E '^(view:|\[ERROR)'
 	@echo "views: comparing the slow view as if it were the fast one, which must fail"
@@ -72,3 +86,18 @@ views: $(VIEW_LIBS)
 	fi
 	@grep 'FLW-0071' $(FLOW_OUT)/views_compare_bad.log | head -1
 	@echo "views: the swapped views failed as they must"
+	@echo "views: writing the fast view without its SPEF, which must fail"
+	@rm -rf $(VIEW_BAD_DIR); mkdir -p $(VIEW_BAD_DIR)
+	@if $(VIEW_BAD_RUN) > $(FLOW_OUT)/views_spef_missing.log 2>&1; then \
+	  echo "views: the view without its SPEF passed"; exit 1; \
+	fi
+	@grep 'FLW-0073' $(FLOW_OUT)/views_spef_missing.log | head -1
+	@echo "views: the view without its SPEF failed as it must"
+	@echo "views: writing the fast view from its SPEF cut after the first net, which must fail"
+	@awk '{ print } /^\*END/ { exit }' $(VIEW_SPEF_DIR)/fast.spef > $(VIEW_BAD_DIR)/fast.spef
+	@if $(VIEW_BAD_RUN) > $(FLOW_OUT)/views_spef_cut.log 2>&1; then \
+	  echo "views: the view from the cut SPEF passed"; exit 1; \
+	fi
+	@grep 'FLW-0074' $(FLOW_OUT)/views_spef_cut.log | head -1
+	@echo "views: the view from the cut SPEF failed as it must"
+	@rm -rf $(VIEW_BAD_DIR)
