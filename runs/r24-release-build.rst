@@ -54,3 +54,6 @@ as it must, and the IR check gave R23's figures::
 
 Revision B's stage had begun on R24's ``final.odb`` when this record was
 written.
+It did not finish. The build folder of that checkout was lost before the
+next session, so revision B's part of R24 was never run to its end, and
+nothing of it is recorded.

@@ -6,25 +6,27 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout whose build folder began empty, which rebuilt revision A from the RTL, ran revision B's ECO on A's new database, and ran the whole sign-off run and the project's own checks of each (`runs/r23-release-build.rst`). Neither revision is signed off. Revision A ends SIGNOFF OPEN with 25 checks passed and revision B SIGNOFF OPEN with 26 passed; in both only the power and IR checks are open, as 'tool:' rows, since the command refuses the locked macro power of 0, and `signoff run --release` fails both on those two rows. `make own-checks` and `make own-checks-b` pass, the IR drop among them. The RTL is frozen at `3cfe102`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+The RTL was changed after the freeze at `850efbd`: a configuration command now waits behind the codewords that the ingress buffer accepted before it, a `MAP_ENTRY` reads its old entry only where that entry can be in use, and write-queue admission counts only codewords 0 that may be accepted (specification, RTL freeze). The testbench's `mapload`, `header` and `review` runs hold the cases that failed before the change, and the bench, mutants, coverage and `make formal` pass on it. Its first layout, R25 (`runs/r25-new-rtl.rst`), has been routed with no router violation and had reached the routed ECO when this was written; it has no sign-off run, views or own checks yet. Everything below about layouts, release 1.0 and sign-off is of the RTL at `3cfe102`, which the current RTL replaces. Three other changes wait for that new layout: the timing views are now written on each corner's extracted parasitics of the final layout (`make views`), shift mode now leaves `scan_mode` free so that the flops behind clock gates (2,674 in R20) are timed, and the locked limits now give each macro 0.001 mW, so the power and IR checks may run. None of the three has run on a layout yet.
+
+Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout whose build folder began empty, which rebuilt revision A from the RTL, ran revision B's ECO on A's new database, and ran the whole sign-off run and the project's own checks of each (`runs/r23-release-build.rst`). Neither revision is signed off. Revision A ends SIGNOFF OPEN with 25 checks passed and revision B SIGNOFF OPEN with 26 passed; in both only the power and IR checks are open, as 'tool:' rows, since the command refuses the locked macro power of 0, and `signoff run --release` fails both on those two rows. `make own-checks` and `make own-checks-b` pass, the IR drop among them. The RTL was frozen at `3cfe102` and changed after the freeze at `850efbd`, and the outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
 - R23 was stopped once, in A's routed ECO, by the end of a session; the same command, run again in the same checkout, resumed it from that stage by the stages' content stamps. No OpenROAD session died. Lock is not applicable in that checkout, since no locked copy lies beside it; `signoff lock` in the working tree passes.
 - R23's final DEF files equal R20's (A) and B2's (B) byte for byte, and its 29 figures in `runs/signoff.csv` equal theirs row for row.
 - Release 1.0 was first declared on R21 at `48d6c9a` (`runs/r21-release-build.rst`), which gave the same layouts, verdicts and figures, but whose B stage was started again by hand after OpenROAD aborted inside B's routed ECO. The abort's cause was then found and fixed: the ECO's procedures made wire decoders in SWIG's class form, whose Tcl command frees a later object given the same address, a double free that depends on the heap's history (`5125aa2`). `make check-flow-guards` shows the abort in three lines and scans the scripts for the form. R23 is the first clean build with the fix. One clean run cannot show that a fault seen only in some runs is gone.
-- R24, a second clean build of the same command at `0ce6d11`, rebuilt revision A with no session dying and gave R20's `final.def` byte for byte, the same sign-off verdict and passing own checks (`runs/r24-release-build.rst`). Its revision B part is not recorded yet.
-- The power and IR checks of both revisions stay open as 'tool:' rows (tried again with version 1.6d on R20, in R21, on R20 twice more after it, on R22 three times, on B3, and on B4 three times). `make ir-check` and B's own IR check stand in for the drop.
+- R24, a second clean build of the same command at `0ce6d11`, rebuilt revision A with no session dying and gave R20's `final.def` byte for byte, the same sign-off verdict and passing own checks (`runs/r24-release-build.rst`). Its revision B part never finished, since the build folder was lost before it could resume.
+- The power and IR checks of both revisions stay open as 'tool:' rows. Version 1.6d refused the earlier locked macro power of 0 on every layout it was tried on (R20 to R22, B3 and B4). The locked limits now give 0.001 mW, which has not been tried on a layout yet. `make ir-check` and B's own IR check stand in for the drop.
 
-A's figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `6cf09d5` with an empty HOME ran `.ci/run` in 25.6 min, beside two sign-off runs, and finished without error (on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
+A's layout and sign-off figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `6cf09d5` with an empty HOME ran `.ci/run` in 25.6 min, beside two sign-off runs, and finished without error (on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clock, clk_core at SS | 1.0 ns | setup slack +2.0 ps (`u_core.candidate_valid` to the drain registers); -19.2 ps before the swaps | R20 sign-off |
 | clock, clk_sched at SS | 1.25 ns | met (+132.4 ps extracted) | R20 |
 | setup at TT and FF, shift mode | met | +122.2 ps (TT), +182.9 ps (FF); shift +163.9 ps at SS | R20 sign-off |
-| hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +16.8 ps at TT, +22.5 ps at SS | R20 sign-off |
-| throughput | no ingress stall beyond one per burst end | `bench_excess_stall_cycles` = 0 | bench |
-| first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | R20 sign-off |
+| hold | met in both modes at every corner | +10.7 ps worst (FF, input `cw_tdata[41]`); +16.8 ps at TT, +22.5 ps at SS; shift mode then held `scan_mode` at 1, which left the 2,674 flops behind clock gates untimed | R20 sign-off |
+| throughput | no ingress stall beyond one per burst end and one per command | `bench_excess_stall_cycles` = 0; the new stall cases hold a MAP load to 34 cycles and 20 `SEQ` writes to 20; a MAP load of a list that has carried bursts can take up to 31 - `CACHE_ENTRIES` cycles more beside first beats on its grant macro, as the interface states | bench at `850efbd` |
+| first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | bench at `850efbd` |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | `signoff run --only mutants,coverage` at `850efbd` (R20 sign-off alike) |
 | size | about 48,000 cells | 48,678 synthesized, 70,691 placed and routed | R20 sign-off |
 | outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R20 sign-off |
 | utilization | 48% | 47.25% | R20, own check |
@@ -69,9 +71,12 @@ Closed:
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
 Open, and listed in `signoff/pending`:
-- Power and IR of A and of B: 'tool:' rows, since the command refuses the locked macro power of 0; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
+- Power and IR of A and of B: 'tool:' rows, since the command refused the earlier locked macro power of 0 and the new locked 0.001 mW has not run on a layout yet; `make ir-check` stands in for A, and the IR check of `make own-checks-b` for B.
 
 Open, not listed:
+- The layout of the current RTL: R25 of revision A had reached the routed ECO (setup -37.9 ps at SS and hold +8.7 ps at FF on its extracted wires before repair); its repair, swaps, views, sign-off and own checks, and revision B's ECO on it, are still to run. Until then no layout, view or sign-off figure is of the current RTL.
+- Shift-mode timing of the flops behind clock gates and the timing views on extracted parasitics: both are in the flow and constraints, and neither has run on a layout.
+- A MAP load of a list that has accepted a codeword 0 since its last load still reads every old entry from its single-port grant macro, so beside first beats on that macro in every free cycle it can take up to 31 - `CACHE_ENTRIES` cycles more than its 34 (27 more measured at 4). The interface states this bound. Removing it would need a used bit per grant entry in flops (3,072).
 - Sign-off of both revisions: release 1.0 went out with A and B at SIGNOFF OPEN, since the power and IR 'tool:' rows cannot pass while the command refuses the locked macro power of 0.
 - Flat timing across a hierarchy does not apply while the design stays one flat level.
 
@@ -97,7 +102,7 @@ It runs `signoff run signoff/qeshm_ubd.toml --only lock,design,bench,mutants,cov
 | `make eco-cells` | the routed ECO that adds, resizes and moves cells, with its check and repair rounds, in `build/qeshm_ubd_eco/` |
 | `make b-stage`, `make b-views` | revision B's ECO on A's final database (its edits, the routed ECO with its check and repair rounds, and the swap step), and its GDS, abstract and timing views, in `build/qeshm_ubd_b/` |
 | `make own-checks-b` | the project's own checks on revision B, with the frozen-layout check |
-| `make gds abstract views` | the GDS, the LEF abstract and the Liberty views of the final database |
+| `make gds abstract views` | the GDS, the LEF abstract, and each corner's extracted SPEF and Liberty view of the final database |
 | `make signoff` | revision A's layout, views, whole `signoff run` and `make own-checks`, then the same for revision B; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | the project's own checks and their bad cases, the IR check among them; a miss must be listed by name in `signoff/pending` |
 | `make power-sources` | the feed points of the bump array on the final grid, into `signoff/qeshm_ubd.power.toml` |
