@@ -16,7 +16,7 @@ Release 1.0 is the release build R23 at commit `541f6a7`: `make signoff SIGNOFF_
 - R24, a second clean build of the same command at `0ce6d11`, rebuilt revision A with no session dying and gave R20's `final.def` byte for byte, the same sign-off verdict and passing own checks (`runs/r24-release-build.rst`). Its revision B part never finished, since the build folder was lost before it could resume.
 - The power and IR checks of both revisions stay open as 'tool:' rows. Version 1.6d refused the earlier locked macro power of 0 on every layout it was tried on (R20 to R22, B3 and B4). The locked limits now give 0.001 mW, which has not been tried on a layout yet. `make ir-check` and B's own IR check stand in for the drop.
 
-A's layout and sign-off figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `6cf09d5` with an empty HOME ran `.ci/run` in 25.6 min, beside two sign-off runs, and finished without error (on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
+A's layout and sign-off figures below come from R20 (record `runs/r20-corner-spacing.rst`, sign-off figures in `runs/signoff.csv`), built from the RTL of `3cfe102` and the flow of commit `6685940`, whose checkout ran `make final`; the sign-off run read the pending list of `5e75d1a`. `make own-checks` on R20 ends PASS. B's figures come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb`, with the stage's last steps run by hand after a tool fault (see its record). R23, the release build at `541f6a7`, gave the same two layouts, the same 29 sign-off figures and the same own-check figures, so every figure below is also release 1.0's. A CI trial on a clean clone of `e9134c0` (the current RTL, views and shift-mode constraints) with an empty HOME ran `.ci/run` in 17.2 min, beside R25's routed ECO, and finished without error (on `6cf09d5`, 25.6 min beside two sign-off runs; on `e4fc52e`, 26.5 min beside two sign-off runs; on `541f6a7`, 17.2 min beside a flow run).
 
 | target | limit | measured | from |
 |---|---|---|---|
