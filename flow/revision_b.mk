@@ -46,7 +46,7 @@ $(B_OUT)/12_eco_fixed.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS) flow/ret
 B_SWAP_ENV = $(B_ECO_ENV) ECO_FROM=$(B_OUT)/12_eco_fixed.odb \
 	ECO_SWAP_HOLD_SDCS="constraints/qeshm_ubd_b_func.sdc constraints/qeshm_ubd_b_shift.sdc"
 $(B_OUT)/12_eco.swaps: $(B_OUT)/12_eco_fixed.odb flow/eco_swap_b.tcl flow/eco_swaps.tcl flow/eco_common.tcl $(B_SDC) \
-	constraints/qeshm_ubd_b_shift.sdc
+	constraints/qeshm_ubd_b_shift.sdc constraints/qeshm_ubd_shift.sdc
 	env $(B_SWAP_ENV) $(B_OPENROAD) flow/eco_swap_b.tcl > $(B_OUT)/eco_swap.log 2>&1
 	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco_swap.log
 
