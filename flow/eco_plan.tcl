@@ -118,8 +118,16 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set pairs {}
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
         -slack_max $eco_setup_target_ps] {
-        lappend pairs [list [[sta::sta_to_db_inst [[get_property $path startpoint] instance]] getName] \
-            [[sta::sta_to_db_inst [[get_property $path endpoint] instance]] getName]]
+        # A port at either end has no cell to swap: its name is left empty, which findInst does not match
+        set names {}
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[$pin is_top_level_port]} {
+                lappend names ""
+            } else {
+                lappend names [[sta::sta_to_db_inst [$pin instance]] getName]
+            }
+        }
+        lappend pairs $names
     }
     set kept_before $kept
     foreach pair $pairs {
