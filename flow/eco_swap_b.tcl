@@ -80,7 +80,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
         -slack_max $eco_setup_target_ps] {
         foreach point {startpoint endpoint} {
-            set name [[sta::sta_to_db_inst [[get_property $path $point] instance]] getName]
+            # A port has no cell to swap
+            set pin [get_property $path $point]
+            if {[$pin is_top_level_port]} continue
+            set name [[sta::sta_to_db_inst [$pin instance]] getName]
             if {$name ni $names} { lappend names $name }
         }
     }
