@@ -1,5 +1,5 @@
-R25: revision A of the grant resolver's change, to the routed ECO
-=================================================================
+R25: revision A of the grant resolver's change
+=============================================
 
 R25 is ``make final`` in a clean checkout of ``850efbd`` whose build folder
 began empty. That commit changes the grant resolver after the RTL freeze
@@ -7,10 +7,11 @@ began empty. That commit changes the grant resolver after the RTL freeze
 accepted before it, a ``MAP_ENTRY`` reads its old entry only where the
 entry can be used, and write-queue admission counts only codewords 0 that
 X3 may accept. The outline, macro placement and every flow setting are
-R20's. R25 is the first layout of the new RTL, and it had reached the
-routed ECO's first round (``eco_cells``) when this record was written.
-Nothing after detailed route has been judged, and no sign-off run, view or
-own check has run on it.
+R20's. R25 is the first layout of the new RTL. Its routed ECO was stopped
+once by the end of a session and resumed in the same checkout by the
+stages' content stamps at ``73643f0``. The swap planner then stopped on a
+path that ends at a port (below), and ``make final`` resumed from the
+planner at ``b520923``, which mends it.
 
 The flow's synthesis gave 48,844 cells and 10,316 flops (R20's RTL:
 48,698 and 10,309). Placement and routing tracked R20's closely:
@@ -43,8 +44,8 @@ The flow's synthesis gave 48,844 cells and 10,316 flops (R20's RTL:
 The R20 column is a run of the earlier RTL (``d0483e3``) in another clean
 checkout at the same time, on the same settings and thread count, stopped
 in detailed route to free memory for R25. The routed ECO's repair rounds and the swap step closed R20's
--19.2 ps before the swaps to +2.0 ps; whether they close R25's -37.9 ps is
-the next result. ``r25-placement.png`` is R25's detailed placement.
+-19.2 ps before the swaps to +2.0 ps. ``r25-placement.png`` is R25's
+detailed placement and ``r25-final.png`` its final layout.
 
 R25's routed database (``11_route.odb``, before the routed ECO) also served
 as the first test of the views on extracted parasitics and of shift mode
@@ -76,3 +77,53 @@ lacked a check, and ``check_setup`` reported no unconstrained endpoint. The
 worst shift slack was +130.1 ps setup and +27.2 ps hold at SS, and
 +410.9 ps setup and +8.7 ps hold at FF. Whether this SPEF equals the
 sign-off run's has not been compared.
+
+Routed ECO, swaps and final layout
+----------------------------------
+
+The routed ECO (``eco_cells``, 115 min at 8 threads beside a CI trial and a
+power trial) repaired setup on the extracted wires from -37.9 ps to
+-9.6 ps, the new cells' wires estimated, adding 179 cells, resizing 316 and moving
+21 (0.71% of 69,663). It destroyed 964 nets and routed 1,201 again. Its
+four rounds left 118, 36, 8 and 17 markers of the full-database check, and
+its repair rounds (``eco_fix``, 28 min) took them to 7 and then 0,
+routing 16 nets again. On the new extraction the worst setup slack was
+-23.0 ps at SS (``x3_first_beat`` to a leftover-cache way's data register,
+with the capture clock 46 ps earlier than the launch clock) and the worst
+hold slack +8.8 ps at FF.
+
+The swap planner first stopped with ``invalid command name "NULL"``: among
+the paths within its 2 ps target was one that starts or ends at a port,
+whose instance it took as a cell. R20's paths had no port at either end.
+``b520923`` gives a port no swap candidate, and revision B's swap step the
+same (``3577bd6``). Resumed, the planner kept 139 flop and clock-leaf
+swaps in one pass (a second kept none), and its worst setup slack on the
+same extraction went from -23.0 ps to met. The flow's report on
+``final.odb``::
+
+    timing: final clk_core worst setup slack 0.2 ps
+    timing: final clk_sched worst setup slack 169.4 ps
+    timing: final clk_core worst hold slack 8.8 ps
+    timing: final clk_sched worst hold slack 13.1 ps
+    figure: final cells 69842
+    figure: final cell_area_um2 9992
+    figure: final utilization_pct 47.2
+
+Views
+-----
+
+``make gds abstract views`` on R25's ``final.odb`` streamed the GDS (every
+cell and via of the DEF in the stream), wrote the abstract (812 pins, 1,286
+reserved M7 tracks open), extracted each corner's SPEF in a session of its
+own and wrote each corner's Liberty view on it, and showed each bad case
+failing: the stream without its LEF, the broken abstract, the swapped views
+(FLW-0071), the SPEF missing (FLW-0073) and the SPEF cut after its first net
+(FLW-0074, 71,332 loaded drivers unannotated). Each view read its SPEF with
+1,105 drivers without a load left out. Excerpt of the port arcs::
+
+    view: slow cw_tvalid     clk_core  setup_rising     72.6 ps
+    view: slow burst_tvalid  clk_core  rising_edge     754.8 ps at 10 fF
+    view: fast cw_tvalid     clk_core  hold_rising     132.0 ps
+    view: fast burst_tvalid  clk_core  rising_edge     451.0 ps at 10 fF
+    view: fast cfg_s_tvalid  clk_sched hold_rising      73.0 ps
+    view: all 774 clock-to-output arcs shorter at the fast corner, at most 0.61 of the slow value
