@@ -141,10 +141,12 @@ the Murphi runs of ``make model``, named as in its log.
        edge through them, so the flow never times or repairs shift paths. A
        link between two gate branches fails shift-mode hold at FF.
      - serious
-     - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free. Only the
-       sign-off shift mode holds them.
-     - sign-off ``slack`` in shift mode (hold), scan shift simulation (R13:
-       shift hold met at every corner, every chain flushed)
+     - The flow's SDC leaves ``scan_mode`` and ``scan_en`` free. The
+       sign-off shift mode holds ``scan_en`` at 1 and leaves ``scan_mode``
+       free too, so that the flops behind the clock gates keep their checks.
+     - sign-off ``slack`` in shift mode (hold), scan shift simulation (R25:
+       shift hold met at every corner, +8.8 ps worst at FF, with the gated
+       flops timed; R13: every chain flushed)
    * - R12
      - A crossing bound of one ``clk_core`` period, with clock latency
        ignored, lets two Gray bits launched a period apart arrive together.

@@ -127,3 +127,56 @@ failing: the stream without its LEF, the broken abstract, the swapped views
     view: fast burst_tvalid  clk_core  rising_edge     451.0 ps at 10 fF
     view: fast cfg_s_tvalid  clk_sched hold_rising      73.0 ps
     view: all 774 clock-to-output arcs shorter at the fast corner, at most 0.61 of the slow value
+
+Sign-off of revision A
+----------------------
+
+The same checkout, pulled to ``3577bd6`` (flow and constraints as at
+``b520923``), ran ``signoff run signoff/qeshm_ubd.toml --record`` on R25's
+``final.odb`` while revision B's stage ran beside it. Its pending list was
+empty, since the four power and IR rows had left it at ``73643f0``::
+
+    FAIL  slack        41 of 42 items passed, 1464 s
+            fail setup/func/SS: -0.000214 ns (at least 0), burst_tready to u_core.u_egress.tail_q[206]$_DFFE_PP_/D; 1 of 23010 endpoints miss, by 0.000214 ns in all
+    PASS  power        4 of 4 items passed, 1173 s
+    PASS  ir           2 of 2 items passed, 2127 s
+    SIGNOFF FAIL qeshm_ubd (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: design, bench, coverage, mutants, gatesim (24 of
+24), size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, drc (125 of 625 windows), lvs, corners, parasitics, clocks,
+electrical, sdc, constrained, exceptions and goals. Lock is not applicable
+in that checkout, since no locked copy lies beside it. The run wrote A's 15
+figures to ``runs/signoff.csv``. Items of note:
+
+- Setup: +113.1 ps at TT and +170.1 ps at FF; in shift mode +134.1 ps at
+  SS. Hold: +8.8 ps at FF in both modes (a context memory's write address
+  into its macro), +20.5 ps at TT and +27.2 ps at SS.
+- Shift mode, with ``scan_mode`` free, times every clock pin (10,336 in the
+  tree check of each mode) and met every item at every corner.
+- Power 90.42 mW at TT on the workload run, 61.8 mW of it the macros'
+  Liberty power. IR drop 1.31% on VDD (9.2 mV) and 0.85% on VSS (5.98 mV)
+  at the 276 and 250 feed points of the bump array.
+- Port skew 40.8 ps (clk_core) and 11.9 ps (clk_sched) at SS; worst data
+  slew 123.3 ps at SS.
+
+The failing path comes from the input ``burst_tready`` through the egress
+stall logic into ``tail_q[206]``. Its capture flop became SLVT in the swap
+step and its clock leaf is RVT, and the path's start is a port, so the swap
+step had no candidate left on it. The flow's own extraction of the same
+database read +0.2 ps for the worst path, 0.4 ps from the sign-off run's.
+The miss is listed in ``signoff/pending``.
+
+Revision B
+----------
+
+``make b-views`` on R25's ``final.odb`` began beside A's sign-off run, at
+the memory killer's highest priority. B's edits and plan ran (12_eco: 0.20%
+of cells changed, 178 nets destroyed, 292 routed again), and in its routed
+ECO the router's session was ended by SIGKILL twice at about 28 GB, while
+the sign-off run's tools held most of the rest of the 47 GB, so the stage
+stopped::
+
+    [ERROR FLW-0097] eco: session flow/eco_route.tcl died twice (CHILDKILLED 15136 SIGKILL {kill signal})
+
+B's stage was started again alone after A's sign-off run had ended.

@@ -259,15 +259,17 @@ once the design is routed.
      - 10,019
      - 70,691
    * - R25
-     - RTL of ``850efbd`` (grant resolver change): synthesis to detailed
-       route, routed ECO started
-     - -41.0 / +160.1 after detailed route
-     - not recorded
-     - +17.1 / +13.7
+     - RTL of ``850efbd`` (grant resolver change): clean checkout, synthesis
+       to GDS, views, whole sign-off run and own checks of revision A;
+       revision B's stage stopped (see its record)
+     - -41.0 / +160.1 after detailed route; -23.0 / +169.4 after the routed
+       ECO; -0.2 (sign-off) / +169.4 after the swaps
+     - -0.2 (sign-off)
+     - +8.8 at FF (sign-off)
      - 0
-     - 0 (router)
-     - 9,968 (global route)
-     - 69,663 (global route)
+     - 0 (sign-off)
+     - 9,992
+     - 69,842
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
