@@ -1627,7 +1627,7 @@ a flop, with ``scan_mode`` on their test enable (see Pipeline).
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates clock 2,674 of the design's 10,309 flops (25.9%). Each is an
+Clock gates clock 2,674 of the design's 10,316 flops (25.9%). Each is an
 ``ubd_clock_gate`` with ``scan_mode`` on its test enable, and none of the 20
 SRAM macros is behind one.
 
@@ -1639,15 +1639,15 @@ SRAM macros is behind one.
      - behind a gate
      - share
    * - ``clk_core``
-     - 9,151
+     - 9,158
      - 1,634
-     - 17.9%
+     - 17.8%
    * - ``clk_sched``
      - 1,158
      - 1,040
      - 89.8%
    * - both
-     - 10,309
+     - 10,316
      - 2,674
      - 25.9%
 
