@@ -9,7 +9,7 @@ entry can be used, and write-queue admission counts only codewords 0 that
 X3 may accept. The outline, macro placement and every flow setting are
 R20's. R25 is the first layout of the new RTL. Its routed ECO was stopped
 once by the end of a session and resumed in the same checkout by the
-stages' content stamps at ``73643f0``. The swap planner then stopped on a
+stages' content stamps at ``4011da4``. The swap planner then stopped on a
 path that ends at a port (below), and ``make final`` resumed from the
 planner at ``b520923``, which mends it.
 

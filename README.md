@@ -8,11 +8,11 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 The RTL was changed after the freeze at `850efbd`: a configuration command now waits behind the codewords that the ingress buffer accepted before it, a `MAP_ENTRY` reads its old entry only where that entry can be in use, and write-queue admission counts only codewords 0 that may be accepted (specification, RTL freeze). The testbench's `mapload`, `header` and `review` runs hold the cases that failed before the change, and the bench, mutants, coverage and `make formal` pass on it.
 
-Revision A of this RTL is R25 (`runs/r25-new-rtl.rst`): `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps at `73643f0` and, after a fix to the swap planner, at `b520923`. The same checkout at `3577bd6` then ran `make gds abstract views`, the whole sign-off run with `--record`, and `make own-checks`. Revision A is not signed off. Its sign-off run ends SIGNOFF FAIL with 26 checks passed and one failed: setup at SS misses by 0.2 ps at one of 23,010 endpoints (`burst_tready` to `u_core.u_egress.tail_q[206]`), listed in `signoff/pending`, so that the same run now reads SIGNOFF OPEN. Power and IR, open until now as 'tool:' rows, pass: the locked limits give each macro 0.001 mW, and the command accepted it. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` on R25 ends PASS, each check with its bad case failing as it must.
+Revision A of this RTL is R25 (`runs/r25-new-rtl.rst`): `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps at `4011da4` and, after a fix to the swap planner, at `b520923`. The same checkout at `3577bd6` then ran `make gds abstract views`, the whole sign-off run with `--record`, and `make own-checks`. Revision A is not signed off. Its sign-off run ends SIGNOFF FAIL with 26 checks passed and one failed: setup at SS misses by 0.2 ps at one of 23,010 endpoints (`burst_tready` to `u_core.u_egress.tail_q[206]`), which `signoff/pending` now lists. Power and IR, open until now as 'tool:' rows, pass: the locked limits give each macro 0.001 mW, and the command accepted it. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` on R25 ends PASS, each check with its bad case failing as it must.
 
-Revision B has not yet been run on R25. Its first stage on R25's database ran beside A's sign-off run, and the operating system's memory killer stopped its routed ECO's router twice, so the stage stopped (FLW-0097). B's figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
+Revision B has not yet been run on R25. Its first stage on R25's database ran beside A's sign-off run, and the operating system's memory killer stopped its routed ECO's router twice, so the stage stopped (FLW-0097). It was started again alone and had not finished when this was written. B's figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
 
-Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 rebuilt the same layouts byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 gave the same revision A layout byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
 A's figures below come from R25's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R25. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `73643f0` with an empty HOME ran `.ci/run` in 18.1 min beside R25's routed ECO and finished without error (on `e9134c0`, 17.2 min; on `541f6a7`, 17.2 min beside a flow run).
 
