@@ -180,3 +180,20 @@ stopped::
     [ERROR FLW-0097] eco: session flow/eco_route.tcl died twice (CHILDKILLED 15136 SIGKILL {kill signal})
 
 B's stage was started again alone after A's sign-off run had ended.
+
+Trial: slowing the capture clock above the leaf
+-----------------------------------------------
+
+To give the swap planner a candidate on paths like the failing one, a trial
+copy of ``flow/eco_plan.tcl`` also tried, for each short path, the three
+clock buffers above the capturing flop's leaf (LVT to RVT), each kept only
+where the paths' shortfall fell and hold through every register below it
+stayed above the 12 ps floor. It ran on R25's ``12_eco_fixed.odb`` in a
+scratch folder, followed by ``eco.tcl`` and ``final.tcl``. It kept 86 swaps
+(24 of them buffers above a leaf) against the planner's 139, and the flow's
+report on its final database read -2.9 ps setup at SS and +8.6 ps hold at
+FF, against R25's +0.2 ps and +8.8 ps. The buffer above the failing path's
+leaf (``clkbuf_7_127__f_clk_core_port_regs``) was not kept, since hold
+below it fell from 12.9 to 9.8 ps. Taken early in the first pass, the
+upper buffers' swaps left fewer flop and leaf swaps that paid, so the trial
+is worse than the planner as it stands, and the planner was not changed.

@@ -14,7 +14,7 @@ Revision B has not yet been run on R25. Its first stage on R25's database ran be
 
 Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 gave the same revision A layout byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-A's figures below come from R25's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R25. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `73643f0` with an empty HOME ran `.ci/run` in 18.1 min beside R25's routed ECO and finished without error (on `e9134c0`, 17.2 min; on `541f6a7`, 17.2 min beside a flow run).
+A's figures below come from R25's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R25. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `052953d` with an empty HOME ran `.ci/run` in 22.4 min beside revision B's routed ECO and a flow trial, and finished without error (on `73643f0`, 18.1 min; on `e9134c0`, 17.2 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
