@@ -246,7 +246,10 @@ net. A and B share the LEF abstract's outline and pins. Their GDS, netlist,
 SPEF and Liberty differ.
 
 Release 1.0 hands over the views that ``make signoff`` builds at its commit
-(see the README). Neither stepping is signed off in it: the sign-off runs of
-both end with the power and IR checks open, since the sign-off command
-refuses the locked macro power, and the project's own IR analysis stands in
-for the drop (1.33% on VDD and 0.97% on VSS for each stepping).
+(see the README), of the RTL before its change after the freeze. Neither
+stepping is signed off in it: the sign-off runs of both end with the power
+and IR checks open, since the sign-off command then refused the locked macro
+power. On the current RTL, stepping A's sign-off run passes power and IR
+(1.31% drop on VDD and 0.85% on VSS) and misses setup at SS by 0.2 ps at one
+endpoint, and stepping B has not yet been signed off; the README gives the
+state of each.
