@@ -179,7 +179,9 @@ stopped::
 
     [ERROR FLW-0097] eco: session flow/eco_route.tcl died twice (CHILDKILLED 15136 SIGKILL {kill signal})
 
-B's stage was started again alone after A's sign-off run had ended.
+B's stage was started again alone after A's sign-off run had ended, in the
+same checkout. Its first routing round left 27 held nets on markers, and it
+was in its second round when this record was written.
 
 Trial: slowing the capture clock above the leaf
 -----------------------------------------------
