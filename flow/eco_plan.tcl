@@ -72,8 +72,9 @@ proc flop_pins {insts} {
     return $pins
 }
 
-proc try_swap {inst new_name insts} {
+proc try_swap {inst new_name insts {floor_ps ""}} {
     global eco_hold_floor_ps
+    if {$floor_ps eq ""} { set floor_ps $eco_hold_floor_ps }
     set old_name [[$inst getMaster] getName]
     set new_master [[ord::get_db] findMaster $new_name]
     if {$new_master eq "NULL"} { return 0 }
@@ -83,7 +84,7 @@ proc try_swap {inst new_name insts} {
     replace_cell [$inst getName] $new_name
     set shortfall_after [setup_shortfall]
     set hold_after [hold_slack_at $pins]
-    if {$shortfall_after > $shortfall_before && $hold_after >= min($hold_before, $eco_hold_floor_ps)} {
+    if {$shortfall_after > $shortfall_before && $hold_after >= min($hold_before, $floor_ps)} {
         puts [format "eco: %s %s to %s, setup shortfall %.1f to %.1f ps, hold %.1f to %.1f ps" [$inst getName] \
             $old_name $new_name $shortfall_before $shortfall_after $hold_before $hold_after]
         return 1
@@ -106,6 +107,42 @@ proc leaf_sinks {leaf} {
     set sinks {}
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    }
+    return $sinks
+}
+
+# The buffer that drives a clock buffer's input, or NULL where that is not a buffer
+proc clock_buffer_driver {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return NULL }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} { return $driver }
+            return NULL
+        }
+    }
+    return NULL
+}
+
+# The registers and macros below a clock buffer, through buffers, inverters and clock gates
+proc clock_cone_sinks {inst} {
+    set sinks {}
+    set todo [list $inst]
+    while {[llength $todo]} {
+        set todo [lassign $todo current]
+        foreach out [$current getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            foreach iterm [[$out getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set sink [$iterm getInst]
+                if {[regexp {^(BUF|INV|ICG)} [[$sink getMaster] getName]]} {
+                    lappend todo $sink
+                } elseif {$sink ni $sinks} {
+                    lappend sinks $sink
+                }
+            }
+        }
     }
     return $sinks
 }
@@ -155,6 +192,38 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {$kept == $kept_before} break
 }
 puts "eco: $kept flop and clock leaf swaps kept"
+
+# Then slow the clock buffers above the capturing leaf, one level at a time up to three, for each path still
+# short. This serves a path whose flops and leaves can give no more, such as one from a port into an SLVT
+# flop behind an RVT leaf. It comes only after the passes above have settled, since such a buffer also
+# delays the launch of every register below it, and swaps taken first left fewer for the flops and leaves.
+# A swap is kept where the shortfall falls and hold through every register below the buffer stays above
+# eco_climb_hold_floor_ps (or its figure before, if lower). That floor keeps the 7 ps for the final
+# extraction but not revision B's 5 ps of added uncertainty, since B's ECO repairs hold to its own margins.
+set eco_climb_hold_floor_ps 8
+set climbed 0
+set tried {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $eco_setup_target_ps] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} continue
+    set recheck [find_timing_paths -path_delay max -to $end]
+    if {![llength $recheck] || [get_property [lindex $recheck 0] slack] >= $eco_setup_target_ps} continue
+    set inst [sta::sta_to_db_inst [$end instance]]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set buffer [flop_clock_driver $inst]
+    for {set level 1} {$level <= 3 && $buffer ne "NULL"} {incr level} {
+        set buffer [clock_buffer_driver $buffer]
+        if {$buffer eq "NULL" || [dict exists $tried [$buffer getName]]} break
+        dict set tried [$buffer getName] 1
+        if {![regexp {^(BUF\w*_ASAP7_75t_)L$} [[$buffer getMaster] getName] -> stem]} continue
+        if {[try_swap $buffer ${stem}R [clock_cone_sinks $buffer] $eco_climb_hold_floor_ps]} {
+            incr climbed
+            break
+        }
+    }
+}
+puts "eco: $climbed clock buffer swaps above the leaves kept"
 report_tns -digits 1
 report_wns -digits 1
 
