@@ -203,14 +203,20 @@ puts "eco: $kept flop and clock leaf swaps kept"
 set eco_climb_hold_floor_ps 8
 set climbed 0
 set tried {}
+# A swap invalidates the paths found before it, so only the endpoints' names are kept from them
+set ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $eco_setup_target_ps] {
     set end [get_property $path endpoint]
     if {[$end is_top_level_port]} continue
-    set recheck [find_timing_paths -path_delay max -to $end]
+    lappend ends [list [[sta::sta_to_db_inst [$end instance]] getName] [lindex [split [get_full_name $end] /] end]]
+}
+foreach end $ends {
+    lassign $end name pin_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+    set recheck [find_timing_paths -path_delay max -to [get_pins [[$inst findITerm $pin_name] getName]]]
     if {![llength $recheck] || [get_property [lindex $recheck 0] slack] >= $eco_setup_target_ps} continue
-    set inst [sta::sta_to_db_inst [$end instance]]
-    if {[$inst findITerm CLK] eq "NULL"} continue
     set buffer [flop_clock_driver $inst]
     for {set level 1} {$level <= 3 && $buffer ne "NULL"} {incr level} {
         set buffer [clock_buffer_driver $buffer]
