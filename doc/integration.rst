@@ -249,7 +249,6 @@ Release 1.0 hands over the views that ``make signoff`` builds at its commit
 (see the README), of the RTL before its change after the freeze. Neither
 stepping is signed off in it: the sign-off runs of both end with the power
 and IR checks open, since the sign-off command then refused the locked macro
-power. On the current RTL, stepping A's sign-off run passes power and IR
-(1.31% drop on VDD and 0.85% on VSS) and misses setup at SS by 0.2 ps at one
-endpoint, and stepping B has not yet been signed off; the README gives the
-state of each.
+power. On the current RTL, stepping A is signed off (SIGNOFF PASS, with
+power and IR among its checks: 1.31% drop on VDD and 0.85% on VSS), and
+stepping B has not yet been signed off; the README gives the state of each.

@@ -9,8 +9,8 @@ qeshm_ubd,exceptions,13
 qeshm_ubd,hold_slack_ns,0.008782
 qeshm_ubd,max_delays_ns,0.8
 qeshm_ubd,period_ns,1
-qeshm_ubd,power_mw,90.4212
-qeshm_ubd,setup_slack_ns,-0.000214
+qeshm_ubd,power_mw,90.4201
+qeshm_ubd,setup_slack_ns,0.001891
 qeshm_ubd,synth_cells,48824
 qeshm_ubd,timed_endpoints,46842
 qeshm_ubd,wire_length_um,770042
