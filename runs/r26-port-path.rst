@@ -144,5 +144,12 @@ Its worst setup path is again one from ``burst_tready``, into
 ``burst_tdata[138]`` (the next at +3.1 ps). B's swap step tries flops and
 slow drivers only, not the buffers above a leaf. ``make b-views`` wrote
 B's GDS, abstract and views, each bad case failing as it must. B's whole
-sign-off run and ``make own-checks-b`` had not ended when this record was
-written.
+sign-off run (``signoff run signoff/qeshm_ubd_b.toml --record``, beside
+``make own-checks`` of A and a CI trial) failed its slack check on that
+path::
+
+    FAIL  slack        41 of 42 items passed, 946 s
+            fail setup/func/SS: -0.001208 ns (at least 0), burst_tready to burst_tdata[138]$_DFFE_PP_/D; 1 of 23010 endpoints miss, by 0.001208 ns in all
+
+The miss is listed in ``signoff/pending``. The rest of that run and
+``make own-checks-b`` had not ended when this record was written.

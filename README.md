@@ -10,7 +10,7 @@ The RTL was changed after the freeze at `850efbd`: a configuration command now w
 
 Revision A of this RTL is signed off: R26 (`runs/r26-port-path.rst`) ends SIGNOFF PASS, with 27 checks passed and `signoff/pending` empty. R25 (`runs/r25-new-rtl.rst`) is `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps; its sign-off run missed setup at SS by 0.2 ps at one endpoint, a path from the input `burst_tready` whose flop and clock leaf the swap planner had already swapped. R26 is the same checkout at `d1506d5`, where the planner also slows the clock buffers above a capturing leaf once its flop and leaf passes have settled: `make final` reran the planner, the swaps and the final stage on R25's routed ECO, and kept two such buffers (BUFx12f, LVT to RVT). The checkout at `88a99e4` then ran `make gds abstract views` and the whole sign-off run with `--record`. Power and IR pass with the locked 0.001 mW for each macro. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` passed on R25; on R26 it had not ended when this was written.
 
-Revision B of this RTL is not signed off. `make b-views` on R26's database ran to its end: 146 cells changed (0.21% of A's), the routed ECO's check at 0 markers, and the flow's report on B's constraints at -0.9 ps setup at SS, again on a path from `burst_tready` (into `burst_tdata[138]`), since B's swap step does not try the buffers above a leaf. B's whole sign-off run and `make own-checks-b` on it had not ended when this was written. B's sign-off figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
+Revision B of this RTL is not signed off. `make b-views` on R26's database ran to its end: 146 cells changed (0.21% of A's), the routed ECO's check at 0 markers, and the flow's report on B's constraints at -0.9 ps setup at SS, again on a path from `burst_tready` (into `burst_tdata[138]`), since B's swap step does not try the buffers above a leaf. B's whole sign-off run on R26 (`--record`, beside `make own-checks` of A and a CI trial) failed its slack check at -1.2 ps on that path, 1 of 23,010 endpoints, which `signoff/pending` now lists; its other checks and `make own-checks-b` had not ended when this was written. B's sign-off figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
 
 Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 gave the same revision A layout byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
@@ -72,10 +72,11 @@ Closed:
 - Shift-mode timing of the flops behind clock gates. The shift SDC leaves `scan_mode` free, so OpenSTA passes the clock through the gates; in R26's sign-off run shift mode met setup (+134.1 ps at SS) and hold (+8.8 ps at FF) with those flops timed.
 - The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
 
-`signoff/pending` is empty.
+Open, and listed in `signoff/pending`:
+- Setup of revision B at SS: -1.2 ps at one of 23,010 endpoints in B's sign-off run on R26, `burst_tready` to `burst_tdata[138]`. B's swap step tries flops and slow drivers only; the pass that closed the same kind of path in A's planner, the clock buffers above the capturing leaf, is not yet in it.
 
 Open, not listed:
-- Revision B of the current RTL: its stage and views on R26 ran, but its whole sign-off run (power and IR among them) and `make own-checks-b` had not ended when this was written, and every B sign-off figure above is of the RTL at `3cfe102`. The flow's report on B reads -0.9 ps setup at SS on a path from `burst_tready`; B's swap step has no pass for the buffers above a leaf, as A's planner now has.
+- Revision B of the current RTL: the rest of its sign-off run on R26 (power and IR among them) and `make own-checks-b` had not ended when this was written, and every B sign-off figure above is of the RTL at `3cfe102`.
 - `make own-checks` on R26 had not ended when this was written (R25's passed). `signoff run --release` and a clean release build (`make signoff`) have not run on the current RTL.
 - A MAP load of a list that has accepted a codeword 0 since its last load still reads every old entry from its single-port grant macro, so beside first beats on that macro in every free cycle it can take up to 31 - `CACHE_ENTRIES` cycles more than its 34 (27 more measured at 4). The interface states this bound. Removing it would need a used bit per grant entry in flops (3,072).
 - The shift-mode SDC's false paths from `scan_mode` (hold, and to the outputs) copy the flow SDC's exceptions for a static test control. They have a written reason but no proof or testbench assertion of their own.
