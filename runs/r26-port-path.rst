@@ -117,6 +117,11 @@ checkout. Figures of this run (``runs/signoff.csv``, written by it):
 - Power 90.42 mW at TT; IR drop 1.31% on VDD (9.2 mV) and 0.85% on VSS
   (5.98 mV); port skew 40.7 ps (clk_core); worst data slew 123.3 ps at SS.
 
+``make own-checks`` on this run's parasitics then ended PASS, each check
+with its bad case failing as it must: clock slew 58.7 ps at SS and 55.5 ps
+at TT, SLVT 4.3% (3,012 of 69,842), hold cells 5.89%, utilization 47.20%,
+M7 1,285 of 1,285 reserved tracks free, IR 1.3147% and 0.8541%, as R25's.
+
 Revision B on R26
 -----------------
 

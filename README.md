@@ -8,13 +8,13 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 The RTL was changed after the freeze at `850efbd`: a configuration command now waits behind the codewords that the ingress buffer accepted before it, a `MAP_ENTRY` reads its old entry only where that entry can be in use, and write-queue admission counts only codewords 0 that may be accepted (specification, RTL freeze). The testbench's `mapload`, `header` and `review` runs hold the cases that failed before the change, and the bench, mutants, coverage and `make formal` pass on it.
 
-Revision A of this RTL is signed off: R26 (`runs/r26-port-path.rst`) ends SIGNOFF PASS, with 27 checks passed and `signoff/pending` empty. R25 (`runs/r25-new-rtl.rst`) is `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps; its sign-off run missed setup at SS by 0.2 ps at one endpoint, a path from the input `burst_tready` whose flop and clock leaf the swap planner had already swapped. R26 is the same checkout at `d1506d5`, where the planner also slows the clock buffers above a capturing leaf once its flop and leaf passes have settled: `make final` reran the planner, the swaps and the final stage on R25's routed ECO, and kept two such buffers (BUFx12f, LVT to RVT). The checkout at `88a99e4` then ran `make gds abstract views` and the whole sign-off run with `--record`. Power and IR pass with the locked 0.001 mW for each macro. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` passed on R25; on R26 it had not ended when this was written.
+Revision A of this RTL is signed off: R26 (`runs/r26-port-path.rst`) ends SIGNOFF PASS, with 27 checks passed and `signoff/pending` empty. R25 (`runs/r25-new-rtl.rst`) is `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps; its sign-off run missed setup at SS by 0.2 ps at one endpoint, a path from the input `burst_tready` whose flop and clock leaf the swap planner had already swapped. R26 is the same checkout at `d1506d5`, where the planner also slows the clock buffers above a capturing leaf once its flop and leaf passes have settled: `make final` reran the planner, the swaps and the final stage on R25's routed ECO, and kept two such buffers (BUFx12f, LVT to RVT). The checkout at `88a99e4` then ran `make gds abstract views` and the whole sign-off run with `--record`. Power and IR pass with the locked 0.001 mW for each macro. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` on R26 ends PASS, each check with its bad case failing as it must.
 
 Revision B of this RTL is not signed off. `make b-views` on R26's database ran to its end: 146 cells changed (0.21% of A's), the routed ECO's check at 0 markers, and the flow's report on B's constraints at -0.9 ps setup at SS, again on a path from `burst_tready` (into `burst_tdata[138]`), since B's swap step does not try the buffers above a leaf. B's whole sign-off run on R26 (`--record`, beside `make own-checks` of A and a CI trial) failed its slack check at -1.2 ps on that path, 1 of 23,010 endpoints, which `signoff/pending` now lists; its other checks and `make own-checks-b` had not ended when this was written. B's sign-off figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
 
 Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 gave the same revision A layout byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R25, whose layout differs from R26's only by the two buffers' Vt. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `052953d` with an empty HOME ran `.ci/run` in 22.4 min beside revision B's routed ECO and a flow trial, and finished without error (on `73643f0`, 18.1 min; on `e9134c0`, 17.2 min).
+A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `4a9411a` with an empty HOME ran `.ci/run` in 20.7 min beside revision B's sign-off run and A's own checks, and finished without error; the commits after it change only `signoff/pending`, records and the README (on `052953d`, 22.4 min; on `73643f0`, 18.1 min).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -28,18 +28,18 @@ A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by i
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | R26 sign-off |
 | size | about 48,000 cells | 48,824 synthesized, 69,842 placed and routed | R26 sign-off, flow report |
 | outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R26 sign-off |
-| utilization | 48% | 47.20% | R25, own check |
-| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 58.7 ps worst pin at SS (a context memory's read clock); 55.5 ps at TT, at register clock pins too | R25, own check and sign-off |
+| utilization | 48% | 47.20% | R26, own check |
+| clock-tree slew | 100 ps at every pin, 60 ps at register clock pins at TT | 58.7 ps worst pin at SS (a context memory's read clock); 55.5 ps at TT, at register clock pins too | R26, own check and sign-off |
 | port skew | registers on port paths within 50 ps of the mean | 40.7 ps at SS (clk_core), 11.9 ps (clk_sched) | R26 sign-off |
 | max transition | 150 ps data | 123.3 ps worst (SS), 119.3 ps at TT | R26 sign-off |
 | port buffers | a buffer between each port and logic | every port | R26 sign-off |
 | power | | 90.42 mW at TT on the workload run (macros at their Liberty power and the locked 0.001 mW) | R26 sign-off |
-| IR drop | 2% per rail | 1.31% on VDD (9.2 mV), 0.85% on VSS (5.98 mV) at the bump array's feed points; `make ir-check` on R25: 1.31% and 0.85% | R26 sign-off, R25 own check |
+| IR drop | 2% per rail | 1.31% on VDD (9.2 mV), 0.85% on VSS (5.98 mV) at the bump array's feed points; `make ir-check`: 1.31% and 0.85% | R26 sign-off, own check |
 | DRC, LVS, antennas | clean | DRC clean on the 125 of 625 windows that the run drew; LVS clean, no short or open; the kit has no antenna rules | R26 sign-off |
 | routing | no router violation | 0 in the sign-off router check; 0 in the routed ECO's own full-database check after its repair rounds | R26 sign-off |
-| SLVT share | at most 35% of cells | 4.3% (3,012 of 69,842) | R25, own check |
-| hold cells | at most 10% of cell area | 5.89% (8,079 hold cells) | R25, own check |
-| free M7 tracks | every third track unused | 1,285 of 1,285 free | R25, own check |
+| SLVT share | at most 35% of cells | 4.3% (3,012 of 69,842) | R26, own check |
+| hold cells | at most 10% of cell area | 5.89% (8,079 hold cells) | R26, own check |
+| free M7 tracks | every third track unused | 1,285 of 1,285 free | R26, own check |
 | clock gating | throughout | 2,674 of 10,316 flops (25.9%) behind a gate, in the synthesized and the final netlist; pipeline registers load through enables | R25, `make clock-gating-share` |
 | release bars | nothing open at `signoff run --release` | not run on R26; on R23's layouts (RTL at `3cfe102`) only power and ir failed, as 'tool:' rows | `signoff run --release` at `6cf09d5` |
 | B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
@@ -77,7 +77,7 @@ Open, and listed in `signoff/pending`:
 
 Open, not listed:
 - Revision B of the current RTL: the rest of its sign-off run on R26 (power and IR among them) and `make own-checks-b` had not ended when this was written, and every B sign-off figure above is of the RTL at `3cfe102`.
-- `make own-checks` on R26 had not ended when this was written (R25's passed). `signoff run --release` and a clean release build (`make signoff`) have not run on the current RTL.
+- `signoff run --release` and a clean release build (`make signoff`) have not run on the current RTL.
 - A MAP load of a list that has accepted a codeword 0 since its last load still reads every old entry from its single-port grant macro, so beside first beats on that macro in every free cycle it can take up to 31 - `CACHE_ENTRIES` cycles more than its 34 (27 more measured at 4). The interface states this bound. Removing it would need a used bit per grant entry in flops (3,072).
 - The shift-mode SDC's false paths from `scan_mode` (hold, and to the outputs) copy the flow SDC's exceptions for a static test control. They have a written reason but no proof or testbench assertion of their own.
 - Whether the SPEF from which `make views` writes the timing views equals the sign-off run's parasitics has not been compared.
