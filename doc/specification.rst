@@ -256,7 +256,7 @@ scheduler reset hits a pending command.
      - M4
    * - ``MAP_BEGIN``
      -
-     - clears the list's loaded flag
+     - clears the list's loaded flag, answers on ``rsp_valid``
      -
    * - ``MAP_ENTRY``
      - reads the old entry if it can be used
@@ -884,10 +884,13 @@ A MAP load header issues ``MAP_BEGIN`` at once, even when the header carries
 unloaded. The beat that shows a length fault (an early ``tlast``, or none on
 beat 32) is not written, and the rest of its packet is discarded. Entries of
 the beats before it stay written. ``MAP_END`` is issued only after all 32
-entries of a well-formed load. The core answers it on ``rsp_valid`` once the
-list is loaded, and the parser takes the next packet only after that answer,
-so a read that follows a MAP load sees ``LOADED`` set. A MAP load for
-channels 48 to 63 is checked for its length but issues no commands.
+entries of a well-formed load. The core answers ``MAP_BEGIN`` on
+``rsp_valid`` once the list is unloaded and ``MAP_END`` once it is loaded.
+The parser issues the first entry and takes the next packet only after the
+answer, so a read that follows a MAP load sees what the load left. This holds
+also for a load that a length fault or a scheduler reset ends before its
+``MAP_END``. A MAP load for channels 48 to 63 is checked for its length but
+issues no commands.
 
 Writes to 0x1000 to 0x1FFF become ``SEQ_WRITE`` with bits 15 and 12:0.
 Writes to ``STATUS`` and the counters are handled in the register file, and
@@ -916,8 +919,8 @@ Outstanding core reads
 
 The parser is reset by either reset, but the core only by the core reset. A
 flag that only the core reset clears is set when the core accepts a command
-that answers (``SEQ_READ``, ``GRANT_READ``, ``MAP_END``) and cleared by its
-``rsp_valid``. While it is set, ``cmd_valid`` is held low and the parser
+that answers (``MAP_BEGIN``, ``MAP_END``, ``SEQ_READ``, ``GRANT_READ``) and
+cleared by its ``rsp_valid``. While it is set, ``cmd_valid`` is held low and the parser
 takes no new packet. A response that was outstanding at a scheduler reset
 therefore arrives before the next command is accepted, and is never taken for
 a later read. The parser takes ``rsp_valid`` in ``READ_WAIT`` only after its
@@ -1366,6 +1369,16 @@ list-opened flags in place of the list-defined flags and the writer bit
 that each operation carries. Synthesis gives 146 cells and 7 flops more
 (48,844 cells, 1% more cell area). It changes the logic, so the layout is
 built again from it.
+
+The configuration engine and the grant resolver were changed at commit
+``COMMIT30``, because directed tests failed against Qeshm-UBD interface
+(Configuration packets, Resets). A read of ``LOADED`` that followed a MAP
+load ended early, by a length fault or by a scheduler reset, could pass the
+load's ``MAP_BEGIN`` and return the list as loaded. The parser waited for an
+answer only after ``MAP_END``, and ``MAP_BEGIN`` clears the flag only at X3,
+behind any codeword or stall ahead of it. ``MAP_BEGIN`` now answers on
+``rsp_valid`` and sets the outstanding-read flag, as ``MAP_END`` does. The
+layout is built again from this RTL.
 
 Floorplan
 ---------

@@ -112,14 +112,16 @@ module ubd_config_engine (
   assign read_grant = read_address[15:13] == 3'b010 && read_address[12:11] != 2'b11;
 
   // Hold commands while a core read is outstanding, so a response left over from a scheduler reset is never taken for a later read.
-  // MAP_END answers too, once the list is loaded, so the next packet sees what the MAP load left.
+  // MAP_BEGIN and MAP_END answer too, once they have changed the list's loaded flag, so the next packet sees what the MAP load
+  // left, also a load that its length or a scheduler reset ended before its MAP_END.
   assign cmd_valid = command_pending & ~read_outstanding;
   assign command_accept = cmd_valid & cmd_ready;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       read_outstanding <= 1'b0;
-    end else if (command_accept && (cmd_op == OP_SEQ_READ || cmd_op == OP_GRANT_READ || cmd_op == OP_MAP_END)) begin
+    end else if (command_accept && (cmd_op == OP_SEQ_READ || cmd_op == OP_GRANT_READ || cmd_op == OP_MAP_BEGIN ||
+                                    cmd_op == OP_MAP_END)) begin
       read_outstanding <= 1'b1;
     end else if (rsp_valid) begin
       read_outstanding <= 1'b0;

@@ -876,14 +876,15 @@ module ubd_grant_resolver
                              (g2_valid && g2_may_open && {g2_op.tag.channel, g2_op.tag.list} == command_index[11:5]) ||
                              (x3_valid && x3_may_open && {x3_op.tag.channel, x3_op.tag.list} == command_index[11:5]);
 
-  // Misfit count, grant read-back and MAP load completion
+  // Misfit count, grant read-back and the answers to MAP_BEGIN and MAP_END
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       misfit_valid <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
       misfit_valid <= fire && misfit;
-      rsp_valid <= fire && x3_op.command && (x3_op.code == CMD_GRANT_READ || x3_op.code == CMD_MAP_END);
+      rsp_valid <= fire && x3_op.command &&
+                   (x3_op.code == CMD_GRANT_READ || x3_op.code == CMD_MAP_BEGIN || x3_op.code == CMD_MAP_END);
     end
   end
 
