@@ -1371,7 +1371,7 @@ that each operation carries. Synthesis gives 146 cells and 7 flops more
 built again from it.
 
 The configuration engine and the grant resolver were changed at commit
-``COMMIT30``, because directed tests failed against Qeshm-UBD interface
+``daffbc2``, because directed tests failed against Qeshm-UBD interface
 (Configuration packets, Resets). A read of ``LOADED`` that followed a MAP
 load ended early, by a length fault or by a scheduler reset, could pass the
 load's ``MAP_BEGIN`` and return the list as loaded. The parser waited for an
