@@ -66,10 +66,15 @@ bit cs_discard = 0;
 bit cs_bad = 0;
 longint map_hdr_sched = 0;
 longint map_hdr_core = 0;
-bit map_hdr_quiet = 0;
+int map_request = 0;
+bit map_after_read = 0;
+int map_quiet_cycles = 0;
+bit map_hdr_reached = 0;
+bit last_request_read = 1;
 longint last_beat_core = -1000;
 longint request_core = 0;
 longint map_last_core = 0;
+longint map_last_sched = 0;
 
 // response checker state
 resp_t rq[$];
@@ -277,6 +282,15 @@ function void sched_posedge();
     cfg_accept(o_cfg_s_tdata, o_cfg_s_tlast);
     cs_accepted = 1;
   end
+
+  // Quiet cycles behind a MAP load's header
+  if (map_ch >= 0 && !map_hdr_reached && cyc_sched > map_hdr_sched) begin
+    if (map_after_read && (rq.size() == 0 || rq[0].request > map_request) && cyc_core - last_beat_core > 8)
+      map_quiet_cycles = map_quiet_cycles + 1;
+    else
+      map_quiet_cycles = 0;
+    map_hdr_reached = map_quiet_cycles >= 7;
+  end
   was_held = held_flag;
   if (held_flag) begin
     if (!i_cfg_m_tvalid || {i_cfg_m_tlast, i_cfg_m_tdata} != held_beat)
@@ -323,7 +337,10 @@ function void cfg_accept(input logic [63:0] data, input logic last);
       map_lst = data[47];
       map_hdr_sched = cyc_sched;
       map_hdr_core = cyc_core;
-      map_hdr_quiet = rq.size() == 0 && cyc_core - last_beat_core > 8;
+      map_request = cfg_request;
+      map_after_read = last_request_read;
+      map_quiet_cycles = 0;
+      map_hdr_reached = 0;
       if (map_ch < 48) begin
         map_header(map_ch, map_lst);
         add_cmd_credits(1);
@@ -341,6 +358,7 @@ function void cfg_accept(input logic [63:0] data, input logic last);
         add_cmd_credits(core_reads(data[47:32], data[4:0] + 1));
       end
     end
+    last_request_read = op == 3 && last;
   end else if (cs_op == 1) begin
     if (cs_pbeat <= 32)
       map_entries[cs_pbeat - 1] = data;
@@ -350,8 +368,10 @@ function void cfg_accept(input logic [63:0] data, input logic last);
   end
   cs_pbeat = cs_pbeat + 1;
   if (last) begin
-    if (cs_op == 1)
+    if (cs_op == 1) begin
       map_last_core = cyc_core;
+      map_last_sched = cyc_sched;
+    end
     if (cs_op == 1 && cs_pbeat == 33) begin
       if (map_ch >= 0 && map_ch < 48)
         map_complete(map_ch, map_lst);
@@ -515,16 +535,15 @@ function void cfg_sched_reset();
       seq_alt_valid[pending_writes[i] - 16'h1000] = 1;
   end
   pending_writes = {};
-  // Lists whose MAP load had not been read back. The header has surely reached the core after
-  // 7 clk_sched cycles only if no earlier read was being answered and no codeword was in flight,
-  // since either can keep the parser from taking it.
+  // Lists whose MAP load had not been read back. The header has surely reached the core after 7 clk_sched
+  // cycles in which no codeword was in flight and the request ahead of it was a read already answered, since a
+  // codeword or an unfinished request can keep the parser from taking it. Codewords that arrive after those
+  // cycles wait behind the header.
   for (int n = 0; n < 96; n++) begin
     if (list_window[n / 2][n % 2]) begin
       list_window[n / 2][n % 2] = 0;
       list_known[n / 2][n % 2] = 0;
-      list_strict_unloaded[n / 2][n % 2] = (map_ch == n / 2) && (map_lst == n % 2) &&
-                                           (cyc_sched - map_hdr_sched >= 7) && map_hdr_quiet &&
-                                           last_beat_core < map_hdr_core;
+      list_strict_unloaded[n / 2][n % 2] = (map_ch == n / 2) && (map_lst == n % 2) && map_hdr_reached;
       for (int g = 0; g < 32; g++)
         gtab[n / 2][n % 2][g].known = 0;
     end

@@ -1028,6 +1028,7 @@ task test_mapload();
 
   map_order_cases();
   test_r3();
+  map_length_cases();
 endtask
 
 // A MAP load accepted 112 cycles after codeword k of a grant, while the codeword's beats wait in the ingress
@@ -1259,6 +1260,116 @@ task test_r3();
     note($sformatf("R3 grant %0d: inside the window %0d codewords took the old entry and %0d were misfits",
                    gsel, took_old, was_misfit));
   end
+endtask
+
+// Every queued codeword in, and no ingress beat for 9 cycles
+task wait_ingress_idle(input string what);
+  int n;
+  n = 0;
+  while ((cw_q.size() > 0 || in_cur >= 0 || cyc_core - last_beat_core <= 8) && !failed) begin
+    @(posedge vif.clk_core);
+    n = n + 1;
+    if (n > 2000) begin
+      fail($sformatf("%s: codewords still arriving after %0d cycles", what, n));
+      return;
+    end
+  end
+endtask
+
+// MAP loads that cfg_s_tlast ends on the header or on the first entry, each followed in the next clk_sched cycle by
+// a read of LOADED: with the ingress idle, behind a 57-beat codeword of another channel, and with the egress buffer
+// full. The read must find the list unloaded, although the load's MAP_BEGIN can still wait in the core.
+task map_length_cases();
+  eng_on = 0;
+  drain("MAP length cases");
+  plan_list(10, 0);
+  for (int g = 0; g < 32; g++)
+    plan_lens(grant_key(10, 0, g), (g < 16) ? '{1800} : '{200});
+  load_planned(10, 0);
+  for (int condition = 0; condition < 3; condition++)
+    for (int fault_beat = 0; fault_beat < 2; fault_beat++)
+      map_length_case(fault_beat, condition);
+endtask
+
+task map_length_case(input int fault_beat, input int condition);
+  logic [63:0] e[32];
+  string what;
+  string where;
+  int id;
+  int tag;
+  int reads;
+  int n;
+  longint rise;
+  longint answer;
+  if (condition == 0)
+    where = "ingress idle";
+  else if (condition == 1)
+    where = "behind a 57-beat codeword";
+  else
+    where = "egress buffer full";
+  what = $sformatf("MAP load of channel 12 list 1 ended by cfg_s_tlast on beat %0d, %s", fault_beat, where);
+  note(what);
+  drain(what);
+
+  // Load the list whole and read it back as loaded
+  plan_list(12, 1);
+  load_planned(12, 1);
+  plan_list(12, 1);
+  list_entries(12, 1, e);
+
+  // Codeword of channel 10 still coming in, or words held back by burst_tready
+  if (condition == 1) begin
+    id = eng_push_planned(grant_key(10, 0, fault_beat), 0);
+    wait_accepted(id, 100, what);
+  end else if (condition == 2) begin
+    eg_force_low = 1;
+    id = eng_push_planned(grant_key(10, 0, 16 + fault_beat), 0);
+    wait_ingress_idle(what);
+    if (words_pending() < 3)
+      fail($sformatf("bench error: %s: only %0d words wait for burst_tready", what, words_pending()));
+  end
+
+  // Faulty load with the read right behind it
+  reads = reads_accepted;
+  push_map(12, 1, e, fault_beat + 1);
+  tag = push_read(16'h0004 + (12 * 2 + 1) / 32, 1);
+  n = 0;
+  while (reads_accepted == reads && !failed) begin
+    @(posedge vif.clk_sched);
+    n = n + 1;
+    if (n > 200)
+      fail($sformatf("%s: read not accepted", what));
+  end
+  if (cyc_sched != map_last_sched + 1)
+    fail($sformatf("bench error: %s: read accepted %0d clk_sched cycles after the load's last beat", what,
+                   cyc_sched - map_last_sched));
+  if (condition == 1 && in_cur != id)
+    fail($sformatf("bench error: %s: the codeword was in before the read arrived", what));
+
+  // burst_tready rises 100 cycles after the read arrived
+  if (condition == 2) begin
+    answer = -1;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge vif.clk_core);
+      if (answer < 0 && resp_done[tag])
+        answer = cyc_core;
+    end
+    rise = cyc_core;
+    eg_force_low = 0;
+  end
+  wait_resp(tag);
+  if (condition == 2) begin
+    if (answer < 0)
+      answer = cyc_core;
+    if (answer < rise)
+      note($sformatf("%s: LOADED read %h, answered %0d cycles before burst_tready rose", what, resp_vals[tag][0],
+                     rise - answer));
+    else
+      note($sformatf("%s: LOADED read %h, answered %0d cycles after burst_tready rose", what, resp_vals[tag][0],
+                     answer - rise));
+  end else
+    note($sformatf("%s: LOADED read %h", what, resp_vals[tag][0]));
+  drain(what);
 endtask
 
 // Directed cases of the design reviews
@@ -1952,6 +2063,121 @@ task test_reset_sched();
     if (resp_done[tag] && resp_lost[tag])
       fail("bench error: read both answered and lost");
   end
+
+  sched_reset_map_begin();
+endtask
+
+// A scheduler reset 130 ns after the header of a MAP load of channel 12 list 1, while burst_tready holds the load's
+// MAP_BEGIN in the core and bursts are open on channels 10 to 13. Every read of LOADED after the reset must find the
+// list unloaded, also the one in the first cycle after the reset ends.
+task sched_reset_map_begin();
+  logic [63:0] e[32];
+  int keys[$];
+  int tags[$];
+  int headers;
+  int reads;
+  int beats;
+  int n;
+  int first;
+  int second;
+  int tag;
+  real header_ns;
+  real read_ns;
+  string what;
+  what = "scheduler reset while the core holds a MAP_BEGIN";
+  note("bursts on channels 10 to 13 with burst_tready falling now and then");
+  eng_on = 0;
+  drain(what);
+
+  // Every list of channels 10 to 13, with bursts planned on five of them
+  for (int L = 20; L < 28; L++)
+    plan_list(L / 2, L % 2);
+  keys = '{grant_key(10, 0, 4), grant_key(11, 1, 9), grant_key(12, 0, 17), grant_key(13, 1, 30), grant_key(12, 1, 2)};
+  foreach (keys[i]) begin
+    if (i == 4)
+      plan_lens(keys[i], '{$urandom_range(300, 40), $urandom_range(300, 1)});
+    else
+      plan_lens(keys[i], '{$urandom_range(300, 40), $urandom_range(300, 1), 192, $urandom_range(300, 1),
+                           $urandom_range(300, 1)});
+  end
+  for (int L = 20; L < 28; L++)
+    tags.push_back(push_list_map(L / 2, L % 2));
+  foreach (tags[i])
+    wait_resp(tags[i]);
+  eg_ready_pct = 70;
+  for (int k = 0; k < 2; k++)
+    foreach (keys[i])
+      void'(eng_push_planned(keys[i], k));
+  wait_ingress_idle(what);
+  eg_ready_pct = 100;
+  settle(what);
+
+  // Stop the pipeline with more words than the egress buffer holds
+  note("burst_tready low until the egress buffer is full");
+  eg_force_low = 1;
+  void'(eng_push_planned(keys[0], 2));
+  wait_ingress_idle(what);
+  if (words_pending() < 3)
+    fail($sformatf("bench error: %s: only %0d words wait for burst_tready", what, words_pending()));
+
+  // MAP load of the list whose burst has ended, then more codewords of the open bursts behind its header
+  note("MAP load of channel 12 list 1 with the pipeline stopped");
+  plan_list(12, 1);
+  list_entries(12, 1, e);
+  headers = map_headers_seen;
+  push_map(12, 1, e, 33);
+  while (map_headers_seen == headers)
+    @(posedge vif.clk_sched);
+  header_ns = $realtime;
+  wait_sched(8);
+  if (!map_hdr_reached)
+    fail($sformatf("bench error: %s: the model cannot tell that the header reached the core", what));
+  for (int i = 1; i < 4; i++)
+    void'(eng_push_planned(keys[i], 2));
+
+  // Scheduler reset 130 ns after the header beat, and a read of LOADED in the first cycle after it
+  #(header_ns + 129.0 - $realtime);
+  if (map_ch != 12)
+    fail($sformatf("bench error: %s: the load's last beat was accepted before the reset", what));
+  beats = cs_pbeat;
+  reads = reads_accepted;
+  fork
+    pulse_resets(0, 1, 16);
+    begin
+      wait (!o_rst_sched_n);
+      note($sformatf("rst_sched_n falls %0.1f ns after the header beat, %0d of the load's beats accepted",
+                     $realtime - header_ns, beats));
+      first = push_read(16'h0004 + (12 * 2 + 1) / 32, 1);
+    end
+  join
+  n = 0;
+  while (reads_accepted == reads && !failed) begin
+    @(posedge vif.clk_sched);
+    n = n + 1;
+    if (n > 200)
+      fail($sformatf("%s: read after the reset not accepted", what));
+  end
+  read_ns = $realtime;
+
+  // burst_tready rises, and a second read comes 140 ns after the first
+  wait_core(40);
+  eg_force_low = 0;
+  #(read_ns + 140.0 - $realtime);
+  second = push_read(16'h0004 + (12 * 2 + 1) / 32, 1);
+  wait_resp(first);
+  wait_resp(second);
+  note($sformatf("LOADED after the reset reads %h, then %h", resp_vals[first][0], resp_vals[second][0]));
+
+  // Finish the open bursts, read once more, and load the list again
+  for (int i = 0; i < 4; i++)
+    for (int k = 3; k < 5; k++)
+      void'(eng_push_planned(keys[i], k));
+  drain(what);
+  quiet_begin(what);
+  read_now(16'h0004 + (12 * 2 + 1) / 32, 1, tag);
+  quiet_end();
+  plan_list(12, 1);
+  load_planned(12, 1);
 endtask
 
 // Both resets, minimum length, random start, every cycle of a crossing
