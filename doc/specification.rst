@@ -2052,7 +2052,11 @@ repair slew on the flow SDC at 110 ps, with the fanout trees' dont_touch nets
 released for that repair and held again after it, then setup with 8 ps of
 margin on placement estimates and hold with 5 ps over B's uncertainty. The
 changed nets are routed with every other net held, and each round is checked
-on the whole database, as in A's routed ECO. A last step swaps cells in place
+on the whole database, as in A's routed ECO. A second round starts from the
+first one's routed database and repairs setup with 3 ps of margin by sizes,
+buffers and swaps of like pins, with every net that it leaves alone on its
+extracted parasitics, and then hold again. Only the nets that it changes are
+routed again. A last step swaps cells in place
 for what the routed wires still miss: data cells and the launching and
 capturing flops of paths short of setup go to SLVT, and so do the drivers of
 pins over 104.5 ps. Each swap is kept only where hold through the cell stays

@@ -42,17 +42,39 @@ $(B_OUT)/12_eco_fixed.odb: $(B_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS) flow/ret
 	env $(B_ECO_ENV) $(B_RETRY) $(B_OPENROAD) flow/eco_fix.tcl > $(B_OUT)/eco_fix.log 2>&1
 	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco.log $(B_OUT)/eco_report.log $(B_OUT)/eco_fix.log
 
+# Repair setup once more in a second round that starts from the first round's routed database
+# Every net that this round leaves alone keeps its extracted parasitics, so the repair sees the paths that the
+# first round's routing lengthened, and only the nets that it changes are routed again.
+B_SETUP_OUT ?= $(BUILD)/$(TOP)_b_setup
+B_SETUP_ENV = ECO_SDC=$(B_SDC) ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_SCAN_HOLD_MARGIN=10 ECO_EDITS=flow/eco_edits_b_setup.tcl
+B_SETUP_OPENROAD = env TOP=$(TOP) OUT_DIR=$(B_SETUP_OUT) openroad -exit -no_init
+$(B_SETUP_OUT)/11_route.odb: $(B_OUT)/12_eco_fixed.odb
+	@mkdir -p $(B_SETUP_OUT)
+	cp $< $@
+
+$(B_SETUP_OUT)/12_eco_before.spef: $(B_SETUP_OUT)/11_route.odb $(B_SDC) flow/eco_common.tcl flow/eco_cells_plan.tcl \
+	flow/extract.tcl
+	env $(B_SETUP_ENV) $(B_SETUP_OPENROAD) flow/eco_cells_plan.tcl > $(B_SETUP_OUT)/eco_plan.log 2>&1
+	@grep -h "^timing: " $(B_SETUP_OUT)/eco_plan.log
+
+$(B_SETUP_OUT)/12_eco_fixed.odb: $(B_SETUP_OUT)/12_eco_before.spef $(B_ECO_SCRIPTS) flow/eco_edits_b_setup.tcl \
+	flow/retry_signal.sh
+	env $(B_SETUP_ENV) $(B_RETRY) $(B_SETUP_OPENROAD) flow/eco_cells.tcl > $(B_SETUP_OUT)/eco.log 2>&1
+	env $(B_SETUP_ENV) $(B_RETRY) $(B_SETUP_OPENROAD) flow/eco_cells_report.tcl > $(B_SETUP_OUT)/eco_report.log 2>&1
+	env $(B_SETUP_ENV) $(B_RETRY) $(B_SETUP_OPENROAD) flow/eco_fix.tcl > $(B_SETUP_OUT)/eco_fix.log 2>&1
+	@grep -hE "^(figure|eco|timing): " $(B_SETUP_OUT)/eco.log $(B_SETUP_OUT)/eco_report.log $(B_SETUP_OUT)/eco_fix.log
+
 # Choose cell swaps in place for the setup and slew still short on the routed wires
-B_SWAP_ENV = $(B_ECO_ENV) ECO_FROM=$(B_OUT)/12_eco_fixed.odb \
+B_SWAP_ENV = $(B_ECO_ENV) ECO_FROM=$(B_SETUP_OUT)/12_eco_fixed.odb \
 	ECO_SWAP_HOLD_SDCS="constraints/qeshm_ubd_b_func.sdc constraints/qeshm_ubd_b_shift.sdc"
-$(B_OUT)/12_eco.swaps: $(B_OUT)/12_eco_fixed.odb flow/eco_swap_b.tcl flow/eco_swaps.tcl flow/eco_common.tcl $(B_SDC) \
-	constraints/qeshm_ubd_b_shift.sdc constraints/qeshm_ubd_shift.sdc
+$(B_OUT)/12_eco.swaps: $(B_SETUP_OUT)/12_eco_fixed.odb flow/eco_swap_b.tcl flow/eco_swaps.tcl flow/eco_common.tcl \
+	$(B_SDC) constraints/qeshm_ubd_b_shift.sdc constraints/qeshm_ubd_shift.sdc
 	env $(B_SWAP_ENV) $(B_OPENROAD) flow/eco_swap_b.tcl > $(B_OUT)/eco_swap.log 2>&1
 	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco_swap.log
 
 # Apply them to the routed database, which replaces the ECO round's own 12_eco.odb
 $(B_OUT)/12_eco.odb: $(B_OUT)/12_eco.swaps flow/eco.tcl
-	env ECO_FROM=$(B_OUT)/12_eco_fixed.odb $(B_OPENROAD) flow/eco.tcl > $(B_OUT)/eco_apply.log 2>&1
+	env ECO_FROM=$(B_SETUP_OUT)/12_eco_fixed.odb $(B_OPENROAD) flow/eco.tcl > $(B_OUT)/eco_apply.log 2>&1
 	@grep -hE "^(figure|eco|timing): " $(B_OUT)/eco_apply.log
 
 # Fill, and write the database, DEF and netlist as for revision A
