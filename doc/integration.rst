@@ -246,9 +246,13 @@ net. A and B share the LEF abstract's outline and pins. Their GDS, netlist,
 SPEF and Liberty differ.
 
 Release 1.0 hands over the views that ``make signoff`` builds at its commit
-(see the README), of the RTL before its change after the freeze. Neither
-stepping is signed off in it: the sign-off runs of both end with the power
-and IR checks open, since the sign-off command then refused the locked macro
-power. On the current RTL, stepping A is signed off (SIGNOFF PASS, with
-power and IR among its checks: 1.31% drop on VDD and 0.85% on VSS), and
-stepping B has not yet been signed off; the README gives the state of each.
+(see the README), of the RTL frozen at commit ``3cfe102``. Neither stepping
+is signed off in it: the sign-off runs of both end with the power and IR
+checks open, since the sign-off command then refused the locked macro power.
+The current RTL is that of commit ``daffbc2``, which carries the grant
+resolver's change of commit ``850efbd`` and the configuration engine's
+change; no layout of it is signed off yet, for either stepping. The only
+signed-off layout is stepping A of the RTL of commit ``850efbd`` (SIGNOFF
+PASS, with power and IR among its checks: 1.31% drop on VDD and 0.85% on
+VSS), which lacks the change of commit ``daffbc2``. Stepping B of that RTL
+has no passing sign-off run. The README gives the state of each.

@@ -1367,8 +1367,7 @@ every ``MAP_ENTRY`` read the grant macro and every codeword 0 counted as a
 table writer. The change adds the command's count of ingress entries, the
 list-opened flags in place of the list-defined flags and the writer bit
 that each operation carries. Synthesis gives 146 cells and 7 flops more
-(48,844 cells, 1% more cell area). It changes the logic, so the layout is
-built again from it.
+(48,844 cells, 1% more cell area).
 
 The configuration engine and the grant resolver were changed at commit
 ``daffbc2``, because directed tests failed against Qeshm-UBD interface
@@ -1377,8 +1376,11 @@ load ended early, by a length fault or by a scheduler reset, could pass the
 load's ``MAP_BEGIN`` and return the list as loaded. The parser waited for an
 answer only after ``MAP_END``, and ``MAP_BEGIN`` clears the flag only at X3,
 behind any codeword or stall ahead of it. ``MAP_BEGIN`` now answers on
-``rsp_valid`` and sets the outstanding-read flag, as ``MAP_END`` does. The
-layout is built again from this RTL.
+``rsp_valid`` and sets the outstanding-read flag, as ``MAP_END`` does.
+
+Each change alters the logic, so a layout of an earlier RTL does not carry
+it: revisions A and B are signed off only as layouts built from the RTL of
+``daffbc2``. The README gives how far those layouts have come.
 
 Floorplan
 ---------

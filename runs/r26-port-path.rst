@@ -156,5 +156,42 @@ path::
     FAIL  slack        41 of 42 items passed, 946 s
             fail setup/func/SS: -0.001208 ns (at least 0), burst_tready to burst_tdata[138]$_DFFE_PP_/D; 1 of 23010 endpoints miss, by 0.001208 ns in all
 
-The miss is listed in ``signoff/pending``. The rest of that run and
-``make own-checks-b`` had not ended when this record was written.
+The miss is listed in ``signoff/pending``. The run ended SIGNOFF FAIL
+with 27 checks passed and slack the only one failing, power and IR among
+those passed. ``make own-checks-b`` on its parasitics then ended PASS, each
+check with its bad case failing as it must: SLVT 4.4% (3,069 of 69,951),
+hold cells 5.89%, utilization 47.23%, M7 1,285 of 1,285 reserved tracks
+free, IR 1.3147% on VDD and 0.8541% on VSS, and the frozen layout (20
+macros and 176,820 supply shapes as in A).
+
+B's second routed ECO round on R26
+----------------------------------
+
+STA of one corner on A's and B's ``final.odb`` with the sign-off
+parasitics (scratch script, not in the tree) put B's loss on that path in
+its clock leaf net ``net35974_tree_0_7``, which B's first round had routed
+again: +2.7 ps and +3.1 ps on its two stages, against A's +5.2 ps at the
+same endpoint. Every data cell on the path was already SLVT, so the swap
+step had nothing left to swap, and a clock buffer may not change in B.
+
+``02dd11f`` adds a second routed ECO round to B's stage
+(``flow/eco_edits_b_setup.tcl``): it reads the first round's routed
+database and its extracted parasitics and runs ``repair_timing -setup``
+with 3 ps of margin, then hold repair, with data cells only, and routes
+again only the nets that it changes. Run in this checkout on R26's B with
+the two files of ``02dd11f`` copied in, it swapped the inputs of the path's
+``OA211x2`` (+19 ps on that arc), added 3 cells and routed 8 nets again,
+with 0 markers on the full-database check. The flow's report then read
++1.6 ps setup at SS, and hold +5.7 ps (clk_core) and +10.7 ps. The swap
+step swapped one slew driver, and B's GDS, abstract and views were written,
+each bad case failing as it must.
+
+B's whole sign-off run on it (``signoff run signoff/qeshm_ubd_b.toml
+--record -j 3``) ran beside R27's detailed routing. Its checks size,
+structure, design, equivalence, crossings, placement, grid, frozen (6 of
+6), LVS, bench, coverage, power, electrical, parasitics, slack (42 of 42)
+and corners passed; the IR check's Python was killed by the kernel for
+memory beside the router, and the run was stopped with the machine while
+its gate-level runs went on. It has no verdict,
+and its build folder and logs were lost with the machine, so R26's B with
+the second round has no sign-off run that ended.

@@ -1,0 +1,51 @@
+R27 and R28: revision A of the configuration engine's change
+=============================================================
+
+R27 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
+``35df64a`` whose build folder began empty. That commit changes the
+configuration engine and the grant resolver after the RTL freeze
+(specification, RTL freeze): the core answers ``MAP_BEGIN`` on
+``rsp_valid``, and the parser sets its outstanding-read flag for it, so a
+read never passes a MAP load that its length or a scheduler reset ended
+before its ``MAP_END``. The outline, macro placement and every flow setting
+are R25's, at 8 threads.
+
+The flow's synthesis gave 48,745 cells (R25: 48,844) and the same 10,308
+flops by instance name. The stages up to global route, against R25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, clk_core at SS
+     - R25
+     - R27
+   * - repair after global placement, setup
+     - -16.5 ps
+     - -25.6 ps
+   * - detailed placement, setup (overflow)
+     - -15.2 ps (0)
+     - -25.5 ps (0)
+   * - clock-tree repair, setup / hold
+     - -23.0 ps / +19.5 ps
+     - -47.4 ps / +19.6 ps
+   * - cells after the clock-tree repair
+     - 68,961
+     - 69,568
+   * - global route, setup (overflow)
+     - -41.0 ps (0)
+     - -33.0 ps (0)
+   * - cells after global route
+     - 69,663
+     - 70,353
+
+R27's detailed routing started from that global route and was stopped with
+the machine while its first iterations ran; its build folder was lost with
+the machine, so no stage of R27 after global route exists.
+
+R28
+---
+
+R28 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
+``02dd11f``, whose build folder began empty. Revision A's flow and RTL
+there are those of ``35df64a``; the commits between them change the
+testbench and revision B's stage. Its synthesis gave R27's 48,745 cells.

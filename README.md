@@ -6,25 +6,28 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 ## Status
 
-The RTL was changed after the freeze at `850efbd`: a configuration command now waits behind the codewords that the ingress buffer accepted before it, a `MAP_ENTRY` reads its old entry only where that entry can be in use, and write-queue admission counts only codewords 0 that may be accepted (specification, RTL freeze). The testbench's `mapload`, `header` and `review` runs hold the cases that failed before the change, and the bench, mutants, coverage and `make formal` pass on it.
+The current RTL is the RTL frozen at `3cfe102` with two changes made after the freeze, each for a failing test (specification, RTL freeze). At `850efbd`, a configuration command waits behind the codewords that the ingress buffer accepted before it, and MAP loads and `SEQ` writes cost the ingress only what their commands need. At `daffbc2`, the core answers `MAP_BEGIN` on `rsp_valid` and the configuration engine waits for that answer, so a read of `LOADED` never passes a MAP load that its length or a scheduler reset ended early. The testbench holds a case of each bug that fails on the RTL before its change. On the current RTL the bench (16 of 16 runs), mutants (30 of 30 and 19 of 20), coverage (100% of lines, 99.6% of branches) and `make formal` pass.
 
-Revision A of this RTL is signed off: R26 (`runs/r26-port-path.rst`) ends SIGNOFF PASS, with 27 checks passed and `signoff/pending` empty. R25 (`runs/r25-new-rtl.rst`) is `make final` in a clean checkout of `850efbd` whose build folder began empty, resumed by its stages' content stamps; its sign-off run missed setup at SS by 0.2 ps at one endpoint, a path from the input `burst_tready` whose flop and clock leaf the swap planner had already swapped. R26 is the same checkout at `d1506d5`, where the planner also slows the clock buffers above a capturing leaf once its flop and leaf passes have settled: `make final` reran the planner, the swaps and the final stage on R25's routed ECO, and kept two such buffers (BUFx12f, LVT to RVT). The checkout at `88a99e4` then ran `make gds abstract views` and the whole sign-off run with `--record`. Power and IR pass with the locked 0.001 mW for each macro. Shift mode times the flops behind clock gates and meets setup and hold at every corner. The timing views are written from each corner's extracted parasitics of the final layout. `make own-checks` on R26 ends PASS, each check with its bad case failing as it must.
+No layout of the current RTL is signed off, for either revision. R28 (`runs/r27-map-begin.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `02dd11f` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. It had reached global placement when this was written. Each of A's stages reruns only when its inputs' content changes, so the same checkout resumes it.
 
-Revision B of this RTL is not signed off. `make b-views` on R26's database ran to its end: 146 cells changed (0.21% of A's), the routed ECO's check at 0 markers, and the flow's report on B's constraints at -0.9 ps setup at SS, again on a path from `burst_tready` (into `burst_tdata[138]`), since B's swap step does not try the buffers above a leaf. B's whole sign-off run on R26 (`--record`, beside `make own-checks` of A and a CI trial) failed its slack check at -1.2 ps on that path, 1 of 23,010 endpoints, which `signoff/pending` now lists; its other checks and `make own-checks-b` had not ended when this was written. B's sign-off figures below are therefore B2's, on R20, a layout of the RTL at `3cfe102` that the current RTL replaces.
+The last finished layout of each revision:
 
-Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`: `make signoff SIGNOFF_ARGS=--record` in a clean checkout, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. R21, R22 and R24 gave the same revision A layout byte for byte. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+- Revision A: R26 (`runs/r26-port-path.rst`), of the RTL at `850efbd`, ends SIGNOFF PASS with 27 checks passed, and `make own-checks` on it ends PASS. It lacks `daffbc2`'s change.
+- Revision B: B's stage on R26 has no sign-off run that passed. Its first run failed setup at SS by 1.2 ps at one endpoint and passed its other 27 checks, power and IR among them, and `make own-checks-b` on it passed. The run on B's second routed ECO round, which took that path to +1.6 ps in the flow's report, was stopped before it ended, with 16 checks passed, slack among them. The last revision B whose sign-off run ended with only 'tool:' rows open is B2 on R20, of the RTL at `3cfe102` (`runs/r20-revision-b.rst`): SIGNOFF OPEN, with power and IR open since the command then refused the locked macro power.
 
-A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26. B's come from B2, built by `make b-signoff SIGNOFF_ARGS=--record` from the flow of `c619558` on R20's `final.odb` (`runs/r20-revision-b.rst`); R23 gave the same layout and figures. A CI trial on a clean clone of `4a9411a` with an empty HOME ran `.ci/run` in 20.7 min beside revision B's sign-off run and A's own checks, and finished without error; the commits after it change only `signoff/pending`, records and the README (on `052953d`, 22.4 min; on `73643f0`, 18.1 min).
+Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
+
+A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26, of the RTL at `850efbd`. B's come from B2's sign-off run and `make own-checks-b` on B2, of the RTL at `3cfe102`, and, where a row names it, from B's stage on R26.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock, clk_core at SS | 1.0 ns | met: setup slack +1.9 ps (`burst_tready` to `u_core.u_egress.tail_q[291]`); -23.0 ps before the swaps; R25 without the two upper buffers' swaps missed by 0.2 ps | R26 sign-off |
+| clock, clk_core at SS | 1.0 ns | met: setup slack +1.9 ps (`burst_tready` to `u_core.u_egress.tail_q[291]`) | R26 sign-off |
 | clock, clk_sched at SS | 1.25 ns | met (+169.4 ps extracted) | R26, flow report |
 | setup at TT and FF, shift mode | met | +115.4 ps (TT), +169.6 ps (FF); shift +134.1 ps at SS | R26 sign-off |
 | hold | met in both modes at every corner | +8.8 ps worst (FF, a context-memory write address into its macro), in both modes; +20.5 ps at TT, +27.2 ps at SS; shift mode times the flops behind clock gates | R26 sign-off |
-| throughput | no ingress stall beyond one per burst end and one per command | `bench_excess_stall_cycles` = 0; the new stall cases hold a MAP load to 34 cycles and 20 `SEQ` writes to 20; a MAP load of a list that has carried bursts can take up to 31 - `CACHE_ENTRIES` cycles more beside first beats on its grant macro, as the interface states | R26 sign-off (bench) |
-| first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | R26 sign-off (bench) |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines, 99.6% of branches | `signoff run --only mutants,coverage` at `850efbd`; R26 sign-off passes both |
+| throughput | no ingress stall beyond one per burst end and one per command | `bench_excess_stall_cycles` = 0; the new stall cases hold a MAP load to 34 cycles and 20 `SEQ` writes to 20; a MAP load of a list that has carried bursts can take up to 31 - `CACHE_ENTRIES` cycles more beside first beats on its grant macro, as the interface states | `signoff run --only lock,design,bench,mutants,coverage` on a clean checkout of `02dd11f` (bench) |
+| first-word latency | at most 10 cycles | `bench_first_word_latency_cycles` = 9 | the same run (bench) |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor proved to change no output); 100% of lines (1,035), 99.6% of branches (482 of 484) | the same run |
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | R26 sign-off |
 | size | about 48,000 cells | 48,824 synthesized, 69,842 placed and routed | R26 sign-off, flow report |
 | outline | 60,800 to 60,900 um2 of die, fixed at RTL freeze | 246.726 x 246.780 um, 60,887 um2; core 244.566 x 244.620 um | R26 sign-off |
@@ -42,43 +45,43 @@ A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by i
 | free M7 tracks | every third track unused | 1,285 of 1,285 free | R26, own check |
 | clock gating | throughout | 2,674 of 10,316 flops (25.9%) behind a gate, in the synthesized and the final netlist; pipeline registers load through enables | R25, `make clock-gating-share` |
 | release bars | nothing open at `signoff run --release` | not run on R26; on R23's layouts (RTL at `3cfe102`) only power and ir failed, as 'tool:' rows | `signoff run --release` at `6cf09d5` |
-| B: setup at SS | met at 30 ps of uncertainty | +1.06 ps (`x3_first_beat` to `drain_key[5]`); -3.8 ps before the swap step | B2 sign-off |
+| B: setup at SS | met at 30 ps of uncertainty | B2: +1.06 ps (`x3_first_beat` to `drain_key[5]`). B on R26: -1.2 ps (`burst_tready` to `burst_tdata[138]`, 1 of 23,010 endpoints) in its first run; +1.6 ps in the flow's report after the second routed ECO round, whose sign-off run did not end | B2 sign-off; R26's B, sign-off and flow report |
 | B: hold | met with 10 ps of uncertainty at every corner | +5.6 ps worst (FF, input `cw_tdata[41]`); +17.5 ps at SS; shift mode then held `scan_mode` at 1, which left the flops behind clock gates untimed | B2 sign-off |
-| B: max transition | 110 ps data | 104.5 ps worst (SS); B1 had 18 scan-enable pins at 120.8 ps | B2 sign-off |
-| B: cells changed | at most 5% of A's 70,691 placed standard cells (3,534) | 174 (111 added, 63 resized, 0 moved), 0.25% | B2, `make b-count` and the sign-off goal |
+| B: max transition | 110 ps data | 104.5 ps worst (SS) | B2 sign-off |
+| B: cells changed | at most 5% of A's 70,691 placed standard cells (3,534) | B2: 174 (111 added, 63 resized, 0 moved), 0.25%. B on R26: 146 of 3,492 allowed (109 added, 34 resized, 3 moved) after the first round, and 3 cells more in the second | B2, `make b-count` and the sign-off goal; R26's B, `make b-count` and flow log |
 | B: frozen logic, clock tree, pins, outline | unchanged | unchanged (frozen, 6 of 6 items); equivalent to the RTL and the synthesized netlist | B2 sign-off |
-| B: power and IR | as A's | not run: the command then refused the locked macro power of 0 | B2 sign-off |
+| B: power and IR | as A's | B2: not run, since the command then refused the locked macro power of 0. B on R26: both passed in its first run | B2 sign-off; R26's B, first sign-off run |
 | B: own checks | as A's | reset, scan shift, clock slew (58.0 ps at SS, 54.7 ps at TT), SLVT 3.4% (2,379), hold cells 6.39%, utilization 47.27%, M7 (1,285 of 1,285 free), IR drop (1.33% on VDD, 0.97% on VSS) and the frozen layout (20 macros and 176,820 supply shapes as in A) pass, each with its bad case: `make own-checks-b` PASS | B2, `make own-checks-b` |
 
 ## Closed and open
 
 Closed:
 - RTL freeze, and the outline fixed as figures in the flow's settings; the floorplan stage still prints what a netlist would derive (specification, sections RTL freeze and Outline).
-- Setup at SS of revision A. The routed ECO's last step swaps the flops of each short path to SLVT and the capture clock leaves to RVT where hold allows, which took R18's -17.9 ps (73 endpoints) to a pass (`runs/r19-closure.rst`) and R20's -19.2 ps to +2.0 ps. On R25 it left -0.2 ps at one endpoint, a path from a port into an SLVT flop behind an RVT leaf. A pass after the flop and leaf passes now slows the clock buffers above the capturing leaf where hold below it stays above 8 ps; on R26 it kept two, and the sign-off run reads +1.9 ps (`runs/r26-port-path.rst`).
+- The bugs mended after the freeze at `850efbd` and `daffbc2`: the testbench holds a case of each that fails on the RTL before its change (`mapload`, `header`, `review` and `reset_sched` runs), and `make formal` proves the grant resolver's operation invariants on the current RTL.
+- Setup at SS of revision A on R26 (+1.9 ps). The routed ECO's last step swaps the flops of short paths to SLVT and the capture clock leaves to RVT where hold allows, then slows the clock buffers above a capturing leaf, LVT to RVT, where hold below it stays above 8 ps (`runs/r19-closure.rst`, `runs/r26-port-path.rst`).
 - Every data port has a buffer at its pin, inserted before the timing-driven global placement and kept through repair; the floorplan check fails on a port without one within 10 um of its pin.
-- The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), which the integration notes require, and the M8 straps repeat every 6.25 um (`runs/r17-ir-drop.rst`).
-- The routed ECO that adds, resizes and moves cells (`make eco-cells`, part of `make final`) keeps the wiring of every net that it does not touch or release, routes in rounds that release the held nets left on markers, and counts each released net with its reason (`runs/r19-routed-eco.rst`). It moved the drivers of the two slow macro clock pins to the pins' side and repaired data slew to revision B's 110 ps.
-- Routing, DRC and LVS of the routed ECO. Its router now reads a copy of the technology LEF whose spacing tables ask for the corner spacing, which it does not check against held nets otherwise; each round is checked on the whole database on the kit's own rules, and repair rounds route again only the nets on that check's markers. R20's check went from 46 markers after the first round to 0, and the sign-off router check, DRC and LVS pass (`runs/r20-corner-spacing.rst`). M2 beside the macros' edges is blocked in the ECO's routing, which ends the via beside `g_bank[9]`.
-- The misfit run drives every channel counter through bits 14 and 15, which catches both top-bit survivors; the one survivor left in the G2 lookup changes no output, and `make formal` proves it (specification, section Formal proof).
-- The share of flops behind a clock gate is measured (`make clock-gating-share`): 2,674 of 10,316 (25.9%) on R25. This part of the clock-gating requirement is not met, because the pipeline registers load through enable multiplexers (specification, section Clock gating).
-- The input paths' lost hold margin is explained and fixed at its cause (`runs/r17-hold-margin.rst`).
-- The misfit run's gate-level time. Alone it takes about 11 minutes, and beside another sign-off run and a CI trial about 20, which timed out two of its seeds at the command's 20-minute limit. Both sign-off configurations set `patience = 2`, and under the same load A's and B's release runs then passed gatesim, 24 of 24 each (`runs/r23-release-build.rst`, Release bars).
-- Revision B's setup and slew misses of its first round on R20 (-3.83 ps at SS, 18 scan-enable pins at 120.8 ps). B's edits release the fanout trees' dont_touch nets to its slew repair, and a swap step after the routed ECO (`flow/eco_swap_b.tcl`) takes short paths' flops and slow drivers to SLVT of the same footprint, keeping each swap only where hold through the cell stays above 3 ps (`runs/r20-revision-b.rst`). The swaps of sink flops pass the frozen clock-tree check.
-- Revision B's constraints, sign-off configuration, stage (`make b-stage`), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape, each check with its bad case), all run by `make signoff` after A.
-- The swap step's hold check after the swaps (`check_swap_hold` in `flow/eco_swaps.tcl`) is a flow guard: `make check-flow-guards` shows it passing an unchanged placed database and stopping (FLW-0091) when the cells of its worst hold path are taken to SLVT (-18.2 ps to -20.8 ps). Moved into a procedure, B's swap step chose the same 39 swaps on B2's routed ECO as before.
-- The OpenROAD aborts inside revision B's routed ECO (B2 at its exit, R21 after its third round, "double free or corruption") came from the ECO's wire procedures, which made decoders and encoders in SWIG's class form; `5125aa2` makes them with `odb::new_*`. B3, B's stage at `5125aa2` on R20's database, ran to its end with no session dying and gave B2's `final.def` byte for byte, SIGNOFF OPEN with 28 checks passed (power and ir open) and `make own-checks-b` PASS (`runs/r21-release-build.rst`, Cause of the abort). One clean run cannot show that a fault seen only in some runs is gone; the three-line case in `make check-flow-guards` shows its mechanism. Each of B's ECO sessions also runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`, its four cases flow guards). Revision A's stage at `5125aa2` (R22, `make final` in the working tree, rerun by its content stamps from the routed ECO's plan) ran its four rounds, repair rounds and swaps with no session dying, and gave R20's `final.def` byte for byte, with the same swap list. Its whole sign-off run ended SIGNOFF OPEN with 26 checks passed (power and ir open) and wrote A's 14 figures to `runs/signoff.csv` unchanged, and `make own-checks` passed. B4, B's stage run again at `5761787` on R22's database, again had no session dying and gave B2's `final.def` byte for byte (174 of 3,534 cells), and its sign-off run ended SIGNOFF OPEN with 27 checks passed (power and ir open) and B's 15 figures unchanged, and `make own-checks-b` on it passed (IR 1.33% VDD, 0.97% VSS). R23, the clean release build at `541f6a7`, rebuilt both revisions from the RTL with no session dying, and gave R20's and B2's `final.def` byte for byte (`runs/r23-release-build.rst`).
-- Power and IR of the sign-off command. The locked limits give each macro 0.001 mW, and with it both checks ran and passed on R25 and R26: 90.42 mW at TT, 1.31% drop on VDD and 0.85% on VSS at the bump array's feed points. The four 'tool:' rows left `signoff/pending`.
-- Timing views from extracted parasitics. `make views` extracts each corner's SPEF from the final layout and writes that corner's Liberty view on it, one OpenROAD session a corner, and stops when a view reads no SPEF or leaves a loaded driver unannotated; `make views` shows both failures. On R25 the port arcs moved by up to 25 ps from the earlier placement estimates (`runs/r25-new-rtl.rst`).
-- Shift-mode timing of the flops behind clock gates. The shift SDC leaves `scan_mode` free, so OpenSTA passes the clock through the gates; in R26's sign-off run shift mode met setup (+134.1 ps at SS) and hold (+8.8 ps at FF) with those flops timed.
-- The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench of 12 runs with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
+- The chip's bump array is fixed to the block's origin (VDD on every multiple of 50 um, VSS 25 um on), as the integration notes require, and the M8 straps repeat every 6.25 um (`runs/r17-ir-drop.rst`).
+- The routed ECO that adds, resizes and moves cells (`make eco-cells`, part of `make final`) keeps the wiring of every net that it does not touch or release, routes in rounds, checks each round on the whole database with the kit's rules (its router reads a technology LEF whose spacing tables ask for the corner spacing), and routes again only the nets on that check's markers (`runs/r19-routed-eco.rst`, `runs/r20-corner-spacing.rst`).
+- The misfit run drives every channel counter through bits 14 and 15; the one mutant that survives, in the G2 lookup, changes no output, and `make formal` proves it (specification, section Formal proof).
+- The input paths' hold margin (`runs/r17-hold-margin.rst`).
+- The gate-level runs' time: both sign-off configurations set `patience = 2`, and under the load of another sign-off run the misfit run's seeds end inside the command's limit (`runs/r23-release-build.rst`).
+- Revision B's flow: its constraints, sign-off configuration, stage (`make b-stage`: its edits, a routed ECO round, a second routed ECO round that repairs setup with data cells on the first round's parasitics, and a swap step of flops and slow drivers to SLVT of the same footprint where hold through the cell stays above 3 ps), views (`make b-views`) and own checks (`make own-checks-b`, with a frozen-layout check of the macros and every supply shape), all run by `make signoff` after A.
+- The flow guards (`make check-flow-guards`): the swap step's hold check stops on a database whose worst hold path is taken to SLVT, and each of B's ECO sessions runs once more when it dies by a signal or outlasts three hours (`flow/retry_signal.sh`). The ECO's wire procedures make their decoders and encoders with `odb::new_*` (`runs/r21-release-build.rst`).
+- Power and IR of the sign-off command pass with the locked 0.001 mW for each macro: on R26, 90.42 mW at TT and 1.31% drop on VDD and 0.85% on VSS at the bump array's feed points.
+- Timing views: `make views` extracts each corner's SPEF from the final layout and writes that corner's Liberty view on it, one OpenROAD session a corner, and stops when a view reads no SPEF or leaves a loaded driver unannotated.
+- Shift-mode timing of the flops behind clock gates: the shift SDC leaves `scan_mode` free, so OpenSTA passes the clock through the gates; on R26 shift mode met setup (+134.1 ps at SS) and hold (+8.8 ps at FF).
+- The specification, the port and register contract, the integration notes and the design review table (rows D1 to D10), a Python reference model and two Murphi models, the self-checking testbench with mutants and coverage in CI, and the project's own checks, each shown failing on a broken input.
+
+Every script in `flow/` and `scripts/` runs in the build; none is kept only for an earlier layout.
 
 Open, and listed in `signoff/pending`:
-- Setup of revision B at SS: -1.2 ps at one of 23,010 endpoints in B's sign-off run on R26, `burst_tready` to `burst_tdata[138]`. B's swap step tries flops and slow drivers only; the pass that closed the same kind of path in A's planner, the clock buffers above the capturing leaf, is not yet in it.
+- Setup of revision B at SS on R26: -1.2 ps at one of 23,010 endpoints in B's first sign-off run, `burst_tready` to `burst_tdata[138]`, with every data cell of the path SLVT. The remedy inside B's freeze is the second routed ECO round, which repairs setup with data cells; no sign-off run of it has ended.
 
 Open, not listed:
-- Revision B of the current RTL: the rest of its sign-off run on R26 (power and IR among them) and `make own-checks-b` had not ended when this was written, and every B sign-off figure above is of the RTL at `3cfe102`.
-- `signoff run --release` and a clean release build (`make signoff`) have not run on the current RTL.
-- A MAP load of a list that has accepted a codeword 0 since its last load still reads every old entry from its single-port grant macro, so beside first beats on that macro in every free cycle it can take up to 31 - `CACHE_ENTRIES` cycles more than its 34 (27 more measured at 4). The interface states this bound. Removing it would need a used bit per grant entry in flops (3,072).
+- Revision A and revision B of the current RTL (`daffbc2`) are not yet laid out and signed off; R28 builds them.
+- `signoff run --release` and a clean release build have not run on the current RTL.
+- Clock gating: 25.9% of flops are behind a gate; the pipeline registers load through enable multiplexers, so this part of the clock-gating requirement is not met (specification, section Clock gating).
+- A MAP load whose header beat is still in the configuration request FIFO when `rst_sched_n` alone resets the scheduler domain is dropped with the FIFO, and its list stays as it was. The interface's Resets table ("a MAP load in progress is discarded with its list left unloaded") can be read to cover such a load too; the testbench holds the reading that a load is in progress once its header has left the FIFO.
 - The shift-mode SDC's false paths from `scan_mode` (hold, and to the outputs) copy the flow SDC's exceptions for a static test control. They have a written reason but no proof or testbench assertion of their own.
 - Whether the SPEF from which `make views` writes the timing views equals the sign-off run's parasitics has not been compared.
 - The testbench's case A drops `burst_tready` in the cycle in which the held codeword 0's first beat is accepted, not two beats earlier, since with the earlier drop the ingress closed before that codeword on the RTL before the change.
