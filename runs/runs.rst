@@ -294,14 +294,14 @@ once the design is routed.
      - 70,353
    * - R28
      - RTL of ``daffbc2``: clean checkout of ``02dd11f``, ``make signoff
-       SIGNOFF_ARGS=--record``, revisions A and B; @@R28ROW@@
-     - @@R28WNS@@
-     - @@R28TNS@@
-     - @@R28HOLD@@
-     - @@R28OVF@@
+       SIGNOFF_ARGS=--record``, revisions A and B; running, at repair after global placement
+     - -394.3 / +226.8 after global placement
+     - not kept
      - not run
-     - @@R28AREA@@
-     - @@R28CELLS@@
+     - not run
+     - not run
+     - not kept
+     - 48,745 synthesized
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
