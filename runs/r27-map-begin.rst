@@ -48,4 +48,9 @@ R28
 R28 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
 ``02dd11f``, whose build folder began empty. Revision A's flow and RTL
 there are those of ``35df64a``; the commits between them change the
-testbench and revision B's stage. Its synthesis gave R27's 48,745 cells.
+testbench and revision B's stage. Every stage to global route gave R27's
+figures above to the tenth of a picosecond, and the same cell counts: the
+flow repeats at its 8 threads. Global route ended with 0 overflow, 70,353
+cells, 10,003 um2 of cell area and 47.2% utilization, clk_core at -33.0 ps
+setup and +19.9 ps hold, clk_sched at +166.7 ps and +17.0 ps. It took 1 h 8 min
+from synthesis to the end of global route.

@@ -294,14 +294,14 @@ once the design is routed.
      - 70,353
    * - R28
      - RTL of ``daffbc2``: clean checkout of ``02dd11f``, ``make signoff
-       SIGNOFF_ARGS=--record``, revisions A and B; running, at repair after global placement
-     - -394.3 / +226.8 after global placement
+       SIGNOFF_ARGS=--record``, revisions A and B; running, in detailed routing
+     - -33.0 / +166.7 after global route
      - not kept
+     - +19.9 / +17.0 after global route
+     - 0
      - not run
-     - not run
-     - not run
-     - not kept
-     - 48,745 synthesized
+     - 10,003
+     - 70,353
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
