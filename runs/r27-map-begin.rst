@@ -54,3 +54,9 @@ flow repeats at its 8 threads. Global route ended with 0 overflow, 70,353
 cells, 10,003 um2 of cell area and 47.2% utilization, clk_core at -33.0 ps
 setup and +19.9 ps hold, clk_sched at +166.7 ps and +17.0 ps. It took 1 h 8 min
 from synthesis to the end of global route.
+
+Detailed routing took 94 min at 8 threads, with a peak of 37.5 GB, and
+ended with 0 violations after its optimization iterations (3,602 after the
+first). The flow's report on ``11_route.odb`` read -33.0 ps setup and
++14.9 ps hold for clk_core at SS, and +163.8 ps and +19.0 ps for clk_sched.
+The routed ECO (``make eco-cells``) then started from it.

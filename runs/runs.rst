@@ -294,12 +294,12 @@ once the design is routed.
      - 70,353
    * - R28
      - RTL of ``daffbc2``: clean checkout of ``02dd11f``, ``make signoff
-       SIGNOFF_ARGS=--record``, revisions A and B; running, in detailed routing
-     - -33.0 / +166.7 after global route
+       SIGNOFF_ARGS=--record``, revisions A and B; running, routed (0 violations), in the routed ECO
+     - -33.0 / +163.8 after detailed route
      - not kept
-     - +19.9 / +17.0 after global route
+     - +14.9 / +19.0 after detailed route
      - 0
-     - not run
+     - 0 router violations
      - 10,003
      - 70,353
 
