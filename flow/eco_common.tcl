@@ -189,23 +189,31 @@ proc write_net_routes {file_name names} {
         if {$wire eq "NULL"} {
             utl::error FLW 90 "eco: net $name has no wire after routing"
         }
-        puts $stream [list net $name]
+        set lines [list [list net $name]]
         set patches [wire_patches $wire]
         $decoder begin $wire
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             switch $op {
-                0 { puts $stream "path [[$decoder getLayer] getName] [$decoder getWireType]" }
-                4 { puts $stream "point [$decoder getPoint]" }
-                5 { puts $stream "point [$decoder getPoint_ext]" }
-                7 { puts $stream "via [[$decoder getTechVia] getName]" }
+                0 { lappend lines "path [[$decoder getLayer] getName] [$decoder getWireType]" }
+                4 { lappend lines "point [$decoder getPoint]" }
+                5 { lappend lines "point [$decoder getPoint_ext]" }
+                7 { lappend lines "via [[$decoder getTechVia] getName]" }
                 8 {
-                    puts $stream "rect [lindex $patches 0]"
+                    lappend lines "rect [lindex $patches 0]"
                     set patches [lrange $patches 1 end]
                 }
                 9 - 10 {}
+                11 {
+                    # A non-default rule, such as the clock tree's wider spacing, follows its path step
+                    if {![string match "path *" [lindex $lines end]]} {
+                        utl::error FLW 92 "eco: net $name has a wire rule that does not follow a path step"
+                    }
+                    lset lines end "[lindex $lines end] [[[$decoder getRule] getNonDefaultRule] getName]"
+                }
                 default { utl::error FLW 91 "eco: net $name has wire step $op, which the splice does not carry" }
             }
         }
+        puts $stream [join $lines \n]
     }
     odb::delete_dbWireDecoder $decoder
     close $stream
@@ -232,7 +240,21 @@ proc read_net_routes {file_name} {
                 set open 1
                 incr count
             }
-            path { $encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1] }
+            path {
+                set layer [$tech findLayer [lindex $values 0]]
+                if {[llength $values] == 2} {
+                    $encoder newPath $layer [lindex $values 1]
+                } else {
+                    set rule [$block findNonDefaultRule [lindex $values 2]]
+                    if {$rule eq "NULL"} {
+                        set rule [$tech findNonDefaultRule [lindex $values 2]]
+                    }
+                    if {$rule eq "NULL" || [set layer_rule [$rule getLayerRule $layer]] eq "NULL"} {
+                        utl::error FLW 93 "eco: no rule [lindex $values 2] on [lindex $values 0] for a spliced path"
+                    }
+                    $encoder newPath $layer [lindex $values 1] $layer_rule
+                }
+            }
             point { $encoder addPoint {*}$values }
             via { $encoder addTechVia [$tech findVia [lindex $values 0]] }
             rect { $encoder addRect {*}$values }
