@@ -205,6 +205,51 @@ foreach inst [$block getInsts] {
 }
 expect_stop "cell moved in the swap step" [list swaps_in_place $before]
 
+# A routed ECO's splice of a wire with a non-default rule, and of a path whose rule is missing
+set guard_ndr [odb::dbTechNonDefaultRule_create $block guard_ndr]
+set guard_layer [[ord::get_db_tech] findLayer M3]
+set guard_rule [odb::dbTechLayerRule_create $guard_ndr $guard_layer]
+$guard_rule setWidth [$guard_layer getWidth]
+$guard_rule setSpacing [expr {2 * [$guard_layer getSpacing]}]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+        break
+    }
+}
+set encoder [odb::new_dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $guard_layer ROUTED $guard_rule
+$encoder addPoint 10000 10008
+$encoder addPoint 10000 12000
+$encoder end
+odb::delete_dbWireEncoder $encoder
+set routes [file join $out_dir guard.routes]
+write_net_routes $routes [list [$net getName]]
+odb::dbWire_destroy [$net getWire]
+read_net_routes $routes
+set decoder [odb::new_dbWireDecoder]
+$decoder begin [$net getWire]
+set spliced_rules {}
+while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_RULE} {
+        lappend spliced_rules [[[$decoder getRule] getNonDefaultRule] getName]
+    }
+}
+odb::delete_dbWireDecoder $decoder
+if {$spliced_rules ne "guard_ndr"} {
+    puts "flow_guards: FAIL the splice gave the wire the rules {$spliced_rules}, not guard_ndr"
+    incr failures
+} else {
+    puts "flow_guards: the splice kept the wire's non-default rule"
+}
+set handle [open $routes]
+set text [read $handle]
+close $handle
+set handle [open $routes w]
+puts -nonewline $handle [string map {guard_ndr missing_ndr} $text]
+close $handle
+expect_stop "spliced path with a missing rule" [list read_net_routes $routes]
+
 if {$failures} {
     exit 1
 }
