@@ -59,4 +59,21 @@ Detailed routing took 94 min at 8 threads, with a peak of 37.5 GB, and
 ended with 0 violations after its optimization iterations (3,602 after the
 first). The flow's report on ``11_route.odb`` read -33.0 ps setup and
 +14.9 ps hold for clk_core at SS, and +163.8 ps and +19.0 ps for clk_sched.
-The routed ECO (``make eco-cells``) then started from it.
+The routed ECO (``make eco-cells``) then started from it. Its incremental
+global route released, among the nets beside its new cells,
+``clknet_0_u_core.u_egress.h5_clk``, a clock net whose wire carries the
+tree's non-default rule ``CTS_NDR_2``. The ECO's router routed it again,
+and writing the new wiring for the splice stopped after 25 min of routing::
+
+    [ERROR FLW-0091] eco: net clknet_0_u_core.u_egress.h5_clk has wire step 11, which the splice does not carry
+
+Step 11 is the rule that follows a path step. No earlier layout's ECO had
+released a net with a rule. ``c83e6ed`` writes the rule's name on its path
+line and has the splice give the path that rule again, stopping where the
+rule is missing; a round trip of that net and six other clock nets with
+rules on R28's ``11_route.odb`` gave each the same wire steps, rules
+included, and ``make check-flow-guards`` holds a case of each
+(``1379de0``). The same checkout, pulled to ``c83e6ed``, then ran ``make
+signoff SIGNOFF_ARGS=--record`` again: every stage to detailed route was up
+to date by its content stamps, and the routed ECO began again from its
+plan.

@@ -294,7 +294,9 @@ once the design is routed.
      - 70,353
    * - R28
      - RTL of ``daffbc2``: clean checkout of ``02dd11f``, ``make signoff
-       SIGNOFF_ARGS=--record``, revisions A and B; running, routed (0 violations), in the routed ECO
+       SIGNOFF_ARGS=--record``, revisions A and B; routed (0 violations);
+       its routed ECO stopped on a clock net's rule and runs again at
+       ``c83e6ed``
      - -33.0 / +163.8 after detailed route
      - not kept
      - +14.9 / +19.0 after detailed route
