@@ -77,3 +77,7 @@ included, and ``make check-flow-guards`` holds a case of each
 signoff SIGNOFF_ARGS=--record`` again: every stage to detailed route was up
 to date by its content stamps, and the routed ECO began again from its
 plan.
+
+In its second start the routed ECO's first round wrote and spliced the
+wiring of 1,021 nets, that clock net among them, and went on to its check
+and repair rounds.

@@ -17,7 +17,7 @@ The last finished layout of each revision:
 
 Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26, of the RTL at `850efbd`. B's come from B2's sign-off run and `make own-checks-b` on B2, of the RTL at `3cfe102`, and, where a row names it, from B's stage on R26. A CI trial on a clean clone of `22db059` with an empty HOME ran `.ci/run` in 17.5 min beside R28's clock-tree repair and finished without error.
+A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26, of the RTL at `850efbd`. B's come from B2's sign-off run and `make own-checks-b` on B2, of the RTL at `3cfe102`, and, where a row names it, from B's stage on R26. A CI trial on a clean clone of `8e85844` with an empty HOME ran `.ci/run` in 23.0 min beside R28's routed ECO and finished without error, the new splice guard among its flow guards.
 
 | target | limit | measured | from |
 |---|---|---|---|
