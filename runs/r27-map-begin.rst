@@ -80,4 +80,8 @@ plan.
 
 In its second start the routed ECO's first round wrote and spliced the
 wiring of 1,021 nets, that clock net among them, and went on to its check
-and repair rounds.
+and repair rounds. Its first round left markers on 67 held nets, 23 of
+them across changed cells, which the second round released (26 router
+violations after it, 18.8 min of routing); the second left markers on 28
+held nets, 3 across changed cells, and the third round was routing when
+this record was last written.
