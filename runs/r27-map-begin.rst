@@ -83,5 +83,6 @@ wiring of 1,021 nets, that clock net among them, and went on to its check
 and repair rounds. Its first round left markers on 67 held nets, 23 of
 them across changed cells, which the second round released (26 router
 violations after it, 18.8 min of routing); the second left markers on 28
-held nets, 3 across changed cells, and the third round was routing when
-this record was last written.
+held nets, 3 across changed cells (9 router violations); the third left
+markers on 7 held nets, 2 across changed cells (15 router violations), and
+the fourth round was routing when this record was last written.

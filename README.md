@@ -8,7 +8,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 The current RTL is the RTL frozen at `3cfe102` with two changes made after the freeze, each for a failing test (specification, RTL freeze). At `850efbd`, a configuration command waits behind the codewords that the ingress buffer accepted before it, and MAP loads and `SEQ` writes cost the ingress only what their commands need. At `daffbc2`, the core answers `MAP_BEGIN` on `rsp_valid` and the configuration engine waits for that answer, so a read of `LOADED` never passes a MAP load that its length or a scheduler reset ended early. The testbench holds a case of each bug that fails on the RTL before its change. On the current RTL the bench (16 of 16 runs), mutants (30 of 30 and 19 of 20), coverage (100% of lines, 99.6% of branches) and `make formal` pass.
 
-No layout of the current RTL is signed off, for either revision. R28 (`runs/r27-map-begin.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `02dd11f` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R27's figures (setup -33.0 ps at SS, 0 overflow), its detailed routing ended with 0 violations at -33.0 ps. Its routed ECO stopped when it had routed again a clock net that carries the tree's non-default rule, which the splice did not carry; `c83e6ed` carries it, and the same checkout, pulled to that commit, was in the third routing round of its routed ECO when this was written, with the routed ECO's repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. Each of A's stages reruns only when its inputs' content changes, so the same checkout resumes it.
+No layout of the current RTL is signed off, for either revision. R28 (`runs/r27-map-begin.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `02dd11f` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R27's figures (setup -33.0 ps at SS, 0 overflow), its detailed routing ended with 0 violations at -33.0 ps. Its routed ECO stopped when it had routed again a clock net that carries the tree's non-default rule, which the splice did not carry; `c83e6ed` carries it, and the same checkout, pulled to that commit, was in the fourth routing round of its routed ECO when this was written, with the routed ECO's repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. Each of A's stages reruns only when its inputs' content changes, so the same checkout resumes it.
 
 The last finished layout of each revision:
 
