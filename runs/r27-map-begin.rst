@@ -84,5 +84,8 @@ and repair rounds. Its first round left markers on 67 held nets, 23 of
 them across changed cells, which the second round released (26 router
 violations after it, 18.8 min of routing); the second left markers on 28
 held nets, 3 across changed cells (9 router violations); the third left
-markers on 7 held nets, 2 across changed cells (15 router violations), and
-the fourth round was routing when this record was last written.
+markers on 7 held nets, 2 across changed cells (15 router violations).
+The machine stopped while the fourth round was routing, and R28's build
+folder was lost with it, so no stage of R28 after detailed route exists.
+R29 (``r29-clean-build.rst``) builds the same RTL again from an empty build
+folder.

@@ -295,8 +295,9 @@ once the design is routed.
    * - R28
      - RTL of ``daffbc2``: clean checkout of ``02dd11f``, ``make signoff
        SIGNOFF_ARGS=--record``, revisions A and B; routed (0 violations);
-       its routed ECO stopped on a clock net's rule and runs again at
-       ``c83e6ed``
+       its routed ECO stopped on a clock net's rule, ran again at
+       ``c83e6ed`` and was in its fourth round when the machine stopped;
+       build lost
      - -33.0 / +163.8 after detailed route
      - not kept
      - +14.9 / +19.0 after detailed route
@@ -304,10 +305,21 @@ once the design is routed.
      - 0 router violations
      - 10,003
      - 70,353
+   * - R29
+     - RTL of ``daffbc2``: clean checkout of ``6a4ec1b``, ``make signoff
+       SIGNOFF_ARGS=--record``, revisions A and B, from an empty build
+       folder; in detailed routing at the time of this row
+     - -33.0 / +166.7 after global route
+     - not kept
+     - +19.9 / +17.0 after global route
+     - 0
+     - not run
+     - 10,003
+     - 70,353
 
 Every run has a record in this folder, R3 with R2, R5 with R4, R7 with R8,
 R9 in ``r9-grant-yield.rst``, R10 and R11 in ``r11-clock-gates.rst``, and R12
-and R13 in ``r13-first-route.rst``, R14 and R15 in ``r14-x3-paths.rst``, R16 in ``r16-x3-flops.rst``, R17 in ``r17-hold-margin.rst`` (with ``r17-ir-drop.rst`` and ``r17-routed-eco.rst``, on R16's layout, the latter also with revision B's first round on R18's), R18 in ``r18-signoff.rst``, R19 in ``r19-closure.rst`` (with ``r19-routed-eco.rst``, revision B's rounds on R18), and R20 in ``r20-corner-spacing.rst`` (with ``r20-revision-b.rst``, revision B's rounds B1 and B2 on R20), R21, the first release build, and R22, revision A rebuilt at ``5125aa2``, in ``r21-release-build.rst``, R23, the release build at ``541f6a7``, in ``r23-release-build.rst``, R24, a second clean build at ``0ce6d11``, in ``r24-release-build.rst``, R25, the first layout of the grant resolver's change at ``850efbd``, in ``r25-new-rtl.rst``, R26, its swaps again with the planner's clock-buffer pass, in ``r26-port-path.rst``, and R27 and R28, the layouts of the configuration engine's change at ``daffbc2``, in ``r27-map-begin.rst``. R5 and R7 ran while the RTL's timing fixes
+and R13 in ``r13-first-route.rst``, R14 and R15 in ``r14-x3-paths.rst``, R16 in ``r16-x3-flops.rst``, R17 in ``r17-hold-margin.rst`` (with ``r17-ir-drop.rst`` and ``r17-routed-eco.rst``, on R16's layout, the latter also with revision B's first round on R18's), R18 in ``r18-signoff.rst``, R19 in ``r19-closure.rst`` (with ``r19-routed-eco.rst``, revision B's rounds on R18), and R20 in ``r20-corner-spacing.rst`` (with ``r20-revision-b.rst``, revision B's rounds B1 and B2 on R20), R21, the first release build, and R22, revision A rebuilt at ``5125aa2``, in ``r21-release-build.rst``, R23, the release build at ``541f6a7``, in ``r23-release-build.rst``, R24, a second clean build at ``0ce6d11``, in ``r24-release-build.rst``, R25, the first layout of the grant resolver's change at ``850efbd``, in ``r25-new-rtl.rst``, R26, its swaps again with the planner's clock-buffer pass, in ``r26-port-path.rst``, R27 and R28, the layouts of the configuration engine's change at ``daffbc2``, in ``r27-map-begin.rst``, and R29, their clean build again, in ``r29-clean-build.rst``. R5 and R7 ran while the RTL's timing fixes
 were still landing. R1 to R9 used a macro row 254.1 um wide, for an aspect of
 1.23 to 1.24; from R10 on the row is 244.1 um and the aspect 1.09 (R10, R11)
 1.05 (R12 to R14) and 1.04 (R15). R16's core is 244.6 um square, and from R17 on it is fixed at 244.566 x 244.620 um. Hold is given for clk_core and clk_sched.

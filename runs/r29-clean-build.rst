@@ -1,0 +1,37 @@
+R29: both revisions of the RTL of daffbc2, built again from an empty folder
+===========================================================================
+
+R29 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
+``6a4ec1b``, whose build folder began empty, on a machine with 15 cores of
+2.0 GHz and 47 GB. Its RTL is that of ``daffbc2``, and its flow is R28's
+after ``c83e6ed``: the routed ECO's splice carries a wire's non-default
+rule. The flow runs at its 8 threads.
+
+Every stage to global route gave R28's figures to the tenth of a
+picosecond and the same cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, clk_core at SS unless named
+     - R29
+   * - synthesis, cells
+     - 48,745 (10,308 flops)
+   * - repair after global placement, setup
+     - -25.6 ps
+   * - detailed placement, setup (overflow)
+     - -25.5 ps (0)
+   * - clock tree, setup
+     - -116.0 ps (clk_sched +168.2 ps)
+   * - clock-tree repair, setup / hold
+     - -47.4 ps / +19.6 ps, 69,568 cells
+   * - global route, setup / hold (overflow)
+     - -33.0 ps / +19.9 ps (0); clk_sched +166.7 ps / +17.0 ps
+   * - cells, cell area and utilization after global route
+     - 70,353, 10,003 um2, 47.2%
+
+It took 1 h 44 min from synthesis to the end of global route (R28: 1 h
+8 min); the clock-tree repair took 32 min and global route 38 min.
+
+Detailed routing started at the end of global route. Its first iterations
+left 24,613 violations (44 min) and then 3,602, as in R28.

@@ -8,7 +8,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 The current RTL is the RTL frozen at `3cfe102` with two changes made after the freeze, each for a failing test (specification, RTL freeze). At `850efbd`, a configuration command waits behind the codewords that the ingress buffer accepted before it, and MAP loads and `SEQ` writes cost the ingress only what their commands need. At `daffbc2`, the core answers `MAP_BEGIN` on `rsp_valid` and the configuration engine waits for that answer, so a read of `LOADED` never passes a MAP load that its length or a scheduler reset ended early. The testbench holds a case of each bug that fails on the RTL before its change. On the current RTL the bench (16 of 16 runs), mutants (30 of 30 and 19 of 20), coverage (100% of lines, 99.6% of branches) and `make formal` pass.
 
-No layout of the current RTL is signed off, for either revision. R28 (`runs/r27-map-begin.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `02dd11f` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R27's figures (setup -33.0 ps at SS, 0 overflow), its detailed routing ended with 0 violations at -33.0 ps. Its routed ECO stopped when it had routed again a clock net that carries the tree's non-default rule, which the splice did not carry; `c83e6ed` carries it, and the same checkout, pulled to that commit, was in the fourth routing round of its routed ECO when this was written, with the routed ECO's repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. Each of A's stages reruns only when its inputs' content changes, so the same checkout resumes it.
+No layout of the current RTL is signed off, for either revision. R29 (`runs/r29-clean-build.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `6a4ec1b` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R28's figures (setup -33.0 ps at SS, hold +19.9 ps, 0 overflow, 70,353 cells), and it was in detailed routing when this was written, with the routed ECO, its repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. R28, the earlier build of the same RTL (`runs/r27-map-begin.rst`), routed with 0 violations, and its build was lost with the machine during its routed ECO. Each of A's stages reruns only when its inputs' content changes, so a checkout that keeps R29's build folder resumes it.
 
 The last finished layout of each revision:
 
@@ -17,7 +17,7 @@ The last finished layout of each revision:
 
 Release 1.0 is the release build R23 at commit `541f6a7` (`runs/r23-release-build.rst`), of the RTL at `3cfe102`, with A and B at SIGNOFF OPEN and only the power and IR 'tool:' rows open. The outline is fixed in the flow's settings: a core of 244.566 x 244.620 um in a die of 60,887 um2.
 
-A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26, of the RTL at `850efbd`. B's come from B2's sign-off run and `make own-checks-b` on B2, of the RTL at `3cfe102`, and, where a row names it, from B's stage on R26. A CI trial on a clean clone of `8e85844` with an empty HOME ran `.ci/run` in 23.0 min beside R28's routed ECO and finished without error, the new splice guard among its flow guards.
+A's figures below come from R26's sign-off run (`runs/signoff.csv`, written by it) and `make own-checks` on R26, of the RTL at `850efbd`. B's come from B2's sign-off run and `make own-checks-b` on B2, of the RTL at `3cfe102`, and, where a row names it, from B's stage on R26. A CI trial on a clean clone of `6a4ec1b` with an empty HOME ran `.ci/run` in 28.6 min beside R29's placement and finished without error.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -78,7 +78,7 @@ Open, and listed in `signoff/pending`:
 - Setup of revision B at SS on R26: -1.2 ps at one of 23,010 endpoints in B's first sign-off run, `burst_tready` to `burst_tdata[138]`, with every data cell of the path SLVT. The remedy inside B's freeze is the second routed ECO round, which repairs setup with data cells; no sign-off run of it has ended.
 
 Open, not listed:
-- Revision A and revision B of the current RTL (`daffbc2`) are not yet laid out and signed off; R28 builds them.
+- Revision A and revision B of the current RTL (`daffbc2`) are not yet laid out and signed off; R29 builds them.
 - `signoff run --release` and a clean release build have not run on the current RTL.
 - Clock gating: 25.9% of flops are behind a gate; the pipeline registers load through enable multiplexers, so this part of the clock-gating requirement is not met (specification, section Clock gating).
 - A MAP load whose header beat is still in the configuration request FIFO when `rst_sched_n` alone resets the scheduler domain is dropped with the FIFO, and its list stays as it was. The interface's Resets table ("a MAP load in progress is discarded with its list left unloaded") can be read to cover such a load too; the testbench holds the reading that a load is in progress once its header has left the FIFO.
