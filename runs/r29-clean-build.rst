@@ -33,5 +33,10 @@ picosecond and the same cell counts:
 It took 1 h 44 min from synthesis to the end of global route (R28: 1 h
 8 min); the clock-tree repair took 32 min and global route 38 min.
 
-Detailed routing started at the end of global route. Its first iterations
-left 24,613 violations (44 min) and then 3,602, as in R28.
+Detailed routing took 2 h 43 min at 8 threads (R28: 94 min), with a peak
+of 38.5 GB. Its iterations left 24,613, 3,602, 2,549 and 82 violations, and
+0 at the end. The flow's report on ``11_route.odb`` read -33.0 ps setup and
++14.9 ps hold for clk_core at SS, and +163.8 ps and +19.0 ps for clk_sched,
+as in R28. The routed ECO's plan (``eco_cells_plan``, 277 s) read -33.0 ps
+setup and +10.3 ps hold at FF before its edits, and the routed ECO
+(``eco_cells``) started from it.

@@ -308,12 +308,13 @@ once the design is routed.
    * - R29
      - RTL of ``daffbc2``: clean checkout of ``6a4ec1b``, ``make signoff
        SIGNOFF_ARGS=--record``, revisions A and B, from an empty build
-       folder; in detailed routing at the time of this row
-     - -33.0 / +166.7 after global route
+       folder; routed (0 violations), in its routed ECO at the time of
+       this row
+     - -33.0 / +163.8 after detailed route
      - not kept
-     - +19.9 / +17.0 after global route
+     - +14.9 / +19.0 after detailed route
      - 0
-     - not run
+     - 0 router violations
      - 10,003
      - 70,353
 
