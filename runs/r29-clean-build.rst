@@ -39,4 +39,13 @@ of 38.5 GB. Its iterations left 24,613, 3,602, 2,549 and 82 violations, and
 +14.9 ps hold for clk_core at SS, and +163.8 ps and +19.0 ps for clk_sched,
 as in R28. The routed ECO's plan (``eco_cells_plan``, 277 s) read -33.0 ps
 setup and +10.3 ps hold at FF before its edits, and the routed ECO
-(``eco_cells``) started from it.
+(``eco_cells``) started from it. Its first round routed the 1,021 nets
+beside its edits in 41 min (2,284 violations after the first pass, 60 at
+its end), left 39 held nets on the router's markers and wrote and spliced
+the wiring of the 1,021 nets; its check and repair rounds were running when
+this record was last written. Still to come: the ECO's remaining rounds,
+its repair (``eco_fix``), the swaps, the final stage, views, A's sign-off
+run and ``make own-checks``, then B's stage with both routed ECO rounds,
+B's sign-off run, ``make own-checks-b`` and B's count. At this machine's
+speed A's chain from an empty folder takes longer than one working day of
+the machine, so R29 finishes only where its build folder is kept.

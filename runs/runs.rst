@@ -308,8 +308,9 @@ once the design is routed.
    * - R29
      - RTL of ``daffbc2``: clean checkout of ``6a4ec1b``, ``make signoff
        SIGNOFF_ARGS=--record``, revisions A and B, from an empty build
-       folder; routed (0 violations), in its routed ECO at the time of
-       this row
+       folder; routed (0 violations); its routed ECO spliced 1,021 nets
+       in its first round and was in its check rounds at the time of this
+       row
      - -33.0 / +163.8 after detailed route
      - not kept
      - +14.9 / +19.0 after detailed route

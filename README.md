@@ -8,7 +8,7 @@ Qeshm-UBD is the DOCSIS 4.0 OFDMA upstream burst demultiplexer of a CMTS chip, w
 
 The current RTL is the RTL frozen at `3cfe102` with two changes made after the freeze, each for a failing test (specification, RTL freeze). At `850efbd`, a configuration command waits behind the codewords that the ingress buffer accepted before it, and MAP loads and `SEQ` writes cost the ingress only what their commands need. At `daffbc2`, the core answers `MAP_BEGIN` on `rsp_valid` and the configuration engine waits for that answer, so a read of `LOADED` never passes a MAP load that its length or a scheduler reset ended early. The testbench holds a case of each bug that fails on the RTL before its change. On the current RTL the bench (16 of 16 runs), mutants (30 of 30 and 19 of 20), coverage (100% of lines, 99.6% of branches) and `make formal` pass.
 
-No layout of the current RTL is signed off, for either revision. R29 (`runs/r29-clean-build.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `6a4ec1b` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R28's figures (setup -33.0 ps at SS, hold +19.9 ps, 0 overflow, 70,353 cells), its detailed routing ended with 0 violations at -33.0 ps setup and +14.9 ps hold, as R28's did, and it was in its routed ECO when this was written, with the ECO's routing rounds, its repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. R28, the earlier build of the same RTL (`runs/r27-map-begin.rst`), routed with 0 violations, and its build was lost with the machine during its routed ECO. Each of A's stages reruns only when its inputs' content changes, so a checkout that keeps R29's build folder resumes it.
+No layout of the current RTL is signed off, for either revision. R29 (`runs/r29-clean-build.rst`) is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of `6a4ec1b` whose build folder began empty: revision A's layout, views, sign-off run and own checks, then revision B's stage with both routed ECO rounds, its sign-off run and `make own-checks-b`. Its stages to global route gave R28's figures (setup -33.0 ps at SS, hold +19.9 ps, 0 overflow, 70,353 cells), its detailed routing ended with 0 violations at -33.0 ps setup and +14.9 ps hold, as R28's did, and its routed ECO spliced the wiring of 1,021 nets in its first round and was in its check rounds when this was written, with the ECO's remaining rounds, its repair rounds, the swaps, the final stage, views and both revisions' sign-off runs still to come. R28, the earlier build of the same RTL (`runs/r27-map-begin.rst`), routed with 0 violations, and its build was lost with the machine during its routed ECO. Each of A's stages reruns only when its inputs' content changes, so a checkout that keeps R29's build folder resumes it.
 
 The last finished layout of each revision:
 
